@@ -1,0 +1,45 @@
+# Faenza-OCR build and sign-off
+SHELL := /bin/bash
+CONFIG := signoff/faenza_ocr.toml
+JOBS ?= 4
+
+.PHONY: all bench mutants coverage early signoff vectors unit ci clean
+
+all: handoff
+
+# bench and sign-off
+bench:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
+
+early: build/flow/3_place.odb
+	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_place.odb --out build/signoff/early
+
+signoff: handoff
+	signoff run $(CONFIG) -j $(JOBS)
+
+# reference vectors
+vectors:
+	python3 model/vectors.py --out tests/cases
+
+# unit benches
+unit:
+	$(MAKE) -C tests/unit
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/flow build/signoff
+
+-include flow/flow.mk
+
+# continuous integration
+.PHONY: check
+check:
+	bash scripts/check.sh

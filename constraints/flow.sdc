@@ -1,0 +1,32 @@
+# Faenza-OCR implementation constraints: both modes in one session
+
+source [file join [file dirname [info script]] func.sdc]
+
+# scan_clk
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks scan_clk]
+}
+
+# Test controls
+# The flow leaves test_mode and scan_en free, so that placement and the tree see the scan clock and
+# hold repair covers the shift paths. The sign-off modes hold them by case analysis instead.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+
+# Clock muxes
+# scan_clk and the domain clocks meet only behind the clock muxes, which pass one or the other.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
+  -group [get_clocks {core_clk lane_clk* pclk}]
+
+# Scan ports
+set tester_outside [at_mean_arrival scan_clk]
+set tester_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$tester_outside -max 10.0 $tester_inputs
+set_input_delay {*}$tester_outside -min 0.0 $tester_inputs
+set_output_delay {*}$tester_outside -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$tester_outside -min 0.0 [get_ports scan_out*]

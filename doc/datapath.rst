@@ -1,0 +1,287 @@
+Carrier datapath
+================
+
+Each carrier pipeline (``carrier_pipe``) takes one carrier context a cycle.
+The context's NCO phase selects a sine and cosine, the lane's sample is
+derotated by them, and the derotated sample gives an amplitude error and a
+phase error that update the slot's second-order loop. Pass 1 works on the raw
+composite and hands its rebuilt carrier to the notch (``notch``), which keeps
+a running cancelled composite per lane. Pass 2 works on the cancelled
+composite plus its own pass-1 carrier, sends the result to selection and
+writes the track word back. The Python model ``model/carrier.py`` is the
+bit-exact reference for everything below.
+
+Fixed-point formats
+-------------------
+
+All values are two's complement unless the table says unsigned. Amplitudes
+and samples share one unit, the LSB of the composite, so a full-scale carrier
+has an amplitude of 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Meaning
+   * - composite I, Q
+     - 16
+     - sample of one lane, ``{I, Q}`` in ``composite[31:0]``
+   * - ``phase``
+     - 16, unsigned
+     - NCO phase after the last update, 65536 = one turn
+   * - ``freq``
+     - 16
+     - NCO increment per sample, 1.46 Hz per LSB at 96 ksps
+   * - ``integ``
+     - 16, unsigned
+     - fraction of the frequency, ``{freq, integ}`` is the 32-bit loop integrator
+   * - ``amp``
+     - 16, unsigned
+     - carrier amplitude, kept in 0 to 32767
+   * - theta
+     - 16, unsigned
+     - NCO phase of this sample, ``phase + freq``
+   * - sine, cosine
+     - 16
+     - Q1.15, magnitude at most 32767
+   * - y_i, y_q
+     - 17
+     - derotated sample, ``(x * exp(-j theta)) >> 15``, floor
+   * - phase error e
+     - 16
+     - ``y_q * 2^(14 - lead(amp))``, saturated
+   * - amplitude error
+     - 18
+     - ``y_i - amp``
+   * - rebuilt carrier
+     - 16
+     - ``round(amp * (cos theta, sin theta) / 2^15)``
+   * - cancelled composite
+     - 18
+     - composite less the carriers of the lane's valid slots
+
+The sine table holds a quarter wave of 256 entries sampled at the middle of
+each step, ``round(32767 * sin(pi/2 * (k + 0.5) / 256))``. Bits [15:14] of
+theta pick the quadrant and bits [13:6] the entry. Because the entries sit at
+mid-step, the second and fourth quadrants read the table backwards
+(entry ``255 - k``) and no entry equals one. The negative half waves take the
+one's complement of the magnitude, which costs no adder and biases the value
+by half an LSB.
+
+Loop
+----
+
+For one context with track word (phase, freq, integ, amp), sample x and the
+gain shifts kp, ki and ka, the datapath computes the following. Here
+``>>`` is an arithmetic shift and ``rs(v, k)`` is ``(v >> k) + bit k-1 of v``,
+a right shift rounded half up (``rs(v, 0) = v``).
+
+.. code-block:: text
+
+   theta   = phase + freq
+   y_i     = (x_i * cos + x_q * sin) >> 15
+   y_q     = (x_q * cos - x_i * sin) >> 15
+   e       = sat16(y_q << (14 - min(max(lead(amp), 6), 14)))
+   amp'    = clamp(amp + rs(y_i - amp, ka), 0, 32767)
+   phase'  = theta + rs(e, kp)
+   {freq', integ'} = {freq, integ} + rs(e << 12, ki)
+   carrier = -((2^14 - amp' * (cos, sin)) >> 15)
+
+``lead(amp)`` is the position of the leading one. Normalizing by a power of
+two avoids a divider and leaves the phase detector gain between 1 and 2 times
+2^14 per radian. The floor at 6 caps the gain of a slot that has no carrier
+yet (amplitude 0), which then acts as a saturating phase detector and still
+pulls in. The proportional path goes to the phase and the integral path to
+the 32-bit frequency, so the loop keeps 16 fractional bits of frequency and
+locks without a dead zone. The frequency wraps at the sample rate like the
+phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift
+     - Default
+     - Effect at the default
+   * - ``kp_shift``
+     - 7
+     - with ``ki_shift`` gives a natural frequency of 150 to 210 Hz and damping 0.6 to 0.9
+   * - ``ki_shift``
+     - 10
+     - integral gain ``(pi/2) * g / 2^14`` per sample, g in [1, 2) from the normalization
+   * - ``ka_shift``
+     - 8
+     - amplitude time constant 256 samples (2.7 ms, 60 Hz corner)
+
+The ``LOOP_GAIN`` reset value is therefore 0x00080A07. A smaller ``ka_shift``
+follows low audio frequencies into the amplitude and so into the AGC
+reference, and a larger one leaves a rounding dead zone of
+``2^(ka_shift - 1)`` LSB on an unmodulated carrier.
+
+The amplitude is in composite LSB, so ``LOCK_THRESHOLD`` compares against the
+peak carrier amplitude. In the model a slot without a carrier stays below 600
+with carriers of 4000 to 8000 on the lane, and we suggest a reset value of
+1024 (0x0400, about -30 dBFS).
+
+Running ``python3 model/carrier.py`` puts three carriers (-5 kHz at 8000,
++5 kHz at 6000, 0 Hz at 4000, 50% AM at 400 Hz, noise 20 LSB rms) on one lane
+with slots started 300 to 500 Hz away. It prints the locked frequencies and
+the notch depth of the fixed-point model next to the float reference
+(``float_set``). The last quarter of 24,000 samples gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier
+     - Depth, fixed point
+     - Depth, float
+   * - -5 kHz
+     - -56.1 dB
+     - -56.0 dB
+   * - +5 kHz
+     - -42.5 dB
+     - -42.6 dB
+   * - 0 Hz
+     - -38.0 dB
+     - -38.9 dB
+
+The rebuild uses the full 15-bit amplitude and 16-bit sine, so no depth is
+lost to narrow operands. The depth is set by the amplitude following the AM.
+
+Stages as built
+---------------
+
+A context issued in cycle t (``ctx_*`` valid in cycle t, read address at the
+track memory) is worked on in stage k during cycle t + k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - context registered
+   * - 1
+     - track word captured in ``track_q`` at the macro pins, no logic before the flops
+   * - 2
+     - lane select, theta
+   * - 3
+     - sine table, quadrant, input sample (composite or notched composite)
+   * - 4
+     - eight 16x8 partial products, sine and cosine split at the byte
+   * - 5
+     - sums to y_i and y_q, normalization shift from the amplitude
+   * - 6
+     - phase error, amplitude error, saturated in-phase sample
+   * - 7
+     - new amplitude, phase and frequency steps, low half of the integrator
+   * - 8
+     - four 16x8 rebuild partial products, high half of the integrator, new phase
+   * - 9
+     - notch: carrier into the store, cancelled composite updated (pass 1)
+   * - 10
+     - ``result`` registered (pass 2)
+   * - 11
+     - write-back registered (pass 2)
+   * - 12
+     - ``wb_*`` at the track memory
+
+Every 16x16 product is split at the byte of its sine or cosine operand, so a
+stage holds at most a 16x8 product (a 16x9 signed one for the unsigned low
+byte) and the partial products are summed in the next stage. The loop's
+32-bit integrator is added in two halves in stages 7 and 8, because pass 1
+needs only the new amplitude by stage 8.
+
+Notch and write-back timing
+---------------------------
+
+Pass-1 contexts of lane 2p are issued in cycles 0-3 and reach the notch in
+cycles 9-12, those of lane 2p+1 in cycles 13-16. The cancelled composite of
+lane 2p is therefore final at the end of cycle 12 and that of lane 2p+1 at the
+end of cycle 16, ten cycles after the last read. The pass-2 contexts read it
+in stage 3, cycles 13-16 and 17-20. The notch keeps each carrier negated and
+rounded as ``floor((2^14 - amp' * cos) / 2^15)``, so a stage-9 update is one
+carry-save sum of the running value, the two partial products and a constant.
+
+A valid pass-1 context with no valid pass-1 context of the same lane in the
+three cycles before it starts a new set for that lane. It then takes the
+composite as its base and clears the other three store entries of the lane,
+so a disabled or inactive slot contributes zero. We do not key on slot 0
+because slot 0 may be disabled. The fields of an invalid context are never
+used, so the scheduler may leave them at any value.
+
+The composite is used in stage 3 of pass 1 (cycles 3-10) and in stage 9 of a
+lane's first valid context (cycles 9-16), which the reader's composite, held
+from cycle 3 until cycle 3 of the next set, covers. The gain shifts are used
+only in stage 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Valid in cycle
+     - Lane 2p (frame cycle of next frame)
+     - Lane 2p+1
+   * - ``result``
+     - t + 11
+     - 3-6
+     - 7-10
+   * - ``wb_*``
+     - t + 12
+     - 4-7
+     - 8-11
+
+``wb_valid``, ``wb_lane_odd``, ``wb_addr`` and ``wb_data`` come from flops
+and are valid during the write cycle itself. The scheduler must pass them to
+the track memory pins in that cycle without another register, so the memory
+writes at the edge that ends cycle t + 12. ``result.lane`` is
+``2 * PIPE + lane_odd``.
+
+Size and timing
+---------------
+
+These are estimates from the unit's own synthesis, not from the full design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Flops
+     - Area
+   * - Yosys ``synth``, ABC against the slow Liberty
+     - 14,792
+     - 1,904
+     - 225,000 um2
+   * - ORFS synthesis (``ABC_AREA = 1``) and global placement
+     - 18,200
+     - 1,904
+     - 261,000 um2 after placement
+
+The flop count is above the plan's 1,250. The track word and its updates are
+carried from stage 2 to stage 11 (about 650 flops), the partial products of
+stages 4 and 8 take 288, the sine and cosine carried to the rebuild 128, the
+track capture 128, and the notch keeps 256 flops of carriers and 72 of
+cancelled composites.
+
+After ORFS synthesis and global placement with estimated parasitics, ideal
+clocks, a 7.142 ns period, 0.214 ns uncertainty and a 5% late derate, every
+stage meets setup. The least slack is in stage 4 (0.33 ns), stage 8
+(0.41 ns), stage 3 (0.55 ns), stage 7 (0.56 ns) and stage 9 (0.54 ns into the
+carrier store, 0.69 ns into the cancelled composite). Those stages take 6.1 to
+6.4 ns from clock to data, including the clock-to-output time and wires,
+which is more than the 5 ns of logic we aim for. They have no margin left for
+clock skew.
+
+Verification
+------------
+
+The unit testbench in ``tests/unit/carrier_pipe`` runs the frame schedule
+with its own track memory model for 400 sets and compares every write-back
+and result bit for bit against vectors that ``generate_vectors.py`` writes
+from the model. It also checks that each write-back lands in its write slot
+and each result in its cycle. Channels 0-2 carry real carriers near lock and
+channels 3-5 random words and samples, including full-scale values, with
+random gains, random slot enables and inactive lanes. Invalid contexts carry
+random fields and the track memory returns random data when it is not read.
+Run it with ``make -C tests/unit/carrier_pipe``.

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and were given only the requirements, the plan and the sign-off
+limits. A second review of the plan and the requirements followed. Each
+finding below has a failing case, and the plan or the design carries its fix.
+The last column names the bench run, run record or check that covers it. The
+bench runs are described in the verification chapter.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One lane disabled, or its clock dead: no set ever has all four buffers
+       non-empty, the others overflow and realign for ever, and the core waits
+       for ever for the dead lane's stop report.
+     - high
+     - Sets, locking and stop reports count active lanes only. An inactive
+       lane's composite is zero and its contexts invalid. A lane silent for
+       four frames times out, leaves the active lanes and raises ``irq``.
+     - bench runs ``test=lanes_off`` (one lane disabled, one lane clock
+       stopped mid-frame)
+   * - DR-2
+     - The run request drops in the lane cycle in which a sample completes,
+       the stop report overtakes the pointer's last Gray step, and one lane
+       stays a channel behind.
+     - high
+     - The stop report rises two lane cycles after the last pointer move.
+       The core also waits for a report formed after the lane saw the drop.
+     - bench run ``test=realign``
+   * - DR-3
+     - A track-window write granted in cycle 15 lands between a pass-2 read
+       and the write-back of the same word and is lost.
+     - medium
+     - Window writes only in cycles 8-9 (even lanes) and 12-13 (odd lanes).
+     - bench run ``test=window``
+   * - DR-4
+     - At legal lane rates no set starts with the next one waiting, so the
+       set interval can never be measured.
+     - medium
+     - ``CTRL.hold`` stops the scheduler while the lanes keep writing. The
+       workload holds about three frames and measures the backlog.
+     - bench run ``test=workload`` (``FIGURE set_interval_cycles``)
+   * - DR-5
+     - Two climax carriers at nearly equal level swap on every sample.
+     - medium
+     - Per-channel hysteresis, 1.5 dB after reset.
+     - bench run ``test=climax``
+   * - DR-6
+     - A core reset alone or a register-bank reset alone leaves the
+       registers and the core's behaviour in disagreement.
+     - medium
+     - The whole configuration is resent when ``presetn`` is released and
+       when the core's alive flag rises. No run request before a complete
+       copy.
+     - bench runs ``test=core_reset`` and ``test=apb_reset``
+   * - DR-7
+     - A pipeline needs about 280,000 um2 of cells, more than the space
+       between its track memories.
+     - high
+     - Each pipeline region is its sandwich plus the east strip beside it, at
+       a density of at most 0.65.
+     - placement run record (region densities, layout picture)
+   * - DR-8
+     - The locked cell limit is twice the estimate, and the clock skew and
+       insertion targets have no locked goal.
+     - high, no change
+     - The planned size stays 31,000 and no logic is added to reach a size.
+       The project's own clock script measures skew and insertion at both
+       corners.
+     - first synthesis count in the run records; the clock script of the
+       first full pass
+   * - DR-9
+     - The plan counted about 600 flops per pipeline where its own stage
+       table needs about 1,250.
+     - medium
+     - Flops recounted, area estimate 700,000 um2.
+     - first synthesis record (flops and area against the estimate)
+   * - DR-10
+     - With fixed coordinates the north macros leave a core shorter than
+       about 1,380 um.
+     - medium
+     - Macros placed by query relative to the core edges, with stated halos.
+     - the floorplan check in CI
+   * - DR-11
+     - A lane reset's pointer jump reaches the core before the lane's ready
+       flag drops, so one set takes a four-frame-old sample.
+     - low
+     - The core sees each lane reset through its own synchronizer, ahead of
+       the pointer.
+     - bench run ``test=lane_reset``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The core's lane-reset synchronizer asserts at once, so its output
+       changes at any point of the core cycle and feeds running logic as
+       data.
+     - high
+     - The lane reset reaches the core logic only through a two-flop
+       synchronizer, as data, and the write-pointer synchronizer has four
+       stages so the flag still arrives before the pointer jump.
+     - crossing check (synchronizer structure); bench run ``test=lane_reset``
+   * - 2
+     - After a core reset all four slots of a lane hold the same word, track
+       the same carrier and never separate.
+     - high
+     - The track clear writes each slot's own start frequency
+       (``SLOT_FREQ0`` to ``SLOT_FREQ3``, distinct after reset).
+     - bench run ``test=core_reset`` (slot frequencies read back)
+   * - 3
+     - ``presetn`` alone clears the held address and data of a pending track
+       write while the core uses them.
+     - medium
+     - Crossing payloads are held in registers without reset that change
+       only between handshakes, with four-phase requests.
+     - bench run ``test=apb_reset``
+   * - 4
+     - A window write to the channel in progress is granted between its
+       pass-1 and pass-2 reads and affects this set.
+     - medium
+     - Such a write is held to the next frame's window cycles.
+     - bench run ``test=window``
+   * - 5
+     - A lane clock that returns after the timeout resumes writing in
+       mid-frame into a running set.
+     - high
+     - On a timeout the lane's lock status is cleared and its run request
+       held low. It rejoins only after it has reported stopped and locked
+       again, through a realignment that flushes its read pointer.
+     - bench run ``test=lanes_off``
+   * - 6
+     - The stated four-frame hold limit overflows at 96 words of skew, and
+       holds accumulate.
+     - medium
+     - A hold lasts at most three frames and starts only when
+       ``STATUS.drained`` is set.
+     - bench run ``test=workload`` (three-frame hold at 96 words of skew)

@@ -1,0 +1,366 @@
+Faenza-OCR verification
+=======================
+
+The top-level testbench drives one ``faenza_ocr`` instance through its ports
+only. Four lane drivers send framed samples on their own clocks, an APB master
+programs and reads the register bank, and a stream sink takes the audio words.
+A checker compares every word with the reference model wherever the model can
+know the track state, and applies property checks everywhere else. The bench
+is written from the specification and the interface description, without the
+unit RTL. It runs under ``signoff`` (Verilator, ``--binary --timing``) as
+twelve runs selected by plusargs.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Module
+     - Job
+   * - ``tb/faenza_ocr_tb.sv``
+     - ``faenza_ocr_tb``
+     - clocks, resets, the design, the test cases, counters and status checks
+   * - ``tb/lane_driver.sv``
+     - ``lane_driver``
+     - one lane: clock with its ppm offset, frames on the common 96 kHz grid,
+       skew, idles, injected line errors, stopped clock, sample delivery times
+   * - ``tb/apb_master.sv``
+     - ``apb_master``
+     - APB3 transfers, wait-state count, unknown-response check
+   * - ``tb/stream_sink.sv``
+     - ``stream_sink``
+     - ``aud_ready`` (steady, stalled or random) and the handshake rules
+   * - ``tb/stream_checker.sv``
+     - ``stream_checker``
+     - model streams, channel order, sample delivery, planned lanes
+   * - ``model/vectors.py``
+     - generator
+     - lane samples, expected streams, window trial words, register settings
+
+The generated files are in ``tests/cases`` and are rebuilt with
+``make vectors``. The generator also runs each expected stream against the lane
+plan below and prints how many words fall outside it, which must be zero.
+
+Stimulus
+--------
+
+Every lane sends frame n at ``400 ns + n x 10.4167 us`` plus its own skew of 0
+to 96 word times, so the lanes are tied to one time base while each clock runs
+at its own rate (+100 or -100 ppm, two lanes each in the workload). A frame is
+placed on the first rising edge after its start time. Idles are inserted at
+random (15% while the frame still has room) and, in the lane reset runs, two
+idles also stand between the I and Q word of every lane 0 sample. The first
+frame number is chosen per run, so that the numbers wrap from 255 to 0 near an
+alignment in several runs.
+
+The samples are synthetic AM stations. Channel c has its main station on lane
+``c mod 4``. The other lanes receive it at 0.2, 0.4 and 0.1 of the main level,
+by their distance from the main lane, so the planned lane is always clear, also
+when one lane is inactive. Neighbouring channels sit at alternate slot start
+frequencies (-2.5 and +2.5 kHz), so a lane that slips by one channel loses its
+carrier instead of tracking the neighbour. Two kinds of channel are special:
+
+* climax channels (``c mod 8 = 3``) carry a second station 5 kHz away at 0.7
+  of the main level on every lane, so the main lane holds two offset carriers;
+* equal-level channels (``c mod 16 = 9``) carry station A on the main lane and
+  station B on the next lane. B starts 0.45 dB under A and steps to 0.42 dB
+  over it at frame 12, so without hysteresis the choice would move.
+
+Each run sees only about 30 samples of a channel, so the bench programs fast
+loop gains (``LOOP_GAIN`` 0x00040904) and a lock threshold of 256, below the
+weakest planned carrier (0.4 of the main level). With them the model locks
+every planned carrier within six frames of an alignment.
+
+.. list-table:: Scenarios (rows of ``tests/cases/scenarios.hex``)
+   :header-rows: 1
+
+   * - Scenario
+     - Lanes
+     - Settings
+   * - base
+     - 0xF
+     - fast loop gains, ``LOCK_THRESHOLD`` 256, the rest at reset values
+   * - lane2_off
+     - 0xB
+     - as base, lane 2 disabled
+   * - alternate
+     - 0xF
+     - ``LOCK_THRESHOLD`` 400, ``HYST_MARGIN`` 96, ``LOOP_GAIN`` 0x00040804
+   * - reset_values
+     - 0xF
+     - the model's defaults, used only for the reset-value checks
+
+Checks
+------
+
+Model streams. After a core reset the track words and the selection state are
+known, but the start frame S of the alignment is not visible at the ports. The
+generator therefore writes the expected stream for each candidate S (1 to 8 for
+the first alignment, 12 to 20 after the mid-run core reset). When an epoch
+starts, the checker keeps the candidates within two frames of the newest frame
+whose channel 0 every active lane had delivered, and drops each candidate at
+its first differing word. A word that no candidate matches is a failure. After
+any other realignment the tracks are kept and the model cannot follow, so
+those epochs get property checks only.
+
+Channel order. Words of an epoch carry channels 0, 1, 2 and so on modulo 64.
+A new epoch must start at channel 0, and only when the test case has armed a
+realignment. Gaps are allowed only in the back-pressure run, where they are
+counted against ``CNT_DROP``.
+
+Sample delivery. The checker knows the frame and channel of every word and
+requires that every active lane had delivered that sample, out of reset and
+outside a broken frame, before the word appeared. A set that uses a buffer
+entry the lane never wrote, such as the stale sample of DR-11, fails here.
+
+Planned lanes. Once enabled (six frames into the first epoch), a word with a
+locked carrier must name the planned lane of its channel for the active lanes.
+An equal-level channel must keep the lane it chose six frames into each epoch
+for the rest of that epoch (DR-5). A realignment moves the carrier phase
+against the NCO, and the model itself then re-chooses on these channels, so
+the choice is recorded afresh in every epoch.
+
+Handshake. While ``aud_valid`` is high and ``aud_ready`` low, the word must
+stay. ``aud_valid`` must be low during ``core_rst_n`` and never unknown after
+reset. APB responses must not be unknown, and every access other than
+``TRACK_CMD`` must complete in its first access cycle.
+
+Track window trials (DR-3 and second review, case 4). In the first epoch of
+the registers run, 64 trials each write a distinct word to one track word,
+channel ``9t + 5 mod 64``, lane ``c mod 4`` and slot ``(c / 4) mod 4``. The
+write is issued 0 to 21 pclk cycles after the word two channels ahead of the
+target, so it lands before, during and after the target's set. The word is
+read back after the next set of that channel. The generator provides, for each
+candidate S and frame, the word after the write was taken by both sets, by the
+later set only, and the word if the write had been lost. A lost write, or a
+set that used half of it, fails. Channels under trial are left out of the
+model and lane checks from then on. The bench cannot see the frame cycle in
+which a write lands, so the coverage of all 18 cycles is statistical: the
+pclk steps of 2.8 core cycles and the drifting phase between the clocks spread
+the 64 trials over the frame.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Case
+     - Covers
+   * - ``+test=workload``
+     - skews 0, 96, 40 and 72 words, lanes at +100, +100, -100 and -100 ppm;
+       model streams for every word; a hold of three frames once
+       ``STATUS.drained`` is set; mean core cycles per word over 256 words of
+       the backlog, printed as ``FIGURE set_interval_cycles``; every error
+       counter and ``IRQ_STATUS`` unchanged; under 50,000 core cycles
+     - aligned sets at full load with skew and ppm (job-specific
+       deliverables), DR-4, DR-5, second review case 6, activity for power
+   * - ``+test=lane_reset +lane=N`` (N = 0 to 3)
+     - the reset lane is the last to deliver (96 words of skew); reset in
+       mid-frame, released so that a marker is the first word after it;
+       realignment, planned lanes, audio continues, status and counters
+     - DR-11, lane reset alone with an access in the first cycle after it
+   * - ``+test=core_reset``
+     - alternate settings; core reset for 50 cycles in mid-traffic;
+       ``TRACK_CMD`` in the first pclk cycle after the release must get
+       ``pslverr``; the next epoch must match the model with the alternate
+       settings; two slots of lane 3, channel 11 (climax) must hold carriers
+       at least 2000 frequency units apart
+     - DR-6, second review case 2, core reset alone
+   * - ``+test=apb_reset``
+     - alternate settings; ``presetn`` in mid-traffic with ``pready`` low
+       throughout; ``CTRL`` read in the first cycle after it; every register
+       at its reset value; audio stops and ``STATUS.aligned`` falls; base
+       settings with lanes 0 to 2 then give audio on the planned lanes
+     - DR-6, register-bank reset alone
+   * - ``+test=line_error``
+     - a bad control word on lane 1, a missing frame on lane 2 and a short
+       frame on lane 3, one after another; ``CNT_LINE_ERR``, ``CNT_REALIGN``,
+       ``IRQ_STATUS.line_error``, ``irq`` and its clear
+     - line errors and realignment
+   * - ``+test=backpressure``
+     - ``aud_ready`` low for 40 set times, then random; queue depth, dropped
+       words against ``CNT_DROP``, ``IRQ_STATUS.drop``, ``irq`` with
+       ``IRQ_ENABLE``, write-one-to-clear
+     - output back-pressure
+   * - ``+test=registers``
+     - reset values, read-write fields, read-only and write-one-to-clear
+       registers, ten unmapped addresses, then the 64 window trials
+     - register map, DR-3, second review case 4
+   * - ``+test=lane_down``
+     - lane 2 disabled (model streams), then enabled; lane 1 clock stopped in
+       mid-frame: timeout, ``STATUS.lane_timed_out``, ``irq``, audio on the
+       other lanes; the clock returns and lane 1 rejoins through a
+       realignment
+     - DR-1, second review case 5
+   * - ``+test=run_drop``
+     - five drops of ``CTRL.run_enable``, stepped by 13 ns across a lane 1
+       sample completion, each followed by re-enable, one realignment and
+       the planned-lane check
+     - DR-2
+
+Results
+-------
+
+The runs below are from ``signoff run signoff/faenza_ocr.toml --only
+design,bench`` on a copy of the working tree with this bench entry in
+``design.json``. Both groups passed (bench 21 of 21 items, 16 s including the
+build), with ``bench_set_interval_cycles = 18`` and ``bench_cycles = 48065``.
+The simulation of all twelve runs took 3.7 s. Times are wall-clock seconds of
+each run on its own, on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds
+     - Words
+     - Compared with the model
+     - Epochs
+     - Core cycles
+     - Result
+   * - workload
+     - 0.59
+     - 1873
+     - 1873
+     - 1
+     - 48,065
+     - pass, ``set_interval_cycles`` 18.00
+   * - lane_reset, lane 0
+     - 0.56
+     - 1563
+     - 794
+     - 3
+     - 47,751
+     - pass
+   * - lane_reset, lane 1
+     - 0.58
+     - 1571
+     - 800
+     - 3
+     - 47,751
+     - pass
+   * - lane_reset, lane 2
+     - 0.45
+     - 1577
+     - 806
+     - 3
+     - 47,751
+     - pass
+   * - lane_reset, lane 3
+     - 0.30
+     - 1584
+     - 814
+     - 3
+     - 47,735
+     - pass
+   * - core_reset
+     - 0.26
+     - 1324
+     - 1324
+     - 2
+     - 40,616
+     - pass
+   * - apb_reset
+     - 0.24
+     - 1047
+     - 530
+     - 2
+     - 37,487
+     - pass
+   * - line_error
+     - 0.34
+     - 1515
+     - 436
+     - 7
+     - 56,527
+     - pass
+   * - backpressure
+     - 0.19
+     - 862
+     - 862
+     - 1
+     - 25,815
+     - pass, 8 words queued, 35 dropped and counted
+   * - registers
+     - 0.25
+     - 1408
+     - 814
+     - 1
+     - 37,429
+     - pass, 64 window trials
+   * - lane_down
+     - 0.43
+     - 2231
+     - 642
+     - 5
+     - 74,004
+     - pass, 1 overflow, 1 timeout
+   * - run_drop
+     - 0.41
+     - 1953
+     - 390
+     - 6
+     - 71,084
+     - pass
+
+Every lane reset gave two realignments: one without the reset lane and one
+when it locked again, as the interface description says. In the lane-down run
+the leading buffers overflow once before the timeout. The timeout (5,840
+cycles) equals four frames, the buffer depth, and the leading lane is already
+48 samples ahead, so this follows from the specification's numbers; the bench
+allows one overflow there.
+
+Checks seen to fail
+-------------------
+
+Each check below was run once on a deliberately wrong input in a scratch copy
+and failed as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Wrong input
+     - Result
+   * - model streams and equal-level pairs
+     - ``HYST_MARGIN`` 0 in the base scenario, workload run
+     - word at frame 4, channel 33 differs from the model; channels 41 and 57
+       move between lanes 1 and 2
+   * - window trials
+     - expected trial words replaced by the lost-write words
+     - every read-back flagged
+   * - planned lanes
+     - lane plan rotated by one lane
+     - channel 1 selected lane 1, planned lane 2, and so on
+   * - sample delivery
+     - frame of each word taken one frame late
+     - set of frame 4, channel 0 uses a sample lanes 0 and 1 had not delivered
+   * - channel order
+     - lane reset without an armed realignment
+     - word for channel 0 follows channel 37
+
+During bring-up the delivery check also fired on a bench fault. Delivery
+times were first taken by the checker when it saw the sample index change, and
+Verilator evaluated that process only at the checker's next clock, so a
+sample looked later than the word that used it. The lane driver now stamps the
+time itself.
+
+Open points
+-----------
+
+* A lane that slips by one channel after a run-enable drop (DR-2) can only be
+  caught by the planned-lane check, because the kept track words are unknown
+  to the model. The model shows that this check catches a slip of lanes 1 and
+  3 within four to six frames, lane 2 only sometimes within eight frames, and
+  a slip of lane 0 not within eight frames. The drop is stepped across the
+  sample completion but cannot be placed on an exact lane cycle through the
+  register crossing. DR-2 is therefore weakly covered.
+* The 18 frame cycles of the window trials are covered statistically, because
+  the frame cycle is not visible at the ports.
+* Epochs after a realignment without a core reset get property checks only.
+* ``scan_clk`` is never toggled and ``test_mode`` stays low; scan shift is
+  covered by the project's own scan simulation.

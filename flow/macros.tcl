@@ -1,0 +1,113 @@
+# Elastic buffers and track memories, placed from the core edges
+
+source flow/setup.tcl
+load_stage 2_1_floorplan.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Sizes, in um
+set halo 20.0
+set buffer_channel 100.0
+set track_offset 40.0
+# Room for 220,000 um2 of pipeline cells between the two track memories of a pipeline.
+set track_channel 281.0
+
+proc find_macro {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "macro $name not found"
+  }
+  return $inst
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
+}
+
+# Snap to the site and row grid of the core, away from the nearer core edge so that the halo
+# stays whole, and so that no sliver row is left beside a macro.
+proc place_macro {inst x y orient} {
+  set core [[ord::get_db_block] getCoreArea]
+  set site_width 0.48
+  set row_height 3.78
+  set rows_from_bottom [expr {($y - [to_um [$core yMin]]) / $row_height}]
+  if {$y < [to_um [expr {([$core yMin] + [$core yMax]) / 2}]]} {
+    set rows_from_bottom [expr {ceil($rows_from_bottom - 1e-6)}]
+  } else {
+    set rows_from_bottom [expr {floor($rows_from_bottom + 1e-6)}]
+  }
+  set x [expr {[to_um [$core xMin]] + ceil(($x - [to_um [$core xMin]]) / $site_width - 1e-6) * $site_width}]
+  set y [expr {[to_um [$core yMin]] + $rows_from_bottom * $row_height}]
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+}
+
+set core_left [to_um [$core xMin]]
+set core_bottom [to_um [$core yMin]]
+set core_top [to_um [$core yMax]]
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+# Elastic buffers, west edge
+# Each pair faces its channel: EB0 and EB2 are mirrored so that their pins look north. The inner
+# macro of each pair is placed from the outer one as it landed on the row grid.
+lassign [macro_size [find_macro u_buffer0.u_macro]] buffer_width buffer_height
+set buffer_x [expr {$core_left + $halo}]
+place_macro [find_macro u_buffer0.u_macro] $buffer_x [expr {$core_bottom + $halo}] MX
+set eb1_y [expr {[lindex [box_um [find_macro u_buffer0.u_macro]] 3] + $buffer_channel}]
+place_macro [find_macro u_buffer1.u_macro] $buffer_x $eb1_y R0
+place_macro [find_macro u_buffer3.u_macro] $buffer_x [expr {$core_top - $halo - $buffer_height}] R0
+set eb2_y [expr {[lindex [box_um [find_macro u_buffer3.u_macro]] 1] - $buffer_channel - $buffer_height}]
+place_macro [find_macro u_buffer2.u_macro] $buffer_x $eb2_y MX
+
+# Track memories, one column east of the buffers
+lassign [macro_size [find_macro u_track0.u_macro]] track_width track_height
+set track_x [expr {[lindex [box_um [find_macro u_buffer0.u_macro]] 2] + $track_offset}]
+place_macro [find_macro u_track0.u_macro] $track_x [expr {$core_bottom + $halo}] MX
+set tr1_y [expr {[lindex [box_um [find_macro u_track0.u_macro]] 3] + $track_channel}]
+place_macro [find_macro u_track1.u_macro] $track_x $tr1_y R0
+place_macro [find_macro u_track3.u_macro] $track_x [expr {$core_top - $halo - $track_height}] R0
+set tr2_y [expr {[lindex [box_um [find_macro u_track3.u_macro]] 1] - $track_channel - $track_height}]
+place_macro [find_macro u_track2.u_macro] $track_x $tr2_y MX
+
+# Halos
+# Hard blockages on the three sides without pins keep cells out of the strips along the core edge
+# and between the macro columns, where Metal1 to Metal4 are cut off by the macros.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set lx [$box xMin]
+  set ly [$box yMin]
+  set ux [$box xMax]
+  set uy [$box yMax]
+  set h [um $halo]
+  set sides [list [list [expr {$lx - $h}] [expr {$ly - $h}] $lx [expr {$uy + $h}]] \
+    [list $ux [expr {$ly - $h}] [expr {$ux + $h}] [expr {$uy + $h}]]]
+  if {[$inst getOrient] eq "MX"} {
+    lappend sides [list $lx [expr {$ly - $h}] $ux $ly]
+  } else {
+    lappend sides [list $lx $uy $ux [expr {$uy + $h}]]
+  }
+  foreach side $sides {
+    lassign $side x1 y1 x2 y2
+    set x1 [expr {max($x1, [$core xMin])}]
+    set y1 [expr {max($y1, [$core yMin])}]
+    set x2 [expr {min($x2, [$core xMax])}]
+    set y2 [expr {min($y2, [$core yMax])}]
+    if {$x2 > $x1 && $y2 > $y1} {
+      odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    }
+  }
+}
+
+# Rows under macros and the keep-out
+cut_rows
+
+save_stage 2_2_macros.odb

@@ -1,0 +1,1 @@
+"""Faenza-OCR reference models."""

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# The project's test command: bench and mutants by sign-off, unit benches, the four-state reset
+# check, the flow through placement with its constraint and floorplan checks, and the early
+# sign-off run on the placed database.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${JOBS:-8}"
+config=signoff/faenza_ocr.toml
+log=build/check
+mkdir -p "$log"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "== $name"
+  if "$@" > "$log/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name"
+  fi
+  tail -n 5 "$log/$name.log"
+}
+
+# A sign-off run passes only on its own verdict line.
+signoff_step() {
+  signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+step bench signoff_step $config -j "$jobs" --only lock,design,bench,mutants --out build/signoff/check_bench
+step unit make -C tests/unit
+step xcheck tests/xcheck/run.sh
+step place make place NUM_CORES="$jobs"
+step flow_checks make check_flow NUM_CORES="$jobs"
+step early signoff_step $config -j "$jobs" --early build/flow/3_3_detail_place.odb --out build/signoff/check_early
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,1120 @@
+`timescale 1ns/1ps
+
+// Faenza-OCR top-level testbench; +test= selects the case
+module faenza_ocr_tb;
+
+  // register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] SLOT_ENABLE = 12'h014;
+  localparam logic [11:0] LOCK_THRESHOLD = 12'h018;
+  localparam logic [11:0] HYST_MARGIN = 12'h01C;
+  localparam logic [11:0] LOOP_GAIN = 12'h020;
+  localparam logic [11:0] SLOT_FREQ0 = 12'h024;
+  localparam logic [11:0] TRACK_SEL = 12'h040;
+  localparam logic [11:0] TRACK_WORD0 = 12'h044;
+  localparam logic [11:0] TRACK_WORD1 = 12'h048;
+  localparam logic [11:0] TRACK_CMD = 12'h04C;
+  localparam logic [11:0] CNT_SETS = 12'h080;
+
+  localparam int CNT_LINE_ERR = 1;
+  localparam int CNT_OVERFLOW = 2;
+  localparam int CNT_REALIGN = 3;
+  localparam int CNT_TIMEOUT = 4;
+  localparam int CNT_DROP = 5;
+
+  localparam int CHANNELS = 64;
+  localparam real FRAME_NS = 1.0e6 / 96.0;
+  localparam real SET_NS = FRAME_NS / CHANNELS;
+
+  // scenario numbers of the generated vectors
+  localparam int BASE = 0;
+  localparam int LANE2_OFF = 1;
+  localparam int ALTERNATE = 2;
+  localparam int RESET_VALUES = 3;
+
+  // window trial table: first candidate start frame, first trial frame, frames
+  localparam int WINDOW_CANDIDATE = 2;
+  localparam int WINDOW_FIRST = 6;
+  localparam int WINDOW_FRAMES = 20;
+
+  // clocks
+  real core_period_ns = 7.142;
+  logic core_clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("note: core_clk period %0.3f ns", core_period_ns);
+    end
+  end
+
+  always begin
+    #(core_period_ns / 2.0);
+    core_clk = ~core_clk;
+  end
+
+  always begin
+    #10.0;
+    pclk = ~pclk;
+  end
+
+  int core_cycles;
+  always @(posedge core_clk) core_cycles++;
+
+  // resets
+  logic core_rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic [3:0] lane_rst_n = 4'h0;
+
+  // design ports
+  logic [3:0] lane_clk;
+  logic [15:0] lane_data [4];
+  logic [3:0] lane_ctrl;
+  int delivered [4];
+  real delivered_ns [4];
+  logic [31:0] aud_data;
+  logic aud_valid;
+  logic aud_ready;
+  logic [11:0] paddr;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic irq;
+  logic [7:0] scan_out;
+
+  faenza_ocr dut (
+    .lane_clk0   (lane_clk[0]),
+    .lane_rst_n0 (lane_rst_n[0]),
+    .lane_data0  (lane_data[0]),
+    .lane_ctrl0  (lane_ctrl[0]),
+    .lane_clk1   (lane_clk[1]),
+    .lane_rst_n1 (lane_rst_n[1]),
+    .lane_data1  (lane_data[1]),
+    .lane_ctrl1  (lane_ctrl[1]),
+    .lane_clk2   (lane_clk[2]),
+    .lane_rst_n2 (lane_rst_n[2]),
+    .lane_data2  (lane_data[2]),
+    .lane_ctrl2  (lane_ctrl[2]),
+    .lane_clk3   (lane_clk[3]),
+    .lane_rst_n3 (lane_rst_n[3]),
+    .lane_data3  (lane_data[3]),
+    .lane_ctrl3  (lane_ctrl[3]),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .aud_data    (aud_data),
+    .aud_valid   (aud_valid),
+    .aud_ready   (aud_ready),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .irq         (irq),
+    .scan_clk    (1'b0),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out)
+  );
+
+  // bench units
+  lane_driver u_lane0 (.lane_rst_n(lane_rst_n[0]), .lane_clk(lane_clk[0]), .lane_data(lane_data[0]), .lane_ctrl(lane_ctrl[0]), .delivered(delivered[0]), .delivered_ns(delivered_ns[0]));
+  lane_driver u_lane1 (.lane_rst_n(lane_rst_n[1]), .lane_clk(lane_clk[1]), .lane_data(lane_data[1]), .lane_ctrl(lane_ctrl[1]), .delivered(delivered[1]), .delivered_ns(delivered_ns[1]));
+  lane_driver u_lane2 (.lane_rst_n(lane_rst_n[2]), .lane_clk(lane_clk[2]), .lane_data(lane_data[2]), .lane_ctrl(lane_ctrl[2]), .delivered(delivered[2]), .delivered_ns(delivered_ns[2]));
+  lane_driver u_lane3 (.lane_rst_n(lane_rst_n[3]), .lane_clk(lane_clk[3]), .lane_data(lane_data[3]), .lane_ctrl(lane_ctrl[3]), .delivered(delivered[3]), .delivered_ns(delivered_ns[3]));
+
+  apb_master u_apb (
+    .pclk    (pclk),
+    .paddr   (paddr),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  stream_sink u_sink (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .aud_valid  (aud_valid),
+    .aud_data   (aud_data),
+    .aud_ready  (aud_ready)
+  );
+
+  stream_checker u_check (
+    .core_clk   (core_clk),
+    .aud_valid  (aud_valid),
+    .aud_ready  (aud_ready),
+    .aud_data   (aud_data),
+    .delivered0 (delivered[0]),
+    .delivered1 (delivered[1]),
+    .delivered2 (delivered[2]),
+    .delivered3 (delivered[3]),
+    .delivered_ns (delivered_ns)
+  );
+
+  // generated settings and window trial words
+  logic [31:0] settings [64];
+  logic [63:0] window_trials [4 * WINDOW_FRAMES * CHANNELS * 4];
+
+  initial begin
+    $readmemh("tests/cases/scenarios.hex", settings);
+    $readmemh("tests/cases/window_trials.hex", window_trials);
+  end
+
+  // failures
+  int errors;
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL: %s at %0t", text, $time);
+    errors++;
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_apb.errors + u_sink.errors + u_check.errors;
+  endfunction
+
+  task automatic finish_run();
+    int count;
+
+    count = total_errors();
+    $display("note: %0d words, %0d compared with the model, %0d epochs, %0d core cycles",
+             u_check.words, u_check.exact_words, u_check.epochs, core_cycles);
+    if (count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", count);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  real watchdog_us = 1500.0;
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog after %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  // no unknown APB outputs once the bank is out of reset
+  bit apb_armed;
+
+  always @(negedge pclk) begin
+    if (apb_armed && presetn === 1'b1 && $isunknown({irq, pready, pslverr})) begin
+      fail($sformatf("unknown APB output irq %b pready %b pslverr %b", irq, pready, pslverr));
+    end
+  end
+
+  // register access
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+
+    u_apb.transfer(1'b1, address, data, unused, error, waits);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of %h to %03h gets pslverr", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    int waits;
+
+    u_apb.transfer(1'b0, address, '0, data, error, waits);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of %03h gets pslverr", address));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    logic error;
+    int waits;
+
+    u_apb.transfer(1'b0, address, '0, data, error, waits);
+    if (error !== 1'b0 || (data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: %03h reads %h (pslverr %b), expected %h under mask %h", what, address, data, error, value, mask));
+    end
+    if (waits != 0) begin
+      fail($sformatf("%s: %03h took %0d wait cycles", what, address, waits));
+    end
+  endtask
+
+  task automatic read_counters(output int counts [6]);
+    logic [31:0] data;
+
+    for (int i = 0; i < 6; i++) begin
+      reg_read(CNT_SETS + 12'(4 * i), data);
+      counts[i] = int'(data[15:0]);
+    end
+  endtask
+
+  function automatic int delta(input int start_words, input int after);
+    return (after - start_words + 65536) % 65536;
+  endfunction
+
+  task automatic read_status(output logic [31:0] data);
+    reg_read(STATUS, data);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input real limit_us, input string what);
+    logic [31:0] data;
+    real until_ns;
+
+    until_ns = $realtime + limit_us * 1000.0;
+    forever begin
+      read_status(data);
+      if ((data & mask) == value) begin
+        break;
+      end
+      if ($realtime > until_ns) begin
+        fail($sformatf("%s: STATUS %h after %0.0f us", what, data, limit_us));
+        break;
+      end
+      #200;
+    end
+  endtask
+
+  task automatic wait_index(input int index);
+    while (u_check.epoch_index < index) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_epochs(input int count, input real limit_us, input string what);
+    real until_ns;
+
+    until_ns = $realtime + limit_us * 1000.0;
+    while (u_check.epochs < count) begin
+      @(negedge core_clk);
+      if ($realtime > until_ns) begin
+        fail($sformatf("%s: no alignment within %0.0f us", what, limit_us));
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_audio(input real span_us, input string what);
+    int start_words;
+
+    start_words = u_check.words;
+    #(span_us * 1000.0);
+    if (u_check.words - start_words < int'(span_us * 1000.0 / SET_NS) / 2) begin
+      fail($sformatf("%s: only %0d words in %0.0f us", what, u_check.words - start_words, span_us));
+    end
+  endtask
+
+  // lanes
+  task automatic configure_lanes(input int skew [4], input real ppm [4], input int number);
+    u_lane0.configure(0, ppm[0], skew[0], number, 3.1);
+    u_lane1.configure(1, ppm[1], skew[1], number, 17.9);
+    u_lane2.configure(2, ppm[2], skew[2], number, 29.3);
+    u_lane3.configure(3, ppm[3], skew[3], number, 44.6);
+  endtask
+
+  // scenario settings, in the order the generator writes them
+  task automatic program_scenario(input int scenario);
+    reg_write(SLOT_ENABLE, settings[16 * scenario]);
+    reg_write(LOCK_THRESHOLD, settings[16 * scenario + 1]);
+    reg_write(HYST_MARGIN, settings[16 * scenario + 2]);
+    reg_write(LOOP_GAIN, settings[16 * scenario + 3]);
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_write(SLOT_FREQ0 + 12'(4 * slot), settings[16 * scenario + 4 + slot]);
+    end
+  endtask
+
+  function automatic logic [31:0] run_word(input int lanes, input bit hold = 1'b0);
+    return 32'(lanes << 4) | 32'(hold << 1) | 32'h1;
+  endfunction
+
+  task automatic release_resets();
+    #100;
+    lane_rst_n = 4'hF;
+    #50;
+    core_rst_n = 1'b1;
+    u_sink.armed = 1'b1;
+    #50;
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_armed = 1'b1;
+    wait_status(32'h3, 32'h3, 20.0, "core alive and track clear");
+  endtask
+
+  // resets, settings, run enable and the first aligned word
+  task automatic bring_up(input int scenario, input int lanes);
+    release_resets();
+    if (scenario != RESET_VALUES) begin
+      program_scenario(scenario);
+    end
+    u_check.expect_epoch(scenario, lanes);
+    reg_write(CTRL, run_word(lanes));
+    wait_epochs(1, 80.0, "first alignment");
+  endtask
+
+  // Reset values. LOCK_THRESHOLD and LOOP_GAIN come from the model's own
+  // defaults, written by the generator as the reset-values scenario.
+  task automatic check_reset_values(input string what);
+    expect_register(ID, 32'hFFFF_FFFF, 32'h4F43_0100, what);
+    expect_register(CTRL, 32'h0000_00F3, 32'h0000_00F0, what);
+    expect_register(IRQ_STATUS, 32'h0000_000F, 32'h0, what);
+    expect_register(IRQ_ENABLE, 32'h0000_000F, 32'h1, what);
+    expect_register(SLOT_ENABLE, 32'h0000_FFFF, settings[16 * RESET_VALUES], what);
+    expect_register(LOCK_THRESHOLD, 32'h0000_FFFF, settings[16 * RESET_VALUES + 1], what);
+    expect_register(HYST_MARGIN, 32'h0000_00FF, settings[16 * RESET_VALUES + 2], what);
+    expect_register(LOOP_GAIN, 32'h000F_0F0F, settings[16 * RESET_VALUES + 3], what);
+    for (int slot = 0; slot < 4; slot++) begin
+      expect_register(SLOT_FREQ0 + 12'(4 * slot), 32'h0000_FFFF, settings[16 * RESET_VALUES + 4 + slot], what);
+    end
+    expect_register(TRACK_SEL, 32'h0000_03FF, 32'h0, what);
+    expect_register(TRACK_WORD0, 32'hFFFF_FFFF, 32'h0, what);
+    expect_register(TRACK_WORD1, 32'hFFFF_FFFF, 32'h0, what);
+  endtask
+
+  // track window
+  task automatic track_access(input int lane, input int channel, input int slot, input bit write,
+                              input logic [63:0] word, output logic [63:0] read_word, output logic error);
+    logic [31:0] unused;
+    logic [31:0] high;
+    logic [31:0] low;
+    int waits;
+
+    reg_write(TRACK_SEL, 32'(lane << 8 | channel << 2 | slot));
+    if (write) begin
+      reg_write(TRACK_WORD0, word[63:32]);
+      reg_write(TRACK_WORD1, word[31:0]);
+    end
+    u_apb.transfer(1'b1, TRACK_CMD, write ? 32'h2 : 32'h1, unused, error, waits);
+    read_word = '0;
+    if (!write && error === 1'b0) begin
+      reg_read(TRACK_WORD0, high);
+      reg_read(TRACK_WORD1, low);
+      read_word = {high, low};
+    end
+  endtask
+
+  function automatic int signed16(input logic [15:0] value);
+    return int'($signed(value));
+  endfunction
+
+  //--------------------------------------------------------------------
+  // workload: full load with skew and ppm offsets, hold, throughput
+  task automatic test_workload();
+    int counts [6];
+    int final_counts [6];
+    int first;
+    real interval;
+    real longest;
+    logic [31:0] status;
+
+    configure_lanes('{0, 96, 40, 72}, '{100.0, 100.0, -100.0, -100.0}, 254);
+    bring_up(BASE, 4'hF);
+    read_counters(counts);
+
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+
+    // a hold of three frames may start only when drained
+    wait_index(11 * CHANNELS);
+    wait_status(32'h8, 32'h8, 20.0, "drained start_words hold");
+    reg_write(CTRL, run_word(4'hF, 1'b1));
+    #(3.0 * FRAME_NS);
+    reg_write(CTRL, run_word(4'hF));
+
+    // mean interval over 256 sets of the backlog
+    first = u_check.words + 16;
+    while (u_check.words < first + 257) begin
+      @(negedge core_clk);
+    end
+    interval = (u_check.word_time[first + 256] - u_check.word_time[first]) / 256.0 / core_period_ns;
+    longest = 0.0;
+    for (int i = first; i < first + 256; i++) begin
+      if (u_check.word_time[i + 1] - u_check.word_time[i] > longest) begin
+        longest = u_check.word_time[i + 1] - u_check.word_time[i];
+      end
+    end
+    if (longest > 2.5 * 18.0 * core_period_ns) begin
+      fail($sformatf("backlog ran out during the measurement, gap of %0.1f cycles", longest / core_period_ns));
+    end
+    $display("FIGURE set_interval_cycles %0.2f", interval);
+
+    while (core_cycles < 48000) begin
+      @(negedge core_clk);
+    end
+    read_counters(final_counts);
+    for (int i = CNT_LINE_ERR; i <= CNT_DROP; i++) begin
+      if (final_counts[i] != counts[i]) begin
+        fail($sformatf("counter %0d moved from %0d to %0d under normal load", i, counts[i], final_counts[i]));
+      end
+    end
+    if (delta(counts[0], final_counts[0]) < u_check.words - 64) begin
+      fail($sformatf("CNT_SETS moved by %0d for %0d words", delta(counts[0], final_counts[0]), u_check.words));
+    end
+    read_status(status);
+    if (status[2] !== 1'b1 || status[11:8] !== 4'hF || status[15:12] !== 4'h0) begin
+      fail($sformatf("STATUS %h at the end of the workload", status));
+    end
+    expect_register(IRQ_STATUS, 32'hF, 32'h0, "no events under load");
+    if (u_check.exact_words < 20 * CHANNELS) begin
+      fail($sformatf("only %0d words compared with the model", u_check.exact_words));
+    end
+    if (u_check.unlocked_words != 0) begin
+      fail($sformatf("%0d words without a locked carrier after warm-up", u_check.unlocked_words));
+    end
+    $display("FIGURE cycles %0d", core_cycles);
+  endtask
+
+  //--------------------------------------------------------------------
+  // one lane reset in mid-traffic; the lane is the last one to deliver
+  task automatic test_lane_reset(input int lane);
+    int skew [4];
+    real ppm [4];
+    int counts [6];
+    int final_counts [6];
+    int epochs;
+    logic [31:0] status;
+
+    for (int i = 0; i < 4; i++) begin
+      skew[(lane + 1 + i) % 4] = 30 * i;
+      ppm[i] = (i % 2 == 0) ? 100.0 : -100.0;
+    end
+    skew[lane] = 96;
+    configure_lanes(skew, ppm, 241);
+    u_lane0.split_idles = 2;
+    bring_up(BASE, 4'hF);
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+
+    wait_index(12 * CHANNELS + 20 + 7 * lane);
+    read_counters(counts);
+    epochs = u_check.epochs;
+    u_check.expect_epoch(-1, 4'hF & ~(1 << lane), 2);
+    u_check.other_mask = 4'hF;
+    lane_rst_n[lane] = 1'b0;
+    #1500;
+
+    // release just start_words a marker, so the first word after the reset is one
+    forever begin
+      case (lane)
+        0: @(negedge lane_clk[0]);
+        1: @(negedge lane_clk[1]);
+        2: @(negedge lane_clk[2]);
+        default: @(negedge lane_clk[3]);
+      endcase
+      #1;
+      if ((lane == 0 && u_lane0.word_is_marker) || (lane == 1 && u_lane1.word_is_marker)
+          || (lane == 2 && u_lane2.word_is_marker) || (lane == 3 && u_lane3.word_is_marker)) begin
+        break;
+      end
+    end
+    lane_rst_n[lane] = 1'b1;
+
+    wait_epochs(epochs + 1, 80.0, "realignment after the lane reset");
+    #(10.0 * FRAME_NS);
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio after the lane reset");
+    read_counters(final_counts);
+    if (delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]) < 1 || delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]) > 2) begin
+      fail($sformatf("lane reset gave %0d realignments", delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN])));
+    end
+    if (final_counts[CNT_OVERFLOW] != 0) begin
+      fail("overflow after the lane reset");
+    end
+    read_status(status);
+    if (status[2] !== 1'b1 || status[11:8] !== 4'hF) begin
+      fail($sformatf("STATUS %h after the lane reset", status));
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // core reset in mid-traffic with a non-default configuration
+  task automatic test_core_reset();
+    int epochs;
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    logic [63:0] word;
+    int locked;
+    int low;
+    int high;
+    logic [31:0] status;
+
+    configure_lanes('{0, 50, 96, 20}, '{100.0, -100.0, 100.0, -100.0}, 242);
+    bring_up(ALTERNATE, 4'hF);
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+
+    wait_index(8 * CHANNELS + 33);
+    epochs = u_check.epochs;
+    u_check.lane_check = 1'b0;
+    u_check.expect_epoch(ALTERNATE, 4'hF);
+    core_rst_n = 1'b0;
+    repeat (50) @(posedge core_clk);
+
+    // track access in the first pclk cycle after the release
+    @(negedge pclk);
+    core_rst_n = 1'b1;
+    u_apb.transfer(1'b1, TRACK_CMD, 32'h1, unused, error, waits, 1'b1);
+    if (error !== 1'b1) begin
+      fail("TRACK_CMD right after the core reset does not get pslverr");
+    end
+    u_check.clear_pairs();
+
+    wait_status(32'h3, 32'h3, 20.0, "core alive and track clear after core reset");
+    track_access(0, 0, 0, 1'b0, '0, word, error);
+    if (error !== 1'b0) begin
+      fail("TRACK_CMD after the clear gets pslverr");
+    end
+    wait_epochs(epochs + 1, 80.0, "alignment after the core reset");
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+
+    // both carriers of a climax channel tracked by distinct slots
+    wait_index(10 * CHANNELS);
+    locked = 0;
+    low = 32767;
+    high = -32768;
+    for (int slot = 0; slot < 4; slot++) begin
+      track_access(3, 11, slot, 1'b0, '0, word, error);
+      if (error !== 1'b0) begin
+        fail("track read gets pslverr");
+      end
+      if (word[15:0] > settings[16 * ALTERNATE + 1][15:0]) begin
+        locked++;
+        if (signed16(word[47:32]) < low) low = signed16(word[47:32]);
+        if (signed16(word[47:32]) > high) high = signed16(word[47:32]);
+      end
+    end
+    if (locked < 2 || high - low < 2000) begin
+      fail($sformatf("climax channel 11 on lane 3: %0d slots locked, frequencies %0d to %0d", locked, low, high));
+    end
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio after the core reset");
+    read_status(status);
+    if (status[2] !== 1'b1) begin
+      fail($sformatf("STATUS %h after the core reset", status));
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // register bank reset in mid-traffic
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic error;
+    int waits;
+    int start_words;
+    logic [31:0] status;
+
+    configure_lanes('{20, 0, 96, 60}, '{-100.0, 100.0, -100.0, 100.0}, 100);
+    bring_up(ALTERNATE, 4'hF);
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+    wait_index(8 * CHANNELS + 17);
+
+    // sets in flight may finish on the default settings
+    u_check.candidates.delete();
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (8) begin
+      @(negedge pclk);
+      #1;
+      if (pready !== 1'b0) begin
+        fail($sformatf("pready is %b during presetn", pready));
+      end
+    end
+
+    // read in the first pclk cycle after the release
+    presetn = 1'b1;
+    u_apb.transfer(1'b0, CTRL, '0, data, error, waits, 1'b1);
+    if (error !== 1'b0 || data[7:0] !== 8'hF0) begin
+      fail($sformatf("CTRL right after presetn reads %h, pslverr %b", data, error));
+    end
+    check_reset_values("after presetn");
+
+    // the defaults disable the core
+    #3000;
+    start_words = u_check.words;
+    #(2.0 * FRAME_NS);
+    if (u_check.words != start_words) begin
+      fail($sformatf("%0d words after presetn disabled the core", u_check.words - start_words));
+    end
+    read_status(status);
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("still aligned after presetn, STATUS %h", status));
+    end
+
+    // new settings, three lanes
+    u_check.expect_epoch(-1, 4'h7);
+    program_scenario(BASE);
+    reg_write(CTRL, run_word(4'h7));
+    wait_epochs(2, 80.0, "alignment after presetn");
+    #(6.0 * FRAME_NS);
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio after presetn");
+  endtask
+
+  //--------------------------------------------------------------------
+  // line errors on three lanes, one after another
+  task automatic test_line_error();
+    int counts [6];
+    int final_counts [6];
+    int epochs;
+    int frame;
+
+    configure_lanes('{96, 10, 50, 80}, '{100.0, -100.0, -100.0, 100.0}, 7);
+    bring_up(BASE, 4'hF);
+    reg_write(IRQ_ENABLE, 32'h2);
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+
+    for (int fault = 0; fault < 3; fault++) begin
+      wait_index(4 * CHANNELS);
+      read_counters(counts);
+      epochs = u_check.epochs;
+      u_check.expect_epoch(-1, 4'hF, 2);
+      case (fault)
+        0: u_lane1.bad_control_frame = u_lane1.frame + 1;
+        1: u_lane2.dropped_frame = u_lane2.frame + 1;
+        default: u_lane3.short_frame = u_lane3.frame + 1;
+      endcase
+      wait_epochs(epochs + 1, 80.0, "realignment after a line error");
+      wait_index(2 * CHANNELS);
+      read_counters(final_counts);
+      if (delta(counts[CNT_LINE_ERR], final_counts[CNT_LINE_ERR]) < 1) begin
+        fail($sformatf("line error %0d not counted", fault));
+      end
+      if (delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]) < 1) begin
+        fail($sformatf("line error %0d gave no realignment count", fault));
+      end
+      if (final_counts[CNT_OVERFLOW] != 0) begin
+        fail("overflow after a line error");
+      end
+      expect_register(IRQ_STATUS, 32'h2, 32'h2, "line error flag");
+      if (irq !== 1'b1) begin
+        fail("irq low with a line error enabled");
+      end
+      reg_write(IRQ_STATUS, 32'h2);
+      expect_register(IRQ_STATUS, 32'h2, 32'h0, "line error flag cleared");
+      #100;
+      if (irq !== 1'b0) begin
+        fail("irq high after clearing the line error");
+      end
+    end
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio after the line errors");
+  endtask
+
+  //--------------------------------------------------------------------
+  // output back-pressure: queue fill, drops, their count and flag
+  task automatic test_backpressure();
+    int counts [6];
+    int final_counts [6];
+    int first;
+    int gap_at;
+    int queued;
+
+    configure_lanes('{0, 96, 40, 72}, '{100.0, 100.0, -100.0, -100.0}, 30);
+    bring_up(BASE, 4'hF);
+    reg_write(IRQ_ENABLE, 32'h8);
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+
+    wait_index(8 * CHANNELS);
+    read_counters(counts);
+    u_check.gaps_allowed = 1'b1;
+    first = u_check.words;
+    u_sink.ready_level = 1'b0;
+    #(40.0 * SET_NS);
+    u_sink.ready_level = 1'b1;
+    while (u_check.gap_words == 0) begin
+      @(negedge core_clk);
+    end
+    gap_at = u_check.words - 1;
+    queued = gap_at - first;
+    $display("note: %0d words queued, %0d dropped", queued, u_check.gap_words);
+    if (queued < 8 || queued > 9) begin
+      fail($sformatf("%0d words came out of the queue after the stall", queued));
+    end
+    #2000;
+    read_counters(final_counts);
+    if (delta(counts[CNT_DROP], final_counts[CNT_DROP]) != u_check.gap_words) begin
+      fail($sformatf("CNT_DROP moved by %0d, %0d words missing", delta(counts[CNT_DROP], final_counts[CNT_DROP]), u_check.gap_words));
+    end
+    if (delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]) != 0 || final_counts[CNT_OVERFLOW] != 0) begin
+      fail("back-pressure caused a realignment or overflow");
+    end
+    expect_register(IRQ_STATUS, 32'hF, 32'h8, "drop flag");
+    if (irq !== 1'b1) begin
+      fail("irq low with the drop flag enabled");
+    end
+    reg_write(IRQ_ENABLE, 32'h0);
+    #100;
+    if (irq !== 1'b0) begin
+      fail("irq high with no flag enabled");
+    end
+    reg_write(IRQ_STATUS, 32'h0);
+    expect_register(IRQ_STATUS, 32'hF, 32'h8, "drop flag after writing 0");
+    reg_write(IRQ_STATUS, 32'h8);
+    expect_register(IRQ_STATUS, 32'hF, 32'h0, "drop flag after writing 1");
+    reg_write(IRQ_ENABLE, 32'h8);
+    #100;
+    if (irq !== 1'b0) begin
+      fail("irq high after clearing the drop flag");
+    end
+
+    // random ready at well over the set rate drops nothing
+    u_sink.toggling = 1'b1;
+    #(3.0 * FRAME_NS);
+    u_sink.toggling = 1'b0;
+    read_counters(counts);
+    if (delta(final_counts[CNT_DROP], counts[CNT_DROP]) != 0) begin
+      fail("words dropped with aud_ready toggling");
+    end
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio after back-pressure");
+  endtask
+
+  //--------------------------------------------------------------------
+  // register map, then track window writes at every offset of a set
+  task automatic test_registers();
+    logic [31:0] data;
+    logic error;
+    int waits;
+    logic [11:0] unmapped [10] = '{12'h034, 12'h038, 12'h03C, 12'h050, 12'h07C, 12'h098, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+
+    configure_lanes('{0, 96, 40, 72}, '{100.0, -100.0, 100.0, -100.0}, 180);
+    release_resets();
+    check_reset_values("reset");
+    expect_register(STATUS, 32'h0000_FF03, 32'h0000_0003, "STATUS after reset");
+    for (int i = 0; i < 6; i++) begin
+      expect_register(CNT_SETS + 12'(4 * i), 32'hFFFF, 32'h0, "counter after reset");
+    end
+
+    // read-write fields
+    reg_write(SLOT_ENABLE, 32'hFFFF_FFFF);
+    expect_register(SLOT_ENABLE, 32'h0000_FFFF, 32'hFFFF, "SLOT_ENABLE ones");
+    reg_write(SLOT_ENABLE, 32'h0000_A5C3);
+    expect_register(SLOT_ENABLE, 32'h0000_FFFF, 32'hA5C3, "SLOT_ENABLE pattern");
+    reg_write(LOCK_THRESHOLD, 32'hFFFF_5A3C);
+    expect_register(LOCK_THRESHOLD, 32'h0000_FFFF, 32'h5A3C, "LOCK_THRESHOLD");
+    reg_write(HYST_MARGIN, 32'hFFFF_FF96);
+    expect_register(HYST_MARGIN, 32'h0000_00FF, 32'h96, "HYST_MARGIN");
+    reg_write(LOOP_GAIN, 32'hFFFF_FFFF);
+    expect_register(LOOP_GAIN, 32'h000F_0F0F, 32'h000F_0F0F, "LOOP_GAIN ones");
+    reg_write(LOOP_GAIN, 32'h0005_0906);
+    expect_register(LOOP_GAIN, 32'h000F_0F0F, 32'h0005_0906, "LOOP_GAIN pattern");
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_write(SLOT_FREQ0 + 12'(4 * slot), 32'h0000_1111 * (slot + 3));
+      expect_register(SLOT_FREQ0 + 12'(4 * slot), 32'h0000_FFFF, 32'h0000_1111 * (slot + 3), "SLOT_FREQ");
+    end
+    reg_write(TRACK_SEL, 32'hFFFF_FFFF);
+    expect_register(TRACK_SEL, 32'h0000_03FF, 32'h3FF, "TRACK_SEL");
+    reg_write(TRACK_WORD0, 32'hDEAD_BEEF);
+    expect_register(TRACK_WORD0, 32'hFFFF_FFFF, 32'hDEAD_BEEF, "TRACK_WORD0");
+    reg_write(TRACK_WORD1, 32'h0123_4567);
+    expect_register(TRACK_WORD1, 32'hFFFF_FFFF, 32'h0123_4567, "TRACK_WORD1");
+    reg_write(CTRL, 32'h0000_00A2);
+    expect_register(CTRL, 32'h0000_00F3, 32'h0000_00A2, "CTRL");
+    reg_write(IRQ_ENABLE, 32'h0000_000F);
+    expect_register(IRQ_ENABLE, 32'h0000_000F, 32'hF, "IRQ_ENABLE");
+
+    // read-only and write-one-to-clear
+    reg_write(ID, 32'h0);
+    expect_register(ID, 32'hFFFF_FFFF, 32'h4F43_0100, "ID after a write");
+    reg_write(CNT_SETS + 12'(4 * CNT_DROP), 32'hFFFF);
+    expect_register(CNT_SETS + 12'(4 * CNT_DROP), 32'hFFFF, 32'h0, "counter after a write");
+    reg_write(IRQ_STATUS, 32'hF);
+    expect_register(IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after writing ones");
+    if (irq !== 1'b0) begin
+      fail("irq high with no event");
+    end
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      u_apb.transfer(1'b0, unmapped[i], '0, data, error, waits);
+      if (error !== 1'b1 || data !== 32'h0) begin
+        fail($sformatf("read of unmapped %03h gives %h, pslverr %b", unmapped[i], data, error));
+      end
+      u_apb.transfer(1'b1, unmapped[i], 32'hFFFF_FFFF, data, error, waits);
+      if (error !== 1'b1) begin
+        fail($sformatf("write to unmapped %03h gets no pslverr", unmapped[i]));
+      end
+    end
+
+    // normal settings again, and traffic
+    reg_write(CTRL, 32'h0000_00F0);
+    reg_write(IRQ_ENABLE, 32'h1);
+    program_scenario(BASE);
+    u_check.expect_epoch(BASE, 4'hF);
+    reg_write(CTRL, run_word(4'hF));
+    wait_epochs(1, 80.0, "first alignment");
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+    window_trials_run();
+  endtask
+
+  // Each trial writes one track word while the sets run, at a pclk offset
+  // after the word two channels ahead of its own, and reads it back after
+  // the next set of that channel. The read must show the word taken by
+  // that set alone, or by the set start_words it as well when the write landed
+  // ahead of it; a lost or half-used write gives neither.
+  typedef struct {
+    int channel;
+    int frame;
+  } trial_t;
+
+  task automatic window_trials_run();
+    trial_t pending [$];
+    int start;
+    int channel;
+    int target;
+    int last;
+    int index;
+    int frame;
+    int skipped;
+    logic [63:0] word;
+    logic error;
+
+    if (u_check.candidates.size() != 1) begin
+      fail($sformatf("%0d model streams still match, window trials need one", u_check.candidates.size()));
+      return;
+    end
+    start = u_check.candidate_start;
+    if (start < WINDOW_CANDIDATE || start >= WINDOW_CANDIDATE + 4) begin
+      fail($sformatf("no window trial words for start frame %0d", start));
+      return;
+    end
+    skipped = 0;
+
+    for (int trial = 0; trial < 64; trial++) begin
+      channel = (9 * trial + 5) % CHANNELS;
+      target = (channel + CHANNELS - 2) % CHANNELS;
+
+      // read-backs that are due go first
+      last = u_check.words;
+      while (!(u_check.words > last && u_check.last_channel == target)) begin
+        if (pending.size() > 0 && u_check.epoch_index >= trial_due(pending[0], start)) begin
+          service_trials(pending, start, 1'b0);
+          last = u_check.words;
+        end else begin
+          @(negedge core_clk);
+        end
+      end
+      repeat (trial % 22) @(negedge pclk);
+
+      index = u_check.epoch_index;
+      index += (channel - index % CHANNELS + CHANNELS) % CHANNELS;
+      frame = start + index / CHANNELS;
+      if (frame - start < WINDOW_FIRST || frame - start >= WINDOW_FIRST + WINDOW_FRAMES) begin
+        skipped++;
+        continue;
+      end
+      u_check.tainted[channel] = 1'b1;
+      track_access(channel % 4, channel, (channel / 4) % 4, 1'b1, trial_word(start, frame, channel, 3), word, error);
+      if (error !== 1'b0) begin
+        fail($sformatf("track window write to channel %0d gets pslverr", channel));
+      end
+      pending.push_back('{channel, frame});
+    end
+    service_trials(pending, start, 1'b1);
+    if (skipped > 8) begin
+      fail($sformatf("%0d window trials fell outside the generated frames", skipped));
+    end
+    $display("note: %0d window trials, %0d skipped", 64 - skipped, skipped);
+  endtask
+
+  function automatic logic [63:0] trial_word(input int start, input int frame, input int channel, input int outcome);
+    int row;
+
+    row = ((start - WINDOW_CANDIDATE) * WINDOW_FRAMES + frame - start - WINDOW_FIRST) * CHANNELS + channel;
+    return window_trials[row * 4 + outcome];
+  endfunction
+
+  function automatic int trial_due(input trial_t trial, input int start);
+    return (trial.frame + 1 - start) * CHANNELS + trial.channel + 3;
+  endfunction
+
+  task automatic service_trials(ref trial_t pending [$], input int start, input bit drain);
+    trial_t trial;
+    int due;
+    logic [63:0] word;
+    logic error;
+
+    while (pending.size() > 0) begin
+      trial = pending[0];
+      due = trial_due(trial, start);
+      if (u_check.epoch_index < due) begin
+        if (!drain) begin
+          return;
+        end
+        wait_index(due);
+      end
+      void'(pending.pop_front());
+      if (u_check.epoch_index >= due + CHANNELS - 8) begin
+        fail($sformatf("window trial on channel %0d read back too late", trial.channel));
+        continue;
+      end
+      track_access(trial.channel % 4, trial.channel, (trial.channel / 4) % 4, 1'b0, '0, word, error);
+      if (error !== 1'b0) begin
+        fail($sformatf("track window read of channel %0d gets pslverr", trial.channel));
+      end else if (word === trial_word(start, trial.frame, trial.channel, 2)) begin
+        fail($sformatf("window write to channel %0d in frame %0d was lost: %h", trial.channel, trial.frame, word));
+      end else if (word !== trial_word(start, trial.frame, trial.channel, 0) && word !== trial_word(start, trial.frame, trial.channel, 1)) begin
+        fail($sformatf("window write to channel %0d in frame %0d reads back %h, expected %h or %h", trial.channel, trial.frame, word,
+                       trial_word(start, trial.frame, trial.channel, 0), trial_word(start, trial.frame, trial.channel, 1)));
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // a disabled lane, then a lane clock that stops and comes back
+  task automatic test_lane_down();
+    int counts [6];
+    int final_counts [6];
+    int epochs;
+    logic [31:0] status;
+
+    configure_lanes('{0, 96, 48, 24}, '{100.0, -100.0, 100.0, -100.0}, 244);
+    bring_up(LANE2_OFF, 4'hB);
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+    wait_index(10 * CHANNELS);
+
+    // lane 2 joins
+    epochs = u_check.epochs;
+    u_check.lane_check = 1'b0;
+    u_check.expect_epoch(-1, 4'hF);
+    reg_write(CTRL, run_word(4'hF));
+    wait_epochs(epochs + 1, 80.0, "alignment with lane 2 enabled");
+
+    // lane 2 starts from cleared tracks and must outgrow the kept carriers
+    wait_index(16 * CHANNELS);
+    u_check.lane_check = 1'b1;
+    wait_index(18 * CHANNELS);
+
+    // lane 1 clock stops in the middle of a frame
+    read_counters(counts);
+    epochs = u_check.epochs;
+    u_check.expect_epoch(-1, 4'hD);
+    while (!(u_lane1.in_frame && u_lane1.position >= 64)) begin
+      @(negedge core_clk);
+    end
+    u_lane1.clock_on = 1'b0;
+    wait_status(32'h0000_F000, 32'h0000_2000, 6.0 * FRAME_NS / 1000.0, "lane 1 timeout");
+    if (irq !== 1'b1) begin
+      fail("irq low after the lane timeout");
+    end
+    expect_register(IRQ_STATUS, 32'h1, 32'h1, "timeout flag");
+    wait_epochs(epochs + 1, 80.0, "alignment without lane 1");
+    read_counters(final_counts);
+    if (delta(counts[CNT_TIMEOUT], final_counts[CNT_TIMEOUT]) != 1) begin
+      fail($sformatf("CNT_TIMEOUT moved by %0d", delta(counts[CNT_TIMEOUT], final_counts[CNT_TIMEOUT])));
+    end
+    expect_audio(3.0 * FRAME_NS / 1000.0, "audio without lane 1");
+
+    // the clock returns; the lane rejoins only through a realignment
+    epochs = u_check.epochs;
+    u_check.expect_epoch(-1, 4'hF, 2);
+    u_check.other_mask = 4'hD;
+    u_lane1.clock_on = 1'b1;
+    wait_epochs(epochs + 1, 120.0, "alignment with lane 1 back");
+    wait_status(32'h0000_FF04, 32'h0000_0F04, 10.0 * FRAME_NS / 1000.0, "lane 1 back");
+    reg_write(IRQ_STATUS, 32'h1);
+    #100;
+    if (irq !== 1'b0) begin
+      fail("irq high after clearing the timeout");
+    end
+    expect_audio(4.0 * FRAME_NS / 1000.0, "audio with lane 1 back");
+    // The timeout is four frames, so the leading buffers may overflow once
+    // before it; the overflow realigns and the timeout follows.
+    read_counters(final_counts);
+    $display("note: %0d overflows, %0d timeouts, %0d realignments while lane 1 was down",
+             delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW]), delta(counts[CNT_TIMEOUT], final_counts[CNT_TIMEOUT]),
+             delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]));
+    if (delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW]) > 1) begin
+      fail($sformatf("%0d overflows in the lane-down run", delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW])));
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // run_enable dropped near a sample completion, then enabled again
+  task automatic test_run_drop();
+    int counts [6];
+    int final_counts [6];
+    int epochs;
+
+    configure_lanes('{0, 96, 40, 72}, '{-100.0, 100.0, 100.0, -100.0}, 60);
+    bring_up(BASE, 4'hF);
+    wait_index(6 * CHANNELS);
+    u_check.lane_check = 1'b1;
+
+    for (int round = 0; round < 5; round++) begin
+      wait_index(4 * CHANNELS);
+      read_counters(counts);
+      epochs = u_check.epochs;
+      u_check.expect_epoch(-1, 4'hF);
+
+      // lane 1 is the last to deliver; step the drop across its sample time
+      while (u_lane1.word_sample < 0) begin
+        @(posedge lane_clk[1]);
+      end
+      #(round * 13.0);
+      reg_write(CTRL, 32'h0000_00F0);
+      #2000;
+      reg_write(CTRL, run_word(4'hF));
+      wait_epochs(epochs + 1, 80.0, "alignment after run_enable");
+      read_counters(final_counts);
+      if (delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]) != 1) begin
+        fail($sformatf("run_enable drop gave %0d realignments", delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN])));
+      end
+    end
+    wait_index(8 * CHANNELS);
+    read_counters(final_counts);
+    if (final_counts[CNT_OVERFLOW] != 0 || final_counts[CNT_LINE_ERR] != 0) begin
+      fail("overflow or line error in the run_enable run");
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  initial begin
+    string test;
+    int lane;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("lane=%d", lane)) begin
+      lane = 0;
+    end
+    $display("note: test %s", test);
+    case (test)
+      "workload": begin
+        watchdog_us = 420.0;
+        test_workload();
+      end
+      "lane_reset": test_lane_reset(lane);
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "line_error": test_line_error();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "lane_down": test_lane_down();
+      "run_drop": test_run_drop();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
