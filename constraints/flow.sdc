@@ -15,8 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # hold repair covers the shift paths. The sign-off modes hold them by case analysis instead.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-unset_path_exceptions -from [get_ports scan_in*]
-unset_path_exceptions -to [get_ports scan_out*]
 
 # Clock muxes
 # scan_clk and the domain clocks meet only behind the clock muxes, which pass one or the other.

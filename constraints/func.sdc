@@ -60,9 +60,12 @@ set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # Scan ports
-# The chains carry no functional data, and shift mode times them against scan_clk.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains carry nothing in this mode, where scan_en holds every flop on its D input. The ports
+# still get the core ports' budget, so that every port of the block is constrained in both modes.
+set_input_delay {*}$core_outside -max 3.2 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 3.2 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # Scan lockup latches
 # A lockup latch opens on the low phase of the domain that feeds it, after the bit has settled, so

@@ -33,7 +33,7 @@ signoff_step() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-step bench signoff_step $config -j "$jobs" --only lock,design,bench,mutants --out build/signoff/check_bench
+step bench signoff_step $config -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/check_bench
 step unit make -C tests/unit
 step xcheck tests/xcheck/run.sh
 step place make place NUM_CORES="$jobs"
