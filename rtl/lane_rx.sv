@@ -237,7 +237,12 @@ module lane_rx (
       pending_error <= 1'b0;
       pending_overflow <= 1'b0;
       report_req <= 1'b0;
-      report_data <= '{overflow: 1'b0, line_error: 1'b0, run_seen: 1'b0, stopped: 1'b1, locked: 1'b0, frame: 8'h00};
+      report_data.overflow <= 1'b0;
+      report_data.line_error <= 1'b0;
+      report_data.run_seen <= 1'b0;
+      report_data.stopped <= 1'b1;
+      report_data.locked <= 1'b0;
+      report_data.frame <= 8'h00;
     end else if (report_send) begin
       pending_first <= 1'b0;
       pending_marker <= is_marker;

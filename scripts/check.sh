@@ -36,6 +36,8 @@ signoff_step() {
 step bench signoff_step $config -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/check_bench
 step unit make -C tests/unit
 step xcheck tests/xcheck/run.sh
+# The same check must fail when the core is never reset.
+step xcheck_bad_input bash -c '! vvp -n build/xcheck/xcheck.vvp +skip_reset=core | grep -q "^XCHECK PASS"'
 step place make place NUM_CORES="$jobs"
 step flow_checks make check_flow NUM_CORES="$jobs"
 step early signoff_step $config -j "$jobs" --early build/flow/3_3_detail_place.odb --out build/signoff/check_early

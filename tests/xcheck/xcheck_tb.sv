@@ -6,9 +6,9 @@ module xcheck_tb;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
   logic [3:0] lane_clk = 4'b0;
-  logic core_rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic [3:0] lane_rst_n = 4'b0;
+  logic core_rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic [3:0] lane_rst_n = 4'hF;
   logic [15:0] lane_data = 16'h1C00;
   logic aud_ready = 1'b1;
   logic [11:0] paddr = 12'h000;
@@ -46,13 +46,17 @@ module xcheck_tb;
     .scan_clk (scan_clk), .test_mode (1'b0), .scan_en (1'b0), .scan_in (8'h00), .scan_out (scan_out)
   );
 
-  // reset, with one domain left out on request
+  // reset pulse, with one domain left out on request
   initial begin
     if (!$value$plusargs("skip_reset=%s", skipped)) skipped = "none";
-    #200;
-    if (skipped != "core") core_rst_n = 1'b1;
-    if (skipped != "apb") presetn = 1'b1;
-    if (skipped != "lane") lane_rst_n = 4'hF;
+    #20;
+    if (skipped != "core") core_rst_n = 1'b0;
+    if (skipped != "apb") presetn = 1'b0;
+    if (skipped != "lane") lane_rst_n = 4'h0;
+    #180;
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    lane_rst_n = 4'hF;
   end
 
   // control outputs after every domain has had ten cycles out of reset
