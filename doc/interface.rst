@@ -186,7 +186,9 @@ lane clock) times out. It leaves the active lanes, ``STATUS.lane_timed_out``
 shows it, ``CNT_TIMEOUT`` counts it and ``IRQ_STATUS.timeout`` is set, which
 raises ``irq`` with the reset value of ``IRQ_ENABLE``. The other lanes go on
 after a realignment. When the lane's clock and markers come back, it locks
-again and rejoins through another realignment.
+again and rejoins through another realignment. When a lane clock stops, the
+other lanes' buffers fill in about 3.3 frames at 96 words of skew, before the
+timeout, so one overflow and one realignment come first.
 
 Audio stream
 ------------
@@ -208,25 +210,54 @@ Audio stream
 ``aud_valid`` stays high until ``aud_ready`` takes the word, and the word does
 not change meanwhile. Words wait in an eight-entry queue. When the queue is
 full, a new word is dropped, ``CNT_DROP`` counts it and
-``IRQ_STATUS.drop`` is set. The block never stalls its lanes. ``aud_valid`` is
+``IRQ_STATUS.drop`` is set. A full queue still keeps a new word when the
+oldest one leaves in the same cycle. A set in which every slot is disabled
+sends no word. The block never stalls its lanes. ``aud_valid`` is
 low while the core is in reset.
 
 Registers
 ---------
 
-The register bank is an APB3 slave on ``pclk``, with a 12-bit word address.
-Every access completes with ``pready`` high in its first access cycle, except
-a write to ``TRACK_CMD``. An access to an unmapped address gets ``pslverr``
-and reads 0. Writes to read-only registers are ignored.
+The register bank is an APB3 slave on ``pclk``. It holds the configuration, shows a
+snapshot of the core's status and counters, and gives software a window into the four
+track memories. Its core-domain half (``core_regs``) keeps the core's own copy of the
+configuration, counts events and passes window requests to the scheduler.
+
+Three four-phase handshakes cross between ``pclk`` and ``core_clk``: the configuration
+(pclk to core), the status snapshot (core to pclk) and the track window (pclk to core,
+with read data coming back). Every request and acknowledge passes a two-stage
+``sync_bits``. A payload register has no reset and is loaded only while its request and
+the returned acknowledge are both low, and the receiving side takes the payload only
+after it has seen the request. A reset of either domain can therefore withdraw a request,
+but it can never change data that has been offered or start a transfer of its own.
+
+APB transfers
+~~~~~~~~~~~~~
+
+Responses come from flops, so an ordinary read or write completes with no wait state
+(setup phase, then an access phase with ``pready`` high). Every address is a 32-bit word.
+The full 12-bit ``paddr`` is decoded, so an address that is not in the map, including one
+that is not word aligned, gets ``pslverr`` and reads as 0. A write to a read-only register
+is ignored and completes without error. Writes take effect at the end of the access phase.
+
+A write of 1 or 2 to ``TRACK_CMD`` holds ``pready`` low until the core has done the
+access. All other transfers complete at once. While ``presetn`` is asserted, ``pready``,
+``pslverr`` and ``irq`` are low and no transfer completes. A transfer that is pending when
+the reset ends completes normally, and a setup phase in the first cycle after the reset
+is accepted.
+
+Register map
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 20 8 14 48
 
    * - Address
      - Name
      - Access
      - Reset
-     - Fields
+     - Contents
    * - 0x000
      - ``ID``
      - RO
@@ -236,19 +267,17 @@ and reads 0. Writes to read-only registers are ignored.
      - ``CTRL``
      - RW
      - 0x000000F0
-     - [0] run_enable, [1] hold, [7:4] lane_enable
+     - [0] ``run_enable``, [1] ``hold``, [7:4] ``lane_enable``
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
-     - [0] core_alive, [1] clear_done, [2] aligned, [3] drained,
-       [4] config_busy, [5] track_busy, [11:8] lane_locked,
-       [15:12] lane_timed_out
+     - see below
+     - core state, see the table below
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
-     - 0
-     - [0] timeout, [1] line_error, [2] overflow, [3] drop
+     - 0x0
+     - [0] lane timeout, [1] line error, [2] overflow, [3] audio drop
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -258,172 +287,288 @@ and reads 0. Writes to read-only registers are ignored.
      - ``SLOT_ENABLE``
      - RW
      - 0xFFFF
-     - bit 4 x lane + slot
+     - [15:0] one bit per context, bit 4 x lane + slot
    * - 0x018
      - ``LOCK_THRESHOLD``
      - RW
-     - see the selection chapter
-     - [15:0] carrier amplitude above which a slot counts as locked
+     - 0x0400
+     - [15:0] amplitude above which an enabled slot counts as locked
    * - 0x01C
      - ``HYST_MARGIN``
      - RW
      - 48
-     - [7:0] margin over the kept carrier's amplitude, in 1/256 (48 is 1.49 dB)
+     - [7:0] selection margin as a fraction of the kept amplitude, in 1/256 (48 is 1.49 dB)
    * - 0x020
      - ``LOOP_GAIN``
      - RW
-     - see the datapath chapter
-     - [3:0] kp_shift, [11:8] ki_shift, [19:16] ka_shift
-   * - 0x024 to 0x030
-     - ``SLOT_FREQ0`` to ``SLOT_FREQ3``
+     - 0x00080A07
+     - [3:0] ``kp_shift``, [11:8] ``ki_shift``, [19:16] ``ka_shift``
+   * - 0x024
+     - ``SLOT_FREQ0``
      - RW
-     - -5120, -1707, 1707, 5120
-     - [15:0] signed start frequency of the slot after a core reset, 65536 x f / 96 kHz
+     - 0xEC00 (-5120)
+     - [15:0] start frequency of slot 0, signed, 65536 x f / 96 kHz
+   * - 0x028
+     - ``SLOT_FREQ1``
+     - RW
+     - 0xF955 (-1707)
+     - [15:0] slot 1, as above
+   * - 0x02C
+     - ``SLOT_FREQ2``
+     - RW
+     - 0x06AB (1707)
+     - [15:0] slot 2, as above
+   * - 0x030
+     - ``SLOT_FREQ3``
+     - RW
+     - 0x1400 (5120)
+     - [15:0] slot 3, as above
    * - 0x040
      - ``TRACK_SEL``
      - RW
-     - 0
+     - 0x0
      - [1:0] slot, [7:2] channel, [9:8] lane
    * - 0x044
      - ``TRACK_WORD0``
      - RW
-     - 0
+     - 0x0
      - [31:16] phase, [15:0] frequency
    * - 0x048
      - ``TRACK_WORD1``
      - RW
-     - 0
+     - 0x0
      - [31:16] frequency fraction (low half of the loop integrator), [15:0] amplitude
    * - 0x04C
      - ``TRACK_CMD``
      - WO
-     -
-     - write 1 reads the selected track word into ``TRACK_WORD0`` and
-       ``TRACK_WORD1``, write 2 writes them to it
+     - reads 0
+     - [1:0] command: 1 reads the selected track word into ``TRACK_WORD0/1``, 2 writes it
+       from them, 0 and 3 do nothing
    * - 0x080
      - ``CNT_SETS``
      - RO
      - 0
-     - [15:0] sample sets processed, wraps
+     - [15:0] sample sets started
    * - 0x084
      - ``CNT_LINE_ERR``
      - RO
      - 0
-     - [15:0] line errors, wraps
+     - [15:0] line errors
    * - 0x088
      - ``CNT_OVERFLOW``
      - RO
      - 0
-     - [15:0] buffer overflows, wraps
+     - [15:0] buffer overflows
    * - 0x08C
      - ``CNT_REALIGN``
      - RO
      - 0
-     - [15:0] realignments, wraps
+     - [15:0] realignments
    * - 0x090
      - ``CNT_TIMEOUT``
      - RO
      - 0
-     - [15:0] lane timeouts, wraps
+     - [15:0] lane timeouts
    * - 0x094
      - ``CNT_DROP``
      - RO
      - 0
-     - [15:0] audio words dropped, wraps
+     - [15:0] audio words dropped at a full queue
 
-``STATUS`` and the counters are a snapshot that the core sends continuously.
-They are at most about 20 pclk cycles old. ``irq`` is the OR of
-``IRQ_STATUS`` and ``IRQ_ENABLE``. An ``IRQ_STATUS`` bit is set when its
-counter changes between two snapshots, and a write of 1 clears it.
+Bits that are not listed read as 0 and ignore writes. ``LOCK_THRESHOLD`` and
+``LOOP_GAIN`` take their reset values from parameters of ``apb_regs``, whose defaults are
+the values above and match the reference model.
 
-Configuration takes effect in the core as a whole. Any write that changes
-``CTRL``, ``SLOT_ENABLE``, ``LOCK_THRESHOLD``, ``HYST_MARGIN``, ``LOOP_GAIN`` or
-``SLOT_FREQ0`` to ``SLOT_FREQ3`` starts a transfer of the whole configuration,
-and ``STATUS.config_busy`` is set until the core has it. Writes that arrive
-during a transfer are merged into the next one, so the core always runs on a
-configuration that the registers held at some moment, never on a mixture.
+The counters are 16 bits wide, wrap, and are cleared by a core reset. They are counted in
+the core domain and read as of the last status snapshot.
 
-Hold
-----
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 10 20 70
 
-``CTRL.hold`` stops the scheduler from starting sets while the lanes keep
-writing. Software uses it to change track words or configuration as one step.
-A hold may last at most three frames (31 us) and may start only when
-``STATUS.drained`` is set, which shows that at the last frame start no set
-was waiting. The leading buffer may already hold 48 samples at 96 words of
-skew, and a longer hold, or a hold started on a backlog, overflows the
-buffers and forces a realignment.
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``core_alive``
+     - the core is out of reset
+   * - 1
+     - ``clear_done``
+     - the track memories have been cleared since the last core reset, so the track
+       window can be used
+   * - 2
+     - ``aligned``
+     - the lanes are aligned and sets can be read
+   * - 3
+     - ``drained``
+     - at the last scheduler frame start no sample set was waiting
+   * - 4
+     - ``config_busy``
+     - the core does not yet hold the current register values
+   * - 5
+     - ``track_busy``
+     - a track window transfer has not finished its handshake
+   * - 11:8
+     - ``lane_locked``
+     - per lane, the receiver reports lock
+   * - 15:12
+     - ``lane_timed_out``
+     - per lane, the lane sent no report for four frames and was taken out of the sets
+
+Bits 1 to 3 and 8 to 15 read 0 from the moment the bank sees the core in reset until
+the first snapshot after the core comes back. With both domains running and the core
+cleared and idle, ``STATUS`` reads 0x0000000B.
+
+Configuration
+~~~~~~~~~~~~~
+
+The core works from its own copy of ``CTRL``, ``SLOT_ENABLE``, ``LOCK_THRESHOLD``,
+``HYST_MARGIN``, ``LOOP_GAIN`` and ``SLOT_FREQ0`` to ``SLOT_FREQ3``. The copy is replaced
+as a whole in one core cycle, so the core never runs on a mixture of two register states.
+The bank sends the whole configuration
+
+- after ``presetn`` is released,
+- after every write that changes one of these registers (a write of the value already
+  held sends nothing), and
+- when it sees the core come out of reset.
+
+A change made while a transfer is in flight is sent by the next transfer, so several
+writes in a row may reach the core together. ``STATUS.config_busy`` is 1 from the end of
+the write until the core holds the new values. One transfer takes about seven ``pclk``
+cycles (140 ns). After a core reset the core's ``cfg_valid`` is low, the lanes get no run
+request and no set starts until the first complete copy arrives.
+
+``CTRL.hold`` stops the scheduler from starting sets while the lanes keep writing to
+their buffers. Software must set it only while ``STATUS.drained`` is 1 and must clear it
+again within three lane frames (3 x 64 samples, 31.25 us). With 96 words of lane skew the
+leading lane may already hold 48 samples when the hold starts, and it gains 64 samples
+per frame, so after three frames it holds 48 + 3 x 64 = 240 of its 256 entries. A longer
+hold, or one started with a backlog, overflows a buffer and forces a realignment.
+
+Status snapshot and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core sends a snapshot of its status bits and all six counters continuously. A new
+snapshot is offered as soon as the previous one has been acknowledged, about every
+130 ns, so the values in ``STATUS`` and the counters lag the core by a few hundred
+nanoseconds.
+
+An ``IRQ_STATUS`` bit is set when the matching counter (``CNT_TIMEOUT``, ``CNT_LINE_ERR``,
+``CNT_OVERFLOW``, ``CNT_DROP``) in a new snapshot differs from the previous snapshot. The
+first snapshot after ``presetn`` and the first one after a core reset only set the
+baseline, because the counters were cleared or are unknown, so a reset raises no
+interrupt of its own. An event in those first few hundred nanoseconds after a core reset
+is counted but raises no interrupt. ``irq`` is registered and equals the OR of
+``IRQ_STATUS & IRQ_ENABLE``, one ``pclk`` cycle after the bits change.
 
 Track window
-------------
+~~~~~~~~~~~~
 
-The track window reads or writes one track word (lane, channel, slot) through
-``TRACK_SEL``, ``TRACK_WORD0``, ``TRACK_WORD1`` and ``TRACK_CMD``. The write to
-``TRACK_CMD`` holds ``pready`` low until the core has done the access, at most
-three frames of 18 core cycles plus the crossing, about 1 us.
+To write a track word, software writes ``TRACK_SEL``, ``TRACK_WORD0`` and ``TRACK_WORD1``
+and then 2 to ``TRACK_CMD``. To read one, it writes ``TRACK_SEL`` and then 1 to
+``TRACK_CMD``, and reads the result from ``TRACK_WORD0/1``. The command transfer
+completes once the access is done. It gets ``pslverr``, and nothing is accessed, when
+``STATUS`` does not show the core alive and cleared at the time of the command.
 
-A window write takes effect from the next set of its channel. A write is
-granted only in the frame cycles after the previous set's write-back and
-before the current set's second pass, and a write to the channel of the set in
-progress waits one frame, so the pipeline write-back never overwrites it and
-the set in progress never sees half of it. A window read returns the word as
-of the last write-back of that channel. While sets run, the word changes with
-every set of its channel, so software that needs a consistent picture sets
-``CTRL.hold`` first.
-
-``TRACK_CMD`` gets ``pslverr`` without any access when ``STATUS.core_alive`` or
-``STATUS.clear_done`` is low, that is while the core is in reset or clearing
-its track memories, and also when the core goes into reset while the access
-waits.
-
-Where requests meet
--------------------
+Each track memory port belongs to one user in each cycle of the 18-cycle scheduler frame,
+and the window uses only the free cycles.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 38 38
+
+   * - User
+     - Even lane (0, 2), frame cycles
+     - Odd lane (1, 3), frame cycles
+   * - pass-1 read
+     - 0-3
+     - 4-7
+   * - write-back of the previous set
+     - 4-7
+     - 8-11
+   * - pass-2 read
+     - 10-13
+     - 14-17
+   * - window write
+     - 8, 9
+     - 12, 13
+   * - window read
+     - 8, 9, 14-17
+     - 0-3, 12, 13
+
+A window write therefore lands after the previous set's write-back and before the second
+pass of the set in progress. If the set in progress is of the same channel, the write
+waits for the window cycles of the next frame. A written word is used from the next set
+of its channel, with both passes of that set seeing it. The command takes at most two
+frames plus the handshake, about 0.5 us.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - Requests
      - Outcome
-   * - track window write and pipeline write-back of the same word
-     - the window write is granted only after the write-back of the previous
-       set of that channel and before the next set's reads, so it is never lost
-   * - track window write and the set in progress on the same channel
-     - the write waits one frame and takes effect from the next set
-   * - APB access during a core reset or track clear
-     - ``TRACK_CMD`` gets ``pslverr``; every other register answers at once
-       from the pclk side, and configuration writes are sent when the core is
-       alive again
-   * - configuration write during a transfer
-     - merged into the next transfer
-   * - output queue full
-     - the new word is dropped and counted
-   * - realignment during traffic
-     - sets already read complete; the stream then restarts at channel 0
-   * - ``IRQ_STATUS`` write of 1 and a new event in the same snapshot
-     - the order is free: the bit may stay set or be cleared and set again by
-       the next changed snapshot
+   * - Window write and pipeline write-back to the same track word
+     - The window write is never overwritten by the write-back of a set that read the
+       old word. It is placed after that write-back, and the next set of the channel
+       works from it.
+   * - Window read and pipeline write-back to the same track word
+     - The order is free. A read placed between a set's pass-2 read and its write-back
+       returns the word from before that set.
+   * - Configuration write while a transfer is in flight
+     - The write is merged into the next transfer. The core holds either the old or the
+       new register state and then the latest one.
+   * - Configuration change and a set in progress
+     - The scheduler takes the lane and slot enables at the frame start, so a set uses one
+       configuration for both passes. ``hold`` takes effect at the next frame start.
+   * - ``IRQ_STATUS`` write of 1 and a new event on the same bit in one cycle
+     - The bit stays set.
+   * - APB access during a core reset
+     - Registers read and write normally and the configuration is sent when the core
+       returns. ``STATUS`` shows the core not alive. ``TRACK_CMD`` gets ``pslverr``
+       without an access.
+   * - ``TRACK_CMD`` while the track memories are being cleared
+     - ``pslverr`` without an access.
+   * - Core reset while a ``TRACK_CMD`` waits
+     - The transfer ends with ``pslverr`` once the bank sees the reset. The access may
+       have been done before the reset (the clear then overwrites it) but is never done
+       after it.
+   * - ``presetn`` while a ``TRACK_CMD`` waits
+     - The response is lost with the APB reset. The access may or may not be done.
+   * - Access during ``presetn``
+     - No response until the reset has ended.
 
-Resets
-------
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+A reset of the register bank alone (``presetn``) returns every register to its reset
+value, clears ``IRQ_STATUS`` and sends the reset configuration to the core once the reset
+ends. The reset value of ``CTRL`` has ``run_enable`` at 0, so the core stops sending sets
+and realigns when the copy arrives. Until then the core keeps running on its previous
+copy. A configuration transfer that was in flight either completes with the old payload
+or is dropped, and the counters show the core's values again from the next snapshot.
 
-   * - Reset
-     - Effect
-   * - ``lane_rst_nN`` alone
-     - the lane stops writing and loses lock; the core realigns without it and
-       again when it locks; its track words are kept
-   * - ``core_rst_n`` alone
-     - ``aud_valid`` low and the queue emptied; after release the register
-       bank resends the configuration, the track memories are cleared with
-       the slots' start frequencies, and the core aligns again; ``TRACK_CMD``
-       gets ``pslverr`` until ``STATUS.clear_done``
-   * - ``presetn`` alone
-     - every register returns to its reset value, which clears
-       ``CTRL.run_enable``; the configuration is resent after release, so the
-       core stops sending audio and realigns when enabled again
-   * - any reset
-     - no port accepts a transfer while the logic behind it is in reset:
-       ``pready`` is low during ``presetn``, the lanes are not read during
-       their reset, and ``aud_valid`` is low during ``core_rst_n``
+A reset of the core alone (``core_rst_n``) clears the core's configuration copy, its
+counters and the scheduler. ``core_alive`` stays low for 16 core cycles after the reset
+is released, so the bank sees even the shortest core reset. The bank then sends the
+configuration again, and once the core holds it the scheduler clears all 256 words of
+each track memory in 256 cycles. Every slot restarts at its own ``SLOT_FREQn`` (phase 0,
+frequency at that value, frequency fraction 0, amplitude 0), so the four slots of a channel
+never start on the same carrier. ``STATUS.clear_done`` rises after the clear and the
+first set can start at the next frame start. The bank's registers keep their values.
+
+Lane resets
+-----------
+
+A reset of one lane alone (``lane_rst_nN``) stops that lane's receiver and drops its lock.
+The core sees the reset through a synchronizer, takes the lane out of the sets and
+realigns the others, and realigns again when the lane has locked after its release. The
+lane's track words are kept. A lane reset must be held for at least three core cycles
+(21 ns), so that the core's synchronizer sees it.
+
+No port accepts a transfer while the logic behind it is in reset: ``pready`` is low
+during ``presetn``, a lane's words are not written during its reset, and ``aud_valid``
+is low during ``core_rst_n``.

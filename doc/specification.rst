@@ -12,9 +12,8 @@ audio to the SoC's audio DSP.
 The block is one flat level, ``faenza_ocr``, on IHP SG13G2 at 140 MHz. It
 holds eight SRAM macros and about 31,000 standard cells. This document is the
 plan as built. The ports and registers as seen from outside are in the
-interface description, the unit details are in the chapters on the datapath,
-selection, alignment and registers, and the test plan is in the verification
-chapter.
+interface description, the unit details are in the chapters on alignment,
+the datapath and selection, and the test plan is in the verification chapter.
 
 Units
 -----

@@ -1,0 +1,13 @@
+Faenza-OCR
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   alignment
+   datapath
+   selection
+   verification
+   design_review

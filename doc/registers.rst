@@ -1,344 +1,0 @@
-Register bank
-=============
-
-The register bank is an APB3 slave on ``pclk``. It holds the configuration, shows a
-snapshot of the core's status and counters, and gives software a window into the four
-track memories. Its core-domain half (``core_regs``) keeps the core's own copy of the
-configuration, counts events and passes window requests to the scheduler.
-
-Three four-phase handshakes cross between ``pclk`` and ``core_clk``: the configuration
-(pclk to core), the status snapshot (core to pclk) and the track window (pclk to core,
-with read data coming back). Every request and acknowledge passes a two-stage
-``sync_bits``. A payload register has no reset and is loaded only while its request and
-the returned acknowledge are both low, and the receiving side takes the payload only
-after it has seen the request. A reset of either domain can therefore withdraw a request,
-but it can never change data that has been offered or start a transfer of its own.
-
-APB transfers
--------------
-
-Responses come from flops, so an ordinary read or write completes with no wait state
-(setup phase, then an access phase with ``pready`` high). Every address is a 32-bit word.
-The full 12-bit ``paddr`` is decoded, so an address that is not in the map, including one
-that is not word aligned, gets ``pslverr`` and reads as 0. A write to a read-only register
-is ignored and completes without error. Writes take effect at the end of the access phase.
-
-A write of 1 or 2 to ``TRACK_CMD`` holds ``pready`` low until the core has done the
-access. All other transfers complete at once. While ``presetn`` is asserted, ``pready``,
-``pslverr`` and ``irq`` are low and no transfer completes. A transfer that is pending when
-the reset ends completes normally, and a setup phase in the first cycle after the reset
-is accepted.
-
-Register map
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 20 8 14 48
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x000
-     - ``ID``
-     - RO
-     - 0x4F430100
-     - block identifier
-   * - 0x004
-     - ``CTRL``
-     - RW
-     - 0x000000F0
-     - [0] ``run_enable``, [1] ``hold``, [7:4] ``lane_enable``
-   * - 0x008
-     - ``STATUS``
-     - RO
-     - see below
-     - core state, see the table below
-   * - 0x00C
-     - ``IRQ_STATUS``
-     - W1C
-     - 0x0
-     - [0] lane timeout, [1] line error, [2] overflow, [3] audio drop
-   * - 0x010
-     - ``IRQ_ENABLE``
-     - RW
-     - 0x1
-     - same bits as ``IRQ_STATUS``
-   * - 0x014
-     - ``SLOT_ENABLE``
-     - RW
-     - 0xFFFF
-     - [15:0] one bit per context, bit 4 x lane + slot
-   * - 0x018
-     - ``LOCK_THRESHOLD``
-     - RW
-     - 0x0100
-     - [15:0] amplitude above which an enabled slot counts as locked
-   * - 0x01C
-     - ``HYST_MARGIN``
-     - RW
-     - 48
-     - [7:0] selection margin as a fraction of the kept amplitude, in 1/256 (48 is 1.49 dB)
-   * - 0x020
-     - ``LOOP_GAIN``
-     - RW
-     - 0x00080A07
-     - [3:0] ``kp_shift``, [11:8] ``ki_shift``, [19:16] ``ka_shift``
-   * - 0x024
-     - ``SLOT_FREQ0``
-     - RW
-     - 0xEC00 (-5120)
-     - [15:0] start frequency of slot 0, signed, 65536 x f / 96 kHz
-   * - 0x028
-     - ``SLOT_FREQ1``
-     - RW
-     - 0xF955 (-1707)
-     - [15:0] slot 1, as above
-   * - 0x02C
-     - ``SLOT_FREQ2``
-     - RW
-     - 0x06AB (1707)
-     - [15:0] slot 2, as above
-   * - 0x030
-     - ``SLOT_FREQ3``
-     - RW
-     - 0x1400 (5120)
-     - [15:0] slot 3, as above
-   * - 0x040
-     - ``TRACK_SEL``
-     - RW
-     - 0x0
-     - [1:0] slot, [7:2] channel, [9:8] lane
-   * - 0x044
-     - ``TRACK_WORD0``
-     - RW
-     - 0x0
-     - [31:16] phase, [15:0] frequency
-   * - 0x048
-     - ``TRACK_WORD1``
-     - RW
-     - 0x0
-     - [31:16] frequency fraction (low half of the loop integrator), [15:0] amplitude
-   * - 0x04C
-     - ``TRACK_CMD``
-     - WO
-     - reads 0
-     - [1:0] command: 1 reads the selected track word into ``TRACK_WORD0/1``, 2 writes it
-       from them, 0 and 3 do nothing
-   * - 0x080
-     - ``CNT_SETS``
-     - RO
-     - 0
-     - [15:0] sample sets started
-   * - 0x084
-     - ``CNT_LINE_ERR``
-     - RO
-     - 0
-     - [15:0] line errors
-   * - 0x088
-     - ``CNT_OVERFLOW``
-     - RO
-     - 0
-     - [15:0] buffer overflows
-   * - 0x08C
-     - ``CNT_REALIGN``
-     - RO
-     - 0
-     - [15:0] realignments
-   * - 0x090
-     - ``CNT_TIMEOUT``
-     - RO
-     - 0
-     - [15:0] lane timeouts
-   * - 0x094
-     - ``CNT_DROP``
-     - RO
-     - 0
-     - [15:0] audio words dropped at a full queue
-
-Bits that are not listed read as 0 and ignore writes. ``LOCK_THRESHOLD`` and
-``LOOP_GAIN`` take their reset values from parameters of ``apb_regs``, whose defaults are
-the values above and match the reference model.
-
-The counters are 16 bits wide, wrap, and are cleared by a core reset. They are counted in
-the core domain and read as of the last status snapshot.
-
-.. list-table:: STATUS fields
-   :header-rows: 1
-   :widths: 10 20 70
-
-   * - Bit
-     - Name
-     - Meaning
-   * - 0
-     - ``core_alive``
-     - the core is out of reset
-   * - 1
-     - ``clear_done``
-     - the track memories have been cleared since the last core reset, so the track
-       window can be used
-   * - 2
-     - ``aligned``
-     - the lanes are aligned and sets can be read
-   * - 3
-     - ``drained``
-     - at the last scheduler frame start no sample set was waiting
-   * - 4
-     - ``config_busy``
-     - the core does not yet hold the current register values
-   * - 5
-     - ``track_busy``
-     - a track window transfer has not finished its handshake
-   * - 11:8
-     - ``lane_locked``
-     - per lane, the receiver reports lock
-   * - 15:12
-     - ``lane_timed_out``
-     - per lane, the lane sent no report for four frames and was taken out of the sets
-
-Bits 1 to 3 and 8 to 15 read 0 from the moment the bank sees the core in reset until
-the first snapshot after the core comes back. With both domains running and the core
-cleared and idle, ``STATUS`` reads 0x0000000B.
-
-Configuration
--------------
-
-The core works from its own copy of ``CTRL``, ``SLOT_ENABLE``, ``LOCK_THRESHOLD``,
-``HYST_MARGIN``, ``LOOP_GAIN`` and ``SLOT_FREQ0`` to ``SLOT_FREQ3``. The copy is replaced
-as a whole in one core cycle, so the core never runs on a mixture of two register states.
-The bank sends the whole configuration
-
-- after ``presetn`` is released,
-- after every write that changes one of these registers (a write of the value already
-  held sends nothing), and
-- when it sees the core come out of reset.
-
-A change made while a transfer is in flight is sent by the next transfer, so several
-writes in a row may reach the core together. ``STATUS.config_busy`` is 1 from the end of
-the write until the core holds the new values. One transfer takes about seven ``pclk``
-cycles (140 ns). After a core reset the core's ``cfg_valid`` is low, the lanes get no run
-request and no set starts until the first complete copy arrives.
-
-``CTRL.hold`` stops the scheduler from starting sets while the lanes keep writing to
-their buffers. Software must set it only while ``STATUS.drained`` is 1 and must clear it
-again within three lane frames (3 x 64 samples, 31.25 us). With 96 words of lane skew the
-leading lane may already hold 48 samples when the hold starts, and it gains 64 samples
-per frame, so after three frames it holds 48 + 3 x 64 = 240 of its 256 entries. A longer
-hold, or one started with a backlog, overflows a buffer and forces a realignment.
-
-Status snapshot and interrupt
------------------------------
-
-The core sends a snapshot of its status bits and all six counters continuously. A new
-snapshot is offered as soon as the previous one has been acknowledged, about every
-130 ns, so the values in ``STATUS`` and the counters lag the core by a few hundred
-nanoseconds.
-
-An ``IRQ_STATUS`` bit is set when the matching counter (``CNT_TIMEOUT``, ``CNT_LINE_ERR``,
-``CNT_OVERFLOW``, ``CNT_DROP``) in a new snapshot differs from the previous snapshot. The
-first snapshot after ``presetn`` and the first one after a core reset only set the
-baseline, because the counters were cleared or are unknown, so a reset raises no
-interrupt of its own. An event in those first few hundred nanoseconds after a core reset
-is counted but raises no interrupt. ``irq`` is registered and equals the OR of
-``IRQ_STATUS & IRQ_ENABLE``, one ``pclk`` cycle after the bits change.
-
-Track window
-------------
-
-To write a track word, software writes ``TRACK_SEL``, ``TRACK_WORD0`` and ``TRACK_WORD1``
-and then 2 to ``TRACK_CMD``. To read one, it writes ``TRACK_SEL`` and then 1 to
-``TRACK_CMD``, and reads the result from ``TRACK_WORD0/1``. The command transfer
-completes once the access is done. It gets ``pslverr``, and nothing is accessed, when
-``STATUS`` does not show the core alive and cleared at the time of the command.
-
-Each track memory port belongs to one user in each cycle of the 18-cycle scheduler frame,
-and the window uses only the free cycles.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 38
-
-   * - User
-     - Even lane (0, 2), frame cycles
-     - Odd lane (1, 3), frame cycles
-   * - pass-1 read
-     - 0-3
-     - 4-7
-   * - write-back of the previous set
-     - 4-7
-     - 8-11
-   * - pass-2 read
-     - 10-13
-     - 14-17
-   * - window write
-     - 8, 9
-     - 12, 13
-   * - window read
-     - 8, 9, 14-17
-     - 0-3, 12, 13
-
-A window write therefore lands after the previous set's write-back and before the second
-pass of the set in progress. If the set in progress is of the same channel, the write
-waits for the window cycles of the next frame. A written word is used from the next set
-of its channel, with both passes of that set seeing it. The command takes at most two
-frames plus the handshake, about 0.5 us.
-
-Where requests meet
--------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Requests
-     - Outcome
-   * - Window write and pipeline write-back to the same track word
-     - The window write is never overwritten by the write-back of a set that read the
-       old word. It is placed after that write-back, and the next set of the channel
-       works from it.
-   * - Window read and pipeline write-back to the same track word
-     - The order is free. A read placed between a set's pass-2 read and its write-back
-       returns the word from before that set.
-   * - Configuration write while a transfer is in flight
-     - The write is merged into the next transfer. The core holds either the old or the
-       new register state and then the latest one.
-   * - Configuration change and a set in progress
-     - The scheduler takes the lane and slot enables at the frame start, so a set uses one
-       configuration for both passes. ``hold`` takes effect at the next frame start.
-   * - ``IRQ_STATUS`` write of 1 and a new event on the same bit in one cycle
-     - The bit stays set.
-   * - APB access during a core reset
-     - Registers read and write normally and the configuration is sent when the core
-       returns. ``STATUS`` shows the core not alive. ``TRACK_CMD`` gets ``pslverr``
-       without an access.
-   * - ``TRACK_CMD`` while the track memories are being cleared
-     - ``pslverr`` without an access.
-   * - Core reset while a ``TRACK_CMD`` waits
-     - The transfer ends with ``pslverr`` once the bank sees the reset. The access may
-       have been done before the reset (the clear then overwrites it) but is never done
-       after it.
-   * - ``presetn`` while a ``TRACK_CMD`` waits
-     - The response is lost with the APB reset. The access may or may not be done.
-   * - Access during ``presetn``
-     - No response until the reset has ended.
-
-Resets of one domain
---------------------
-
-A reset of the register bank alone (``presetn``) returns every register to its reset
-value, clears ``IRQ_STATUS`` and sends the reset configuration to the core once the reset
-ends. The reset value of ``CTRL`` has ``run_enable`` at 0, so the core stops sending sets
-and realigns when the copy arrives. Until then the core keeps running on its previous
-copy. A configuration transfer that was in flight either completes with the old payload
-or is dropped, and the counters show the core's values again from the next snapshot.
-
-A reset of the core alone (``core_rst_n``) clears the core's configuration copy, its
-counters and the scheduler. ``core_alive`` stays low for 16 core cycles after the reset
-is released, so the bank sees even the shortest core reset. The bank then sends the
-configuration again, and once the core holds it the scheduler clears all 256 words of
-each track memory in 256 cycles. Every slot restarts at its own ``SLOT_FREQn`` (phase 0,
-frequency at that value, frequency fraction 0, amplitude 0), so the four slots of a channel
-never start on the same carrier. ``STATUS.clear_done`` rises after the clear and the
-first set can start at the next frame start. The bank's registers keep their values.
