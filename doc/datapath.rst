@@ -164,9 +164,9 @@ track memory) is worked on in stage k during cycle t + k.
    * - 1
      - track word captured in ``track_q`` at the macro pins, no logic before the flops
    * - 2
-     - lane select, theta
+     - lane select, theta, own carrier read from the notch store (pass 2)
    * - 3
-     - sine table, quadrant, input sample (composite or notched composite)
+     - sine table, quadrant, input sample (composite, or cancelled composite plus own carrier)
    * - 4
      - eight 16x8 partial products, sine and cosine split at the byte
    * - 5
@@ -188,9 +188,12 @@ track memory) is worked on in stage k during cycle t + k.
 
 Every 16x16 product is split at the byte of its sine or cosine operand, so a
 stage holds at most a 16x8 product (a 16x9 signed one for the unsigned low
-byte) and the partial products are summed in the next stage. The loop's
-32-bit integrator is added in two halves in stages 7 and 8, because pass 1
-needs only the new amplitude by stage 8.
+byte) and the partial products are summed in the next stage. The sample (stage
+3) and the new amplitude (stage 7) are registered twice, once for the cosine
+products and once, inverted, for the sine products, so each copy drives half
+of the multiplier inputs. Synthesis would merge two identical flops. The
+loop's 32-bit integrator is added in two halves in stages 7 and 8, because
+pass 1 needs only the new amplitude by stage 8.
 
 Notch and write-back timing
 ---------------------------
@@ -199,9 +202,13 @@ Pass-1 contexts of lane 2p are issued in cycles 0-3 and reach the notch in
 cycles 9-12, those of lane 2p+1 in cycles 13-16. The cancelled composite of
 lane 2p is therefore final at the end of cycle 12 and that of lane 2p+1 at the
 end of cycle 16, ten cycles after the last read. The pass-2 contexts read it
-in stage 3, cycles 13-16 and 17-20. The notch keeps each carrier negated and
-rounded as ``floor((2^14 - amp' * cos) / 2^15)``, so a stage-9 update is one
-carry-save sum of the running value, the two partial products and a constant.
+in stage 3, cycles 13-16 and 17-20. Each pass-2 context reads its own carrier
+from the store one cycle earlier, in stage 2, which is three cycles after the
+pass-1 context of the same slot wrote it. If the first context of a set clears
+the entry in that same cycle, the clear is forwarded into the read. The notch
+keeps each carrier negated and rounded as
+``floor((2^14 - amp' * cos) / 2^15)``, so a stage-9 update is one carry-save
+sum of the running value, the two partial products and a constant.
 
 A valid pass-1 context with no valid pass-1 context of the same lane in the
 three cycles before it starts a new set for that lane. It then takes the
@@ -249,29 +256,59 @@ These are estimates from the unit's own synthesis, not from the full design.
      - Cells
      - Flops
      - Area
-   * - Yosys ``synth``, ABC against the slow Liberty
-     - 14,792
-     - 1,904
-     - 225,000 um2
-   * - ORFS synthesis (``ABC_AREA = 1``) and global placement
-     - 18,200
-     - 1,904
-     - 261,000 um2 after placement
+   * - ORFS synthesis (``ABC_AREA = 1``)
+     - 18,547
+     - 1,983
+     - 256,000 um2
 
 The flop count is above the plan's 1,250. The track word and its updates are
 carried from stage 2 to stage 11 (about 650 flops), the partial products of
 stages 4 and 8 take 288, the sine and cosine carried to the rebuild 128, the
-track capture 128, and the notch keeps 256 flops of carriers and 72 of
-cancelled composites.
+track capture 128, and the notch keeps 256 flops of carriers, 72 of
+cancelled composites and 32 of the own carrier read for pass 2. The second
+copies of the sample and the amplitude take 47.
 
-After ORFS synthesis and global placement with estimated parasitics, ideal
-clocks, a 7.142 ns period, 0.214 ns uncertainty and a 5% late derate, every
-stage meets setup. The least slack is in stage 4 (0.33 ns), stage 8
-(0.41 ns), stage 3 (0.55 ns), stage 7 (0.56 ns) and stage 9 (0.54 ns into the
-carrier store, 0.69 ns into the cancelled composite). Those stages take 6.1 to
-6.4 ns from clock to data, including the clock-to-output time and wires,
-which is more than the 5 ns of logic we aim for. They have no margin left for
-clock skew.
+We check each stage after ORFS synthesis and global placement with estimated
+parasitics, ideal clocks, a 7.142 ns period, 0.214 ns uncertainty and a 5%
+late derate. The table gives the worst clock-to-data time of each stage,
+including the clock-to-output time, wires and setup. One placement run varies
+by about 0.2 ns from the next, so small differences are noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Endpoint
+     - Time
+   * - 2
+     - ``theta_2``
+     - 5.4 ns
+   * - 3
+     - ``sample_3``
+     - 5.8 ns
+   * - 4
+     - partial products
+     - 6.0 ns
+   * - 5
+     - ``y_i_5``, ``y_q_5``
+     - 5.0 ns
+   * - 6
+     - ``amp_error_6``
+     - 4.4 ns
+   * - 7
+     - ``amp_7``, from the gain shift
+     - 6.0 ns
+   * - 8
+     - rebuild partial products
+     - 5.8 ns
+   * - 9
+     - notch store and cancelled composite
+     - 5.8 ns
+
+Every stage meets setup, but stages 3, 4, 7, 8 and 9 are still above the
+5.5 ns of logic we aim for. Stage 7 cannot take a registered copy of the gain
+shifts, because the gains may change between two consecutive contexts in
+that stage.
 
 Verification
 ------------

@@ -76,7 +76,9 @@ module carrier_pipe #(parameter int PIPE = 0) (
   logic [31:0]             notched;
   logic [15:0]             sine_3;
   logic [15:0]             cosine_3;
+  logic [31:0]             sample_next;
   logic [31:0]             sample_3;
+  logic [31:0]             sample_inverted_3;
   logic [15:0]             theta_3;
   logic [15:0]             freq_3;
   logic [15:0]             integ_3;
@@ -91,11 +93,17 @@ module carrier_pipe #(parameter int PIPE = 0) (
   assign sine_magnitude = theta_2[14] ? table_mirror : table_forward;
   assign cosine_magnitude = theta_2[14] ? table_forward : table_mirror;
 
-  // negative half waves take the one's complement, which is free
+  assign sample_next = pass2_q[2] ? notched : composite[lane_odd_q[2]];
+
+  // The sample drives all four products of stage 4, so the sine products
+  // get their own copy to halve the load. The copy is held inverted, because
+  // synthesis merges identical flops. Stage 7 does the same for the amplitude.
+  // Negative half waves take the one's complement, which is free.
   always_ff @(posedge clk) begin
     sine_3 <= theta_2[15] ? ~{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
     cosine_3 <= (theta_2[15] ^ theta_2[14]) ? ~{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
-    sample_3 <= pass2_q[2] ? notched : composite[lane_odd_q[2]];
+    sample_3 <= sample_next;
+    sample_inverted_3 <= ~sample_next;
     theta_3 <= theta_2;
     freq_3 <= freq_2;
     integ_3 <= integ_2;
@@ -107,6 +115,8 @@ module carrier_pipe #(parameter int PIPE = 0) (
   // stage holds a 16x8 product and the four are summed in stage 5.
   logic signed [15:0]      sample_i;
   logic signed [15:0]      sample_q;
+  logic signed [15:0]      sine_sample_i;
+  logic signed [15:0]      sine_sample_q;
   logic signed [7:0]       cos_high;
   logic signed [8:0]       cos_low;
   logic signed [7:0]       sin_high;
@@ -128,6 +138,8 @@ module carrier_pipe #(parameter int PIPE = 0) (
 
   assign sample_i = sample_3[31:16];
   assign sample_q = sample_3[15:0];
+  assign sine_sample_i = ~sample_inverted_3[31:16];
+  assign sine_sample_q = ~sample_inverted_3[15:0];
   assign cos_high = cosine_3[15:8];
   assign cos_low = {1'b0, cosine_3[7:0]};
   assign sin_high = sine_3[15:8];
@@ -136,12 +148,12 @@ module carrier_pipe #(parameter int PIPE = 0) (
   always_ff @(posedge clk) begin
     i_cos_high_4 <= sample_i * cos_high;
     i_cos_low_4 <= sample_i * cos_low;
-    q_sin_high_4 <= sample_q * sin_high;
-    q_sin_low_4 <= sample_q * sin_low;
+    q_sin_high_4 <= sine_sample_q * sin_high;
+    q_sin_low_4 <= sine_sample_q * sin_low;
     q_cos_high_4 <= sample_q * cos_high;
     q_cos_low_4 <= sample_q * cos_low;
-    i_sin_high_4 <= sample_i * sin_high;
-    i_sin_low_4 <= sample_i * sin_low;
+    i_sin_high_4 <= sine_sample_i * sin_high;
+    i_sin_low_4 <= sine_sample_i * sin_low;
     sine_4 <= sine_3;
     cosine_4 <= cosine_3;
     theta_4 <= theta_3;
@@ -220,7 +232,9 @@ module carrier_pipe #(parameter int PIPE = 0) (
   logic signed [28:0]      frequency_step;
   logic signed [19:0]      amp_sum;
   logic [16:0]             integ_sum;
+  logic [15:0]             amp_next;
   logic [15:0]             amp_7;
+  logic [14:0]             amp_inverted_7;
   logic [15:0]             integ_7;
   logic                    integ_carry_7;
   logic [11:0]             frequency_step_7;
@@ -238,8 +252,12 @@ module carrier_pipe #(parameter int PIPE = 0) (
   assign amp_sum = 20'(amp_6) + 20'(signed'(amp_step[18:1])) + 20'(amp_step[0]);
   assign integ_sum = 17'(integ_6) + 17'(frequency_step[16:1]) + 17'(frequency_step[0]);
 
+  assign amp_next = amp_sum[19] ? 16'd0 : (amp_sum > 20'sd32767) ? 16'd32767 : amp_sum[15:0];
+
+  // inverted copy for the sine rebuild, as in stage 3
   always_ff @(posedge clk) begin
-    amp_7 <= amp_sum[19] ? 16'd0 : (amp_sum > 20'sd32767) ? 16'd32767 : amp_sum[15:0];
+    amp_7 <= amp_next;
+    amp_inverted_7 <= ~amp_next[14:0];
     integ_7 <= integ_sum[15:0];
     integ_carry_7 <= integ_sum[16];
     frequency_step_7 <= frequency_step[28:17];
@@ -253,6 +271,7 @@ module carrier_pipe #(parameter int PIPE = 0) (
 
   // stage 8: rebuild partial products, loop high half
   logic signed [15:0]      rebuild_amp;
+  logic signed [15:0]      sine_rebuild_amp;
   logic signed [7:0]       rebuild_cos_high;
   logic signed [8:0]       rebuild_cos_low;
   logic signed [7:0]       rebuild_sin_high;
@@ -268,6 +287,7 @@ module carrier_pipe #(parameter int PIPE = 0) (
   logic [15:0]             inphase_8;
 
   assign rebuild_amp = {1'b0, amp_7[14:0]};
+  assign sine_rebuild_amp = {1'b0, ~amp_inverted_7};
   assign rebuild_cos_high = cosine_7[15:8];
   assign rebuild_cos_low = {1'b0, cosine_7[7:0]};
   assign rebuild_sin_high = sine_7[15:8];
@@ -276,8 +296,8 @@ module carrier_pipe #(parameter int PIPE = 0) (
   always_ff @(posedge clk) begin
     cos_high_8 <= rebuild_amp * rebuild_cos_high;
     cos_low_8 <= rebuild_amp * rebuild_cos_low;
-    sin_high_8 <= rebuild_amp * rebuild_sin_high;
-    sin_low_8 <= rebuild_amp * rebuild_sin_low;
+    sin_high_8 <= sine_rebuild_amp * rebuild_sin_high;
+    sin_low_8 <= sine_rebuild_amp * rebuild_sin_low;
     phase_8 <= theta_7 + phase_step_7[16:1] + 16'(phase_step_7[0]);
     freq_8 <= freq_7 + 16'(signed'(frequency_step_7)) + 16'(integ_carry_7);
     integ_8 <= integ_7;
@@ -285,7 +305,7 @@ module carrier_pipe #(parameter int PIPE = 0) (
     inphase_8 <= inphase_7;
   end
 
-  // stage 9: notch for pass 1, stage 3 read for pass 2
+  // stage 9: notch for pass 1, stage 2 and 3 read for pass 2
   logic [15:0]             phase_9;
   logic [15:0]             freq_9;
   logic [15:0]             integ_9;
@@ -303,8 +323,8 @@ module carrier_pipe #(parameter int PIPE = 0) (
     .cos_low_product  (cos_low_8),
     .sin_high_product (sin_high_8),
     .sin_low_product  (sin_low_8),
-    .read_lane_odd    (lane_odd_q[2]),
-    .read_slot        (slot_q[2]),
+    .read_lane_odd    (lane_odd_q[1]),
+    .read_slot        (slot_q[1]),
     .notched          (notched)
   );
 

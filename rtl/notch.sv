@@ -1,8 +1,8 @@
 // Notch for the two lanes of one carrier pipeline. Each valid pass-1 context
 // hands over its rebuilt carrier as partial products at stage 9; we subtract
 // it from the lane's running cancelled composite and keep it, negated, in the
-// carrier store. A pass-2 context reads back the cancelled composite plus its
-// own carrier at stage 3.
+// carrier store. A pass-2 context reads its own carrier from the store at
+// stage 2 and adds it to the cancelled composite at stage 3.
 module notch (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,7 +15,7 @@ module notch (
   input  logic [23:0]      cos_low_product,
   input  logic [23:0]      sin_high_product,
   input  logic [23:0]      sin_low_product,
-  // pass-2 input, stage 3
+  // pass-2 read, stage 2
   input  logic             read_lane_odd,
   input  logic [1:0]       read_slot,
   output logic [31:0]      notched
@@ -41,6 +41,10 @@ module notch (
   logic signed [32:0]      cancel_sum_q;
   logic signed [32:0]      negated_sum_i;
   logic signed [32:0]      negated_sum_q;
+  logic                    read_cleared;
+  logic                    own_lane_odd;
+  logic signed [15:0]      own_store_i;
+  logic signed [15:0]      own_store_q;
   logic signed [17:0]      own_i;
   logic signed [17:0]      own_q;
 
@@ -67,15 +71,17 @@ module notch (
   assign base_i = first ? 18'(composite_i) : cancelled_i[carrier_lane_odd];
   assign base_q = first ? 18'(composite_q) : cancelled_q[carrier_lane_odd];
 
-  assign product_i = {cos_high_product[23], cos_high_product, 8'h00} + 33'(signed'(cos_low_product));
-  assign product_q = {sin_high_product[23], sin_high_product, 8'h00} + 33'(signed'(sin_low_product));
+  assign product_i = {cos_high_product[23], cos_high_product, 8'h00};
+  assign product_q = {sin_high_product[23], sin_high_product, 8'h00};
 
   // The carrier is kept negated and rounded as floor((2^14 - product) / 2^15),
   // so that the running sum takes it in one carry-save add with no second carry chain.
-  assign cancel_sum_i = {base_i, 15'h0000} + HALF - product_i;
-  assign cancel_sum_q = {base_q, 15'h0000} + HALF - product_q;
-  assign negated_sum_i = HALF - product_i;
-  assign negated_sum_q = HALF - product_q;
+  // Both partial products go into each sum directly. A shared product sum
+  // would put two carry chains in series.
+  assign cancel_sum_i = {base_i, 15'h0000} + HALF - product_i - 33'(signed'(cos_low_product));
+  assign cancel_sum_q = {base_q, 15'h0000} + HALF - product_q - 33'(signed'(sin_low_product));
+  assign negated_sum_i = HALF - product_i - 33'(signed'(cos_low_product));
+  assign negated_sum_q = HALF - product_q - 33'(signed'(sin_low_product));
 
   always_ff @(posedge clk) begin
     if (carrier_valid) begin
@@ -93,9 +99,22 @@ module notch (
     end
   end
 
+  // pass-2 own carrier
+  // The store entry is read a cycle early, so a clear by a new set's first
+  // context in the same cycle is forwarded. A write to the entry cannot
+  // coincide, because the pass-1 context of the slot wrote it three cycles
+  // before.
+  assign read_cleared = carrier_valid & first & (carrier_lane_odd == read_lane_odd) & (carrier_slot != read_slot);
+
+  always_ff @(posedge clk) begin
+    own_lane_odd <= read_lane_odd;
+    own_store_i <= read_cleared ? '0 : store_i[read_lane_odd][read_slot];
+    own_store_q <= read_cleared ? '0 : store_q[read_lane_odd][read_slot];
+  end
+
   // pass-2 input
-  assign own_i = cancelled_i[read_lane_odd] - 18'(store_i[read_lane_odd][read_slot]);
-  assign own_q = cancelled_q[read_lane_odd] - 18'(store_q[read_lane_odd][read_slot]);
+  assign own_i = cancelled_i[own_lane_odd] - 18'(own_store_i);
+  assign own_q = cancelled_q[own_lane_odd] - 18'(own_store_q);
 
   assign notched[31:16] = saturate(own_i);
   assign notched[15:0] = saturate(own_q);
