@@ -119,3 +119,11 @@ Not run or not checked
 * ``signoff run --early`` was not run, because ``signoff/faenza_ocr.toml`` does not exist yet.
 
 .. image:: place_2255x1610.png
+
+Pipeline count
+--------------
+
+``NUM_PIPES`` stays at 2. Two pipelines are the fewest that carry the load (one set per 18
+cycles against one needed every 22.8), and with two the netlist already holds 51,000 logic
+cells against the planned 31,000. A third pipeline would add about 17,000 cells and move the
+count further from the plan, and the plan accepts it only where throughput calls for it.

@@ -20,11 +20,13 @@ lint:
 	  $(RTL)/faenza_pkg.sv $(RTL)/sync_bits.sv $(RTL)/core_regs.sv
 
 scheduler:
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_scheduler --Mdir $(BUILD)/tb_scheduler \
 	  $(RTL)/faenza_pkg.sv $(RTL)/scheduler.sv $(BENCH_MODELS) tb_scheduler.sv
 	$(BUILD)/tb_scheduler/Vtb_scheduler
 
 control:
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_control --Mdir $(BUILD)/tb_control \
 	  $(RTL)/faenza_pkg.sv $(RTL)/sync_bits.sv $(RTL)/reset_sync.sv $(RTL)/apb_regs.sv \
 	  $(RTL)/core_regs.sv $(RTL)/scheduler.sv $(BENCH_MODELS) tb_control.sv
