@@ -28,7 +28,7 @@ First review
      - Sets, locking and stop reports count active lanes only. An inactive
        lane's composite is zero and its contexts invalid. A lane silent for
        four frames times out, leaves the active lanes and raises ``irq``.
-     - bench runs ``test=lanes_off`` (one lane disabled, one lane clock
+     - bench run ``test=lane_down`` (one lane disabled, one lane clock
        stopped mid-frame)
    * - DR-2
      - The run request drops in the lane cycle in which a sample completes,
@@ -37,13 +37,13 @@ First review
      - high
      - The stop report rises two lane cycles after the last pointer move.
        The core also waits for a report formed after the lane saw the drop.
-     - bench run ``test=realign``
+     - bench run ``test=run_drop``
    * - DR-3
      - A track-window write granted in cycle 15 lands between a pass-2 read
        and the write-back of the same word and is lost.
      - medium
      - Window writes only in cycles 8-9 (even lanes) and 12-13 (odd lanes).
-     - bench run ``test=window``
+     - bench run ``test=registers`` (64 window trials)
    * - DR-4
      - At legal lane rates no set starts with the next one waiting, so the
        set interval can never be measured.
@@ -55,7 +55,8 @@ First review
      - Two climax carriers at nearly equal level swap on every sample.
      - medium
      - Per-channel hysteresis, 1.5 dB after reset.
-     - bench run ``test=climax``
+     - bench run ``test=workload`` (two channels with carriers within
+       0.5 dB on two lanes)
    * - DR-6
      - A core reset alone or a register-bank reset alone leaves the
        registers and the core's behaviour in disagreement.
@@ -134,13 +135,14 @@ Second review
      - medium
      - Crossing payloads are held in registers without reset that change
        only between handshakes, with four-phase requests.
-     - bench run ``test=apb_reset``
+     - control unit bench (24 ``presetn`` resets and 24 core resets in
+       mid-transfer, copy never torn); bench run ``test=apb_reset``
    * - 4
      - A window write to the channel in progress is granted between its
        pass-1 and pass-2 reads and affects this set.
      - medium
      - Such a write is held to the next frame's window cycles.
-     - bench run ``test=window``
+     - bench run ``test=registers`` (64 window trials)
    * - 5
      - A lane clock that returns after the timeout resumes writing in
        mid-frame into a running set.
@@ -148,7 +150,7 @@ Second review
      - On a timeout the lane's lock status is cleared and its run request
        held low. It rejoins only after it has reported stopped and locked
        again, through a realignment that flushes its read pointer.
-     - bench run ``test=lanes_off``
+     - bench run ``test=lane_down``
    * - 6
      - The stated four-frame hold limit overflows at 96 words of skew, and
        holds accumulate.
