@@ -23,7 +23,7 @@ LANES = 4
 SLOTS = 4
 
 # stimulus frames, by frame index from the start of a run
-FRAMES = 48
+FRAMES = 96
 
 SLOT_FREQ = (-5120, -1707, 1707, 5120)
 

@@ -330,6 +330,97 @@ module faenza_ocr_tb;
     u_lane3.configure(3, ppm[3], skew[3], number, 44.6);
   endtask
 
+  // driver state by lane number
+  function automatic int markers_of(input int lane);
+    case (lane)
+      0: return u_lane0.markers_sent;
+      1: return u_lane1.markers_sent;
+      2: return u_lane2.markers_sent;
+      default: return u_lane3.markers_sent;
+    endcase
+  endfunction
+
+  function automatic real fault_ns_of(input int lane);
+    case (lane)
+      0: return u_lane0.fault_ns;
+      1: return u_lane1.fault_ns;
+      2: return u_lane2.fault_ns;
+      default: return u_lane3.fault_ns;
+    endcase
+  endfunction
+
+  function automatic int relock_marker_of(input int lane);
+    case (lane)
+      0: return u_lane0.relock_marker;
+      1: return u_lane1.relock_marker;
+      2: return u_lane2.relock_marker;
+      default: return u_lane3.relock_marker;
+    endcase
+  endfunction
+
+  function automatic bit mid_frame(input int lane);
+    case (lane)
+      0: return u_lane0.in_frame && u_lane0.position >= 64;
+      1: return u_lane1.in_frame && u_lane1.position >= 64;
+      2: return u_lane2.in_frame && u_lane2.position >= 64;
+      default: return u_lane3.in_frame && u_lane3.position >= 64;
+    endcase
+  endfunction
+
+  task automatic lane_clock(input int lane, input bit on);
+    case (lane)
+      0: u_lane0.clock_on = on;
+      1: u_lane1.clock_on = on;
+      2: u_lane2.clock_on = on;
+      default: u_lane3.clock_on = on;
+    endcase
+  endtask
+
+  // A lane that lost its lock needs two markers with consecutive numbers
+  // before it locks again. STATUS must show it unlocked from 1 us after the
+  // event, which covers the report and snapshot delays, until the driver
+  // presents the marker that can complete the pair.
+  task automatic expect_unlocked(input int lane, input real since_ns, input int marker, input bit timed_out, input string what);
+    logic [31:0] status;
+    int polls;
+
+    while ($realtime < since_ns + 1000.0) begin
+      #100;
+    end
+    polls = 0;
+    while (markers_of(lane) < marker) begin
+      read_status(status);
+      if (status[8 + lane] !== 1'b0) begin
+        fail($sformatf("%s: lane %0d locked again before its second marker, STATUS %h", what, lane, status));
+        break;
+      end
+      if (timed_out && status[12 + lane] !== 1'b1) begin
+        fail($sformatf("%s: lane %0d rejoined before it locked again, STATUS %h", what, lane, status));
+        break;
+      end
+      polls++;
+      #100;
+    end
+    if (polls < 5) begin
+      fail($sformatf("%s: only %0d STATUS reads before lane %0d could lock", what, polls, lane));
+    end
+  endtask
+
+  // wait for an armed fault on a lane, then for its relock
+  task automatic expect_fault_relock(input int lane, input real armed_ns, input string what);
+    real until_ns;
+
+    until_ns = $realtime + 3.0 * FRAME_NS;
+    while (fault_ns_of(lane) < armed_ns) begin
+      if ($realtime > until_ns) begin
+        fail($sformatf("%s: lane %0d never sent its fault", what, lane));
+        return;
+      end
+      #100;
+    end
+    expect_unlocked(lane, fault_ns_of(lane), relock_marker_of(lane), 1'b0, what);
+  endtask
+
   // scenario settings, in the order the generator writes them
   task automatic program_scenario(input int scenario);
     reg_write(SLOT_ENABLE, settings[16 * scenario]);
@@ -525,6 +616,7 @@ module faenza_ocr_tb;
       end
     end
     lane_rst_n[lane] = 1'b1;
+    expect_unlocked(lane, $realtime, markers_of(lane) + 2, 1'b0, "lane reset");
 
     wait_epochs(epochs + 1, 80.0, "realignment after the lane reset");
     #(10.0 * FRAME_NS);
@@ -536,10 +628,48 @@ module faenza_ocr_tb;
     if (final_counts[CNT_OVERFLOW] != 0) begin
       fail("overflow after the lane reset");
     end
+    if (final_counts[CNT_LINE_ERR] != counts[CNT_LINE_ERR]) begin
+      fail("lane reset counted as a line error");
+    end
     read_status(status);
     if (status[2] !== 1'b1 || status[11:8] !== 4'hF) begin
       fail($sformatf("STATUS %h after the lane reset", status));
     end
+
+    // The shortest reset the core must see is three core cycles. A 30 ns
+    // pulse between two lane clock edges must still clear the receiver.
+    read_counters(counts);
+    epochs = u_check.epochs;
+    u_check.expect_epoch(-1, 4'hF & ~(1 << lane), 2);
+    case (lane)
+      0: @(posedge lane_clk[0]);
+      1: @(posedge lane_clk[1]);
+      2: @(posedge lane_clk[2]);
+      default: @(posedge lane_clk[3]);
+    endcase
+    #5;
+    lane_rst_n[lane] = 1'b0;
+    #30;
+    lane_rst_n[lane] = 1'b1;
+    expect_unlocked(lane, $realtime, markers_of(lane) + 2, 1'b0, "short lane reset");
+
+    wait_epochs(epochs + 1, 80.0, "realignment after the short lane reset");
+    #(8.0 * FRAME_NS);
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio after the short lane reset");
+    read_counters(final_counts);
+    if (delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]) < 1 || delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]) > 2) begin
+      fail($sformatf("short lane reset gave %0d realignments", delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN])));
+    end
+    if (final_counts[CNT_OVERFLOW] != 0 || final_counts[CNT_LINE_ERR] != counts[CNT_LINE_ERR]) begin
+      fail("overflow or line error after the short lane reset");
+    end
+    read_status(status);
+    if (status[2] !== 1'b1 || status[11:8] !== 4'hF) begin
+      fail($sformatf("STATUS %h after the short lane reset", status));
+    end
+
+    // the same lane loses its clock
+    lane_clock_stop(lane, 4'hF);
   endtask
 
   //--------------------------------------------------------------------
@@ -609,6 +739,64 @@ module faenza_ocr_tb;
     if (status[2] !== 1'b1) begin
       fail($sformatf("STATUS %h after the core reset", status));
     end
+    reset_in_transfer();
+  endtask
+
+  // Short core resets placed inside configuration transfers. Each round
+  // writes new slot start frequencies and asserts core_rst_n one to four
+  // pclk cycles after the last write, while a transfer may be in flight.
+  // The bank resends the configuration once it sees the core back and the
+  // clear waits for that copy, so every slot must restart at exactly its
+  // SLOT_FREQn. The last round restores the scenario's frequencies.
+  task automatic reset_in_transfer();
+    logic [15:0] frequency [4];
+    logic [63:0] word;
+    logic [63:0] expected;
+    logic error;
+    int channels [4] = '{0, 1, 62, 63};
+    int epochs;
+
+    u_check.lane_check = 1'b0;
+    reg_write(CTRL, 32'h0000_00F0);
+    wait_status(32'h10, 32'h0, 5.0, "run_enable cleared");
+    #(FRAME_NS);
+
+    for (int round = 0; round < 8; round++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        frequency[slot] = round == 7 ? settings[16 * ALTERNATE + 4 + slot][15:0] : 16'(16'h0400 * (round + 1) + 16'h1111 * slot + 16'h0015 * round);
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        reg_write(SLOT_FREQ0 + 12'(4 * slot), 32'(frequency[slot]));
+      end
+      repeat (1 + round % 4) @(negedge pclk);
+      core_rst_n = 1'b0;
+      repeat (3 + 2 * round) @(posedge core_clk);
+      #1;
+      core_rst_n = 1'b1;
+      wait_status(32'h13, 32'h03, 20.0, "clear after a core reset in a configuration transfer");
+      for (int slot = 0; slot < 4; slot++) begin
+        expect_register(SLOT_FREQ0 + 12'(4 * slot), 32'hFFFF, 32'(frequency[slot]), "SLOT_FREQ after the core reset");
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        foreach (channels[i]) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            track_access(lane, channels[i], slot, 1'b0, '0, word, error);
+            expected = {16'h0, frequency[slot], 32'h0};
+            if (error !== 1'b0 || word !== expected) begin
+              fail($sformatf("round %0d: cleared track word lane %0d channel %0d slot %0d is %h (pslverr %b), expected %h",
+                             round, lane, channels[i], slot, word, error, expected));
+            end
+          end
+        end
+      end
+    end
+
+    // running again from the cleared tracks
+    epochs = u_check.epochs;
+    u_check.expect_epoch(-1, 4'hF);
+    reg_write(CTRL, run_word(4'hF));
+    wait_epochs(epochs + 1, 80.0, "alignment after the resets in transfers");
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio after the resets in transfers");
   endtask
 
   //--------------------------------------------------------------------
@@ -668,12 +856,14 @@ module faenza_ocr_tb;
   endtask
 
   //--------------------------------------------------------------------
-  // line errors on three lanes, one after another
+  // line errors on every lane, one after another
   task automatic test_line_error();
     int counts [6];
     int final_counts [6];
     int epochs;
     int frame;
+    int lanes [5] = '{1, 2, 3, 2, 0};
+    real armed_ns;
 
     configure_lanes('{96, 10, 50, 80}, '{100.0, -100.0, -100.0, 100.0}, 7);
     bring_up(BASE, 4'hF);
@@ -681,16 +871,20 @@ module faenza_ocr_tb;
     wait_index(6 * CHANNELS);
     u_check.lane_check = 1'b1;
 
-    for (int fault = 0; fault < 3; fault++) begin
+    for (int fault = 0; fault < 5; fault++) begin
       wait_index(4 * CHANNELS);
       read_counters(counts);
       epochs = u_check.epochs;
       u_check.expect_epoch(-1, 4'hF, 2);
+      armed_ns = $realtime;
       case (fault)
         0: u_lane1.bad_control_frame = u_lane1.frame + 1;
         1: u_lane2.dropped_frame = u_lane2.frame + 1;
-        default: u_lane3.short_frame = u_lane3.frame + 1;
+        2: u_lane3.short_frame = u_lane3.frame + 1;
+        3: u_lane2.bad_control_frame = u_lane2.frame + 1;
+        default: u_lane0.long_frame = u_lane0.frame + 1;
       endcase
+      expect_fault_relock(lanes[fault], armed_ns, $sformatf("line error %0d", fault));
       wait_epochs(epochs + 1, 80.0, "realignment after a line error");
       wait_index(2 * CHANNELS);
       read_counters(final_counts);
@@ -726,7 +920,7 @@ module faenza_ocr_tb;
     int gap_at;
     int queued;
 
-    configure_lanes('{0, 96, 40, 72}, '{100.0, 100.0, -100.0, -100.0}, 30);
+    configure_lanes('{96, 0, 80, 96}, '{100.0, 100.0, -100.0, -100.0}, 30);
     bring_up(BASE, 4'hF);
     reg_write(IRQ_ENABLE, 32'h8);
     wait_index(6 * CHANNELS);
@@ -784,6 +978,76 @@ module faenza_ocr_tb;
       fail("words dropped with aud_ready toggling");
     end
     expect_audio(2.0 * FRAME_NS / 1000.0, "audio after back-pressure");
+    hold_overflow();
+  endtask
+
+  // A hold past its limit overflows the buffer of lane 1, which leads the
+  // others by 80 to 96 words. The lane must report it once a sample arrives
+  // with 256 entries unread, so we count the samples lane 1 has delivered
+  // past the read pointer when CNT_OVERFLOW moves. The report and the
+  // snapshot take under 1 us, about six samples.
+  task automatic hold_overflow();
+    int counts [6];
+    int final_counts [6];
+    int epochs;
+    int next_read;
+    int offered;
+    real hold_ns;
+    logic [31:0] data;
+
+    if (u_check.candidates.size() != 1) begin
+      fail($sformatf("%0d model streams still match, the overflow check needs one", u_check.candidates.size()));
+      return;
+    end
+    reg_write(IRQ_ENABLE, 32'h4);
+    read_counters(counts);
+    epochs = u_check.epochs;
+    u_check.expect_epoch(-1, 4'hF);
+    wait_status(32'h8, 32'h8, 20.0, "drained before the long hold");
+    reg_write(CTRL, run_word(4'hF, 1'b1));
+    hold_ns = $realtime;
+
+    // sets in flight finish within a frame, then nothing is read
+    #(FRAME_NS);
+    next_read = u_check.candidate_start * CHANNELS + u_check.epoch_index + 1;
+    forever begin
+      reg_read(CNT_SETS + 12'(4 * CNT_OVERFLOW), data);
+      if (int'(data[15:0]) != counts[CNT_OVERFLOW]) begin
+        break;
+      end
+      if ($realtime > hold_ns + 5.0 * FRAME_NS) begin
+        fail("no overflow in a hold of five frames");
+        break;
+      end
+    end
+    offered = u_lane1.delivered - next_read + 1;
+    $display("note: overflow after %0.1f us of hold, lane 1 %0d samples past the read pointer",
+             ($realtime - hold_ns) / 1000.0, offered);
+    if (offered > 256 + 16) begin
+      fail($sformatf("overflow seen only with %0d samples offered to a 256-entry buffer", offered));
+    end
+    if ($realtime < hold_ns + 3.0 * FRAME_NS) begin
+      fail($sformatf("overflow after a hold of %0.1f us, within three frames", ($realtime - hold_ns) / 1000.0));
+    end
+    reg_write(CTRL, run_word(4'hF));
+
+    // flag, interrupt, realignment
+    expect_register(IRQ_STATUS, 32'h4, 32'h4, "overflow flag");
+    if (irq !== 1'b1) begin
+      fail("irq low with the overflow flag enabled");
+    end
+    reg_write(IRQ_STATUS, 32'h4);
+    #100;
+    if (irq !== 1'b0) begin
+      fail("irq high after clearing the overflow flag");
+    end
+    wait_epochs(epochs + 1, 80.0, "alignment after the overflow");
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio after the overflow");
+    read_counters(final_counts);
+    if (delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW]) != 1 || delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]) < 1) begin
+      fail($sformatf("long hold gave %0d overflows and %0d realignments", delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW]),
+                     delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN])));
+    end
   endtask
 
   //--------------------------------------------------------------------
@@ -981,10 +1245,7 @@ module faenza_ocr_tb;
   //--------------------------------------------------------------------
   // a disabled lane, then a lane clock that stops and comes back
   task automatic test_lane_down();
-    int counts [6];
-    int final_counts [6];
     int epochs;
-    logic [31:0] status;
 
     configure_lanes('{0, 96, 48, 24}, '{100.0, -100.0, 100.0, -100.0}, 244);
     bring_up(LANE2_OFF, 4'hB);
@@ -1005,46 +1266,76 @@ module faenza_ocr_tb;
     wait_index(18 * CHANNELS);
 
     // lane 1 clock stops in the middle of a frame
+    lane_clock_stop(1, 4'hF);
+  endtask
+
+  // One lane clock stops in mid-frame until the lane times out, then comes
+  // back. The lane must stay out, unlocked, until the driver has sent the
+  // second marker after the return, because the first one ends its broken
+  // frame early.
+  task automatic lane_clock_stop(input int lane, input int lanes);
+    int counts [6];
+    int final_counts [6];
+    int epochs;
+    logic [31:0] bit_mask;
+    real returned_ns;
+    int marker;
+    int words;
+    real until_ns;
+
     read_counters(counts);
     epochs = u_check.epochs;
-    u_check.expect_epoch(-1, 4'hD);
-    while (!(u_lane1.in_frame && u_lane1.position >= 64)) begin
+    u_check.expect_epoch(-1, lanes & ~(1 << lane));
+    while (!mid_frame(lane)) begin
       @(negedge core_clk);
     end
-    u_lane1.clock_on = 1'b0;
-    wait_status(32'h0000_F000, 32'h0000_2000, 6.0 * FRAME_NS / 1000.0, "lane 1 timeout");
+    lane_clock(lane, 1'b0);
+    bit_mask = 32'h1 << (12 + lane);
+    wait_status(32'h0000_F000, bit_mask, 6.0 * FRAME_NS / 1000.0, $sformatf("lane %0d timeout", lane));
     if (irq !== 1'b1) begin
       fail("irq low after the lane timeout");
     end
     expect_register(IRQ_STATUS, 32'h1, 32'h1, "timeout flag");
-    wait_epochs(epochs + 1, 80.0, "alignment without lane 1");
+    wait_epochs(epochs + 1, 80.0, $sformatf("alignment without lane %0d", lane));
     read_counters(final_counts);
     if (delta(counts[CNT_TIMEOUT], final_counts[CNT_TIMEOUT]) != 1) begin
       fail($sformatf("CNT_TIMEOUT moved by %0d", delta(counts[CNT_TIMEOUT], final_counts[CNT_TIMEOUT])));
     end
-    expect_audio(3.0 * FRAME_NS / 1000.0, "audio without lane 1");
+    expect_audio(3.0 * FRAME_NS / 1000.0, $sformatf("audio without lane %0d", lane));
 
     // the clock returns; the lane rejoins only through a realignment
     epochs = u_check.epochs;
-    u_check.expect_epoch(-1, 4'hF, 2);
-    u_check.other_mask = 4'hD;
-    u_lane1.clock_on = 1'b1;
-    wait_epochs(epochs + 1, 120.0, "alignment with lane 1 back");
-    wait_status(32'h0000_FF04, 32'h0000_0F04, 10.0 * FRAME_NS / 1000.0, "lane 1 back");
+    u_check.expect_epoch(-1, lanes, 2);
+    u_check.other_mask = lanes & ~(1 << lane);
+    marker = markers_of(lane) + 2;
+    returned_ns = $realtime;
+    lane_clock(lane, 1'b1);
+    expect_unlocked(lane, returned_ns, marker, 1'b1, $sformatf("lane %0d clock back", lane));
+    wait_epochs(epochs + 1, 120.0, $sformatf("alignment with lane %0d back", lane));
+    wait_status(32'h0000_F004 | 32'(lanes << 8), 32'(lanes << 8) | 32'h4, 10.0 * FRAME_NS / 1000.0, $sformatf("lane %0d back", lane));
     reg_write(IRQ_STATUS, 32'h1);
     #100;
     if (irq !== 1'b0) begin
       fail("irq high after clearing the timeout");
     end
-    expect_audio(4.0 * FRAME_NS / 1000.0, "audio with lane 1 back");
+
+    // STATUS.aligned rises at the pick, up to three frames before frame S
+    // reaches every buffer
+    words = u_check.words;
+    until_ns = $realtime + 4.0 * FRAME_NS;
+    while (u_check.words == words && $realtime < until_ns) begin
+      @(negedge core_clk);
+    end
+    expect_audio(4.0 * FRAME_NS / 1000.0, $sformatf("audio with lane %0d back", lane));
+
     // The timeout is four frames, so the leading buffers may overflow once
     // before it; the overflow realigns and the timeout follows.
     read_counters(final_counts);
-    $display("note: %0d overflows, %0d timeouts, %0d realignments while lane 1 was down",
+    $display("note: %0d overflows, %0d timeouts, %0d realignments while lane %0d was down",
              delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW]), delta(counts[CNT_TIMEOUT], final_counts[CNT_TIMEOUT]),
-             delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]));
+             delta(counts[CNT_REALIGN], final_counts[CNT_REALIGN]), lane);
     if (delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW]) > 1) begin
-      fail($sformatf("%0d overflows in the lane-down run", delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW])));
+      fail($sformatf("%0d overflows while lane %0d was down", delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW]), lane));
     end
   endtask
 

@@ -10,7 +10,7 @@ module lane_driver (
   output real         delivered_ns
 );
 
-  localparam int FRAMES = 48;
+  localparam int FRAMES = 96;
   localparam int CHANNELS = 64;
   localparam real WORD_NS = 1000.0 / 15.36;
   localparam real FRAME_NS = 1.0e6 / 96.0;
@@ -37,6 +37,14 @@ module lane_driver (
   int  bad_control_frame = -1;
   int  dropped_frame = -1;
   int  short_frame = -1;
+  int  long_frame = -1;
+
+  // After a fault the lane may lock again only once markers_sent reaches
+  // relock_marker: two markers after a bad word, one after a bad marker,
+  // which itself starts the new pair.
+  real fault_ns = -1.0;
+  int  relock_marker;
+  bit  marker_fault;
 
   // sender state
   int  frame;
@@ -112,6 +120,7 @@ module lane_driver (
     if (!in_frame) begin
       if (next_edge_ns >= frame_start(frame) && frame == dropped_frame) begin
         frame++;
+        marker_fault = 1'b1;
         send_idle();
       end else if (next_edge_ns >= frame_start(frame)) begin
         in_frame = 1'b1;
@@ -121,6 +130,11 @@ module lane_driver (
         lane_data = {8'hBC, 8'(first_number + frame)};
         word_is_marker = 1'b1;
         markers_sent++;
+        if (marker_fault) begin
+          marker_fault = 1'b0;
+          fault_ns = $realtime;
+          relock_marker = markers_sent + 1;
+        end
       end else begin
         send_idle();
       end
@@ -135,6 +149,15 @@ module lane_driver (
         lane_ctrl = 1'b1;
         lane_data = 16'h5A00;
         broken = 1'b1;
+        fault_ns = $realtime;
+        relock_marker = markers_sent + 2;
+      end else if (frame == long_frame && position == 128) begin
+        lane_ctrl = 1'b0;
+        lane_data = 16'h0BAD;
+        fault_ns = $realtime;
+        relock_marker = markers_sent + 2;
+        in_frame = 1'b0;
+        frame++;
       end else begin
         sample = samples[((frame % FRAMES) * 4 + lane) * CHANNELS + position / 2];
         lane_ctrl = 1'b0;
@@ -144,7 +167,11 @@ module lane_driver (
         end
         split_count = 0;
         position++;
-        if (position == 128 || (frame == short_frame && position == 100)) begin
+        if (frame == short_frame && position == 100) begin
+          marker_fault = 1'b1;
+          in_frame = 1'b0;
+          frame++;
+        end else if (position == 128 && frame != long_frame) begin
           in_frame = 1'b0;
           frame++;
         end
