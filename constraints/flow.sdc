@@ -1,5 +1,6 @@
 # Faenza-OCR implementation constraints: both modes in one session
 
+set ::scan_ports_on_scan_clk 1
 source [file join [file dirname [info script]] func.sdc]
 
 # scan_clk

@@ -62,10 +62,14 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # Scan ports
 # The chains carry nothing in this mode, where scan_en holds every flop on its D input. The ports
 # still get the core ports' budget, so that every port of the block is constrained in both modes.
-set_input_delay {*}$core_outside -max 3.2 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 3.2 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+# The flow's own constraints time them on scan_clk instead, and a port delay with a reference pin
+# cannot be replaced, so they are left out there.
+if {![info exists ::scan_ports_on_scan_clk]} {
+  set_input_delay {*}$core_outside -max 3.2 [get_ports scan_in*]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$core_outside -max 3.2 [get_ports scan_out*]
+  set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+}
 
 # Scan lockup latches
 # A lockup latch opens on the low phase of the domain that feeds it, after the bit has settled, so

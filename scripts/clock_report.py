@@ -62,6 +62,12 @@ def session(options, out, mode, corner):
         return None, list(csv.DictReader(stream, delimiter="\t"))
 
 
+def number(value):
+    if value in (None, "", "-"):
+        return "-"
+    return f"{float(value):.3f}"
+
+
 def limits_of(options, clock):
     if clock == "core_clk":
         return options.core_insertion, options.core_skew
@@ -95,46 +101,47 @@ def main():
             row = clocks.get((mode, corner, clock))
             if row is None:
                 failures.append(f"{clock} {corner}: not measured")
-                print(f"{clock:<10} {corner:<6} {'not measured':>60}  FAIL")
+                print(f"{clock:<10} {corner:<6} {'not measured':>27}  FAIL")
                 continue
             insertion = float(row["max_ns"])
             skew = float(row["skew_ns"])
             insertion_limit, skew_limit = limits_of(options, clock)
             problems = []
             if int(row["fanout"]) > TREE_FANOUT:
-                problems.append(f"clock tree missing, {row['note'].split(', widest leaf ')[-1]} "
-                                f"drives {row['fanout']} sinks")
-            if insertion_limit is not None and insertion > insertion_limit:
-                problems.append(f"insertion {insertion:.3f} ns over {insertion_limit} ns")
-            if skew_limit is not None and skew > skew_limit:
-                problems.append(f"skew {skew:.3f} ns over {skew_limit} ns")
+                leaf = row["note"].split(", widest leaf ")[-1]
+                problems.append(f"clock tree missing, {leaf} drives {row['fanout']} sinks")
+            else:
+                if insertion_limit is not None and insertion > insertion_limit:
+                    problems.append(f"insertion {insertion:.3f} ns over {insertion_limit} ns")
+                if skew_limit is not None and skew > skew_limit:
+                    problems.append(f"skew {skew:.3f} ns over {skew_limit} ns")
             result = "FAIL" if problems else ("PASS" if insertion_limit is not None else "info")
             failures += [f"{clock} {corner}: {problem}" for problem in problems]
             print(f"{clock:<10} {corner:<6} {row['sinks']:>6} {row['macros']:>6} {insertion:>9.3f} "
-                  f"{insertion_limit or '-':>6} {skew:>6.3f} {skew_limit or '-':>6} "
-                  f"{row['register_skew_ns']:>8} {row['offset_ns']:>9} {row['fanout']:>5}  {result}")
+                  f"{number(insertion_limit):>6} {skew:>6.3f} {number(skew_limit):>6} "
+                  f"{number(row['register_skew_ns']):>8} {number(row['offset_ns']):>9} {row['fanout']:>5}  "
+                  f"{result}")
 
     # Macro clock pins
     print()
     print(f"{'macro clock pin':<28} {'clock':<10} {'corner':<6} {'macro':>7} {'captures':>8} "
           f"{'earliest':>8} {'latest':>7} {'offset':>7}")
-    for row in sorted(macros, key=lambda row: (row["mode"], row["name"], row["corner"])):
+    for row in sorted(macros, key=lambda row: (row["name"], row["corner"])):
         if row["mode"] != "func":
             continue
-        macro_time = row["note"].removeprefix("macro at ")
-        if row["sinks"] == "0":
-            print(f"{row['name']:<28} {row['clock']:<10} {row['corner']:<6} {row['min_ns']:>7} {'none':>8}")
-            continue
-        print(f"{row['name']:<28} {row['clock']:<10} {row['corner']:<6} {float(macro_time):>7.3f} "
-              f"{row['sinks']:>8} {float(row['min_ns']):>8.3f} {float(row['max_ns']):>7.3f} "
-              f"{float(row['offset_ns']):>7.3f}")
+        macro_time = float(row["note"].removeprefix("macro at ")) if row["sinks"] != "0" else float(row["min_ns"])
+        captures = row["sinks"] if row["sinks"] != "0" else "none"
+        print(f"{row['name']:<28} {row['clock']:<10} {row['corner']:<6} {macro_time:>7.3f} {captures:>8} "
+              f"{number(row['min_ns'] if row['sinks'] != '0' else None):>8} "
+              f"{number(row['max_ns'] if row['sinks'] != '0' else None):>7} {number(row['offset_ns']):>7}")
 
     print()
     notes = sorted({row["note"].split(", widest leaf ")[0] for row in clocks.values()})
     print(f"parasitics: {'; '.join(notes) or 'none read'}")
     if any(note.startswith("estimate") for note in notes):
         print("note: estimate, not extracted parasitics")
-    print("arrivals: late, rising edge, from the clock port; offset is macro minus earliest capture register")
+    print("latency: late arrival of the rising edge, from the driver at the clock port; "
+          "offset: macro minus earliest capture register")
     for failure in failures:
         print(f"FAIL {failure}")
     print("CLOCK FAIL" if failures else "CLOCK PASS")

@@ -25,6 +25,24 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_db $::env(CLOCK_ODB)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+
+  # A net left out of the SPEF would be timed as bare pins.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [sta::redirect_string_end]
+  set bare 0
+  foreach name [lrange [split [string trim $unannotated] \n] 1 end] {
+    set driver [get_pins -quiet [string trim $name]]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet [string trim $name]]
+    }
+    if {[llength $driver] && [llength [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]]} {
+      incr bare
+    }
+  }
+  if {$bare} {
+    error "$bare loaded nets have no parasitics in $::env(CLOCK_SPEF)"
+  }
   set parasitics "spef [file tail $::env(CLOCK_SPEF)]"
 } else {
   source $platform_dir/setRC.tcl
@@ -47,7 +65,6 @@ proc drives_clock {inst} {
   return 0
 }
 
-set block [ord::get_db_block]
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
@@ -68,19 +85,14 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "$mode $corner: [llength $sinks] sinks, parasitics: $parasitics"
 
-# Latency from the port, late, rising edge
-foreach clock [get_clocks *] {
-  set name [get_full_name $clock]
-  set source [get_property $clock sources]
-  set port_arrival($name) [get_property $source arrival_max_rise]
-}
-
+# Latency, late, rising edge
+# It counts from the clock edge at the driver that the SDC puts in front of every input port.
 proc latency {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || abs($arrival) > 1e6} {
     error "no clock arrival at [get_full_name $pin]"
   }
-  return [expr {$arrival - $::port_arrival($::clock_of($pin))}]
+  return $arrival
 }
 
 # Leaf fanout

@@ -24,6 +24,24 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_db $::env(GRAY_ODB)
 if {[info exists ::env(GRAY_SPEF)] && $::env(GRAY_SPEF) ne ""} {
   read_spef $::env(GRAY_SPEF)
+
+  # A net left out of the SPEF would be timed as bare pins.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [sta::redirect_string_end]
+  set bare 0
+  foreach name [lrange [split [string trim $unannotated] \n] 1 end] {
+    set driver [get_pins -quiet [string trim $name]]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet [string trim $name]]
+    }
+    if {[llength $driver] && [llength [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]]} {
+      incr bare
+    }
+  }
+  if {$bare} {
+    error "$bare loaded nets have no parasitics in $::env(GRAY_SPEF)"
+  }
   set parasitics "spef [file tail $::env(GRAY_SPEF)]"
 } else {
   source $platform_dir/setRC.tcl
@@ -81,15 +99,20 @@ foreach launch $launches {
 set widest 0
 foreach pair $pairs {
   foreach inst [list [lindex $pair 2] {*}[lindex $pair 3]] {
-    set clock_pin [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "lib_pin_name == CLK"]
+    if {![llength $clock_pin]} {
+      continue
+    }
     set loads [llength [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"]]
     set widest [expr {max($widest, $loads)}]
   }
 }
 if {$widest <= 32} {
   set ::clock_tree_built 1
+  set propagated 1
   set clocks "propagated"
 } else {
+  set propagated 0
   set clocks "ideal, no clock tree (a leaf net drives $widest pins)"
 }
 read_sdc constraints/func.sdc
@@ -98,12 +121,20 @@ puts "$corner: [llength $launches] Gray registers, parasitics: $parasitics, cloc
 # Arrival of each bit
 # The delay is the data arrival at the capture D pin less the clock arrival at the launch register,
 # which is what set_max_delay -ignore_clock_latency bounds. Both transitions are kept for the spread.
+# An ideal clock arrives at zero, whatever the pin property says.
 proc clock_of {inst} {
-  set clocks [get_property [get_pins -of_objects $inst -filter "lib_pin_name == CLK"] clocks]
-  if {[llength $clocks] != 1} {
+  set names {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      foreach clock [get_property $pin clocks] {
+        lappend names [get_full_name $clock]
+      }
+    }
+  }
+  if {[llength [lsort -unique $names]] != 1} {
     return ""
   }
-  return [get_full_name $clocks]
+  return [lindex $names 0]
 }
 
 proc arrival {from to transition} {
@@ -112,7 +143,7 @@ proc arrival {from to transition} {
   if {![llength $paths]} {
     error "no $transition path from [get_full_name $from] to [get_full_name $to]"
   }
-  return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+  return [sta::time_sta_ui [[[lindex $paths 0] path] arrival]]
 }
 
 set stream [open $results w]
@@ -133,15 +164,22 @@ foreach pair $pairs {
     continue
   }
   set capture [lindex $crossing 0]
+  set note "$parasitics; clocks $clocks"
+  if {![string match *sync* [get_full_name $capture]]} {
+    set note "capture register is not a synchronizer stage"
+  }
   set clock_pin [get_pins -of_objects $launch -filter "lib_pin_name == CLK"]
   set d_pin [get_pins -of_objects $capture -filter "lib_pin_name == D"]
-  set clock_time [get_property $clock_pin arrival_max_rise]
+  set clock_time 0.0
+  if {$propagated} {
+    set clock_time [get_property $clock_pin arrival_max_rise]
+  }
   set rise [arrival $clock_pin $d_pin rise]
   set fall [arrival $clock_pin $d_pin fall]
   set delay [expr {max($rise, $fall) - $clock_time}]
   puts $stream [join [list $corner $bus $bit [get_full_name $launch] [get_full_name $capture] \
     $launch_clock [clock_of $capture] [format %.4f $clock_time] [format %.4f $rise] [format %.4f $fall] \
-    [format %.4f $delay] "$parasitics; clocks $clocks"] \t]
+    [format %.4f $delay] $note] \t]
 }
 close $stream
 puts "results in $results"

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Scan flush of a faenza_ocr netlist, or of a database's netlist.
+#   tests/scan/run.sh build/flow/6_final.odb
+#   tests/scan/run.sh NETLIST.v [CHAIN_LIST]   (a given list replaces the one traced from the netlist)
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+design=${1:?give a netlist or a database}
+reference=${2:-}
+out=${SCAN_OUT:-build/scan}
+mkdir -p "$out"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cell_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_%s_c2_bm_bist_slow_1p08V_125C.lib
+sram_libs="$(printf "$sram_lib " 2P_256x32 1P_256x64)"
+
+# Netlist
+if [[ $design == *.odb ]]; then
+  netlist=$out/netlist.v
+  echo "read_db $design; write_verilog $netlist" > "$out/write_netlist.tcl"
+  openroad -exit -no_init -threads 1 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 || {
+    echo "SCAN FAIL: can't write the netlist of $design, see $out/write_netlist.log"
+    exit 1
+  }
+else
+  netlist=$design
+fi
+
+# Chains
+traced=0
+python3 tests/scan/trace_chains.py "$netlist" --liberty "$cell_lib" --chains "$out/chains.txt" || traced=1
+chains=${reference:-$out/chains.txt}
+
+# Cell models from Liberty, and empty SRAMs, which the SRAMs are while test_mode is high
+yosys -q -l "$out/models.log" -p "read_liberty -ignore_miss_func $cell_lib; write_verilog -noattr $out/cells.v" &&
+  yosys -q -l "$out/macros.log" -p "read_liberty -lib $sram_libs; write_verilog -blackboxes -noattr $out/macros.v" || {
+  echo "SCAN FAIL: can't write the cell models, see $out/models.log"
+  exit 1
+}
+
+# Bench
+verilator --binary --timing -j 4 --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir "$out/obj" -o scan_sim -MAKEFLAGS "OPT_FAST=-O1" \
+  tests/scan/scan_tb.sv tests/scan/clock_gates.sv "$out/cells.v" "$out/macros.v" "$netlist" \
+  > "$out/build.log" 2>&1 || {
+  echo "SCAN FAIL: the bench did not build, see $out/build.log"
+  exit 1
+}
+timeout 300 "$out/obj/scan_sim" "+chains=$chains" | tee "$out/scan.log"
+grep -q "^SCAN PASS" "$out/scan.log" && [ "$traced" -eq 0 ]
