@@ -302,6 +302,12 @@ flight, a window access or the track clear. The gate's test enable is
 ``test_mode``. Setup uncertainty is 3% of each period and hold uncertainty
 50 ps.
 
+The trees have targets of their own. ``core_clk`` may have at most 0.6 ns of
+skew and 2.7 ns of insertion delay, and each lane clock at most 0.5 ns of
+skew and 2.7 ns of insertion delay, over every register and macro clock pin,
+at both corners from extracted parasitics. The project's clock report
+measures them, because sign-off counts registers only.
+
 The resets are ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n3`` and
 ``presetn``, all active low, asserted asynchronously and released through a
 ``reset_sync`` in their own domain. In test mode the reset ports drive the
