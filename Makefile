@@ -17,11 +17,11 @@ mutants:
 coverage:
 	signoff run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
-early: build/flow/3_place.odb
-	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_place.odb --out build/signoff/early
+early: build/flow/3_3_detail_place.odb
+	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_3_detail_place.odb --out build/signoff/early
 
 signoff: handoff
-	signoff run $(CONFIG) -j $(JOBS)
+	bash scripts/signoff.sh
 
 # reference vectors
 vectors:

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Full sign-off of the routed design: the sign-off command, then the project's own scripts for
+# the targets it does not measure. Every step runs; the exit code says whether all passed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${JOBS:-8}"
+odb=build/flow/6_final.odb
+out=build/signoff/full
+log=build/signoff/own
+mkdir -p "$log"
+failed=0
+
+run() {
+  local name="$1"
+  shift
+  echo "== $name"
+  if "$@" > "$log/$name.log" 2>&1; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+  fi
+  tail -n 3 "$log/$name.log"
+}
+
+run signoff signoff run signoff/faenza_ocr.toml -j "$jobs" --out "$out"
+grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$log/signoff.log"
+
+spef_slow=$(ls "$out"/parasitics/*slow*.spef 2>/dev/null | head -n 1)
+spef_fast=$(ls "$out"/parasitics/*fast*.spef 2>/dev/null | head -n 1)
+run clock_report python3 scripts/clock_report.py "$odb" --spef-slow "$spef_slow" --spef-fast "$spef_fast"
+run gray_report python3 scripts/gray_report.py "$odb" --spef-slow "$spef_slow" --spef-fast "$spef_fast" \
+  --report runs/gray_buses.csv --bits runs/gray_bits.csv
+run utilization openroad -python -exit scripts/utilization.py "$odb" --min 51 --max 53
+run scan_flush tests/scan/run.sh "$odb"
+run xcheck tests/xcheck/run.sh
+
+echo "$failed of 6 steps failed"
+[ "$failed" -eq 0 ]
