@@ -122,7 +122,12 @@ Reading a set
 -------------
 
 ``set_ready`` is high in ``RUN`` when every active buffer is non-empty (read
-and write Gray pointers differ) and no active lane is in reset.
+and write Gray pointers differ), no active lane is in reset and no
+realignment trigger is present. The scheduler decides a set one cycle before
+``set_start``, so a set decided in the cycle of a trigger would arrive in
+``STOP``. We hold ``set_ready`` low in that cycle to avoid it, because the
+active lanes may already have changed and a lane that is joining can have an
+empty buffer.
 
 .. list-table:: Set timing, frame cycle 0 is the cycle with ``set_start`` high
    :header-rows: 1
@@ -315,6 +320,10 @@ only while every run request is low.
    * - ``clock_stop``
      - lane 2 clock stopped in mid-frame, timeout, three lanes go on, clock
        returns, lane 2 rejoins (DR-1)
+   * - ``clock_stop_twice``
+     - lane 1 clock stopped, timeout, return and rejoin, then the same for
+       lane 3, with the skews (0, 96, 48 and 24 words) and offsets of the
+       top-level ``lane_down`` run
    * - ``clock_pause``
      - lane 2 clock stopped for 3 us during a realignment
    * - ``broken``
@@ -322,6 +331,16 @@ only while every run request is low.
 
 A realignment takes two to four frames, most of it waiting for the lanes to
 lock and for frame S. Each run takes well under a second.
+
+``clock_stop_twice`` takes its settings from the command line, so the same
+sequence can be run over other cases. ``+FIRST`` and ``+SECOND`` pick the two
+lanes, ``+FIRST_WORD`` and ``+SECOND_WORD`` the data word at which each clock
+stops, ``+STOP_DELAY`` a further delay in ns, and ``+SKEW0`` to ``+SKEW3``
+(words) and ``+PPM0`` to ``+PPM3`` the lane settings. With
+``+RESUME_AT_FRAME`` a returning lane sends idles up to the next frame start,
+as the top-level lane driver does, instead of joining the stream in
+mid-frame. For example, ``Vtb_lanes +TEST=clock_stop_twice +FIRST=2
++SECOND=0 +FIRST_WORD=97 +RESUME_AT_FRAME`` stops lane 2 and then lane 0.
 
 Size
 ----

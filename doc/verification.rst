@@ -466,9 +466,14 @@ Open points
   lane 1 had rejoined, ended with lane 0 selected on lane 3's channels,
   where the plan for lanes 0 to 2 gives lane 1. The track words showed lane
   1's carriers at 0.4 of the main level fading (amplitude 1052, 835, 422 two
-  frames apart on channel 3), while lane 0's held at about 600. The model
-  was not run on this case. Each lane's clock stop is now in its own lane
-  reset run, where the planned-lane check passes.
+  frames apart on channel 3), while lane 0's held at about 600. A probe that
+  labels every buffer entry with its frame and channel found no misaligned
+  set in that case, and the reference model, fed the sets that the RTL read,
+  makes the same 25 choices with the same fade. Lane 1's track words stand
+  still during its outage while its carriers move on, so its weak loops are
+  still settling when lane 3 drops out. The planned-lane check assumes
+  settled loops, so the case is not in the bench, and the bench does not
+  check selection in the frames after a rejoin.
 * Core resets whose configuration writes continue after the reset are not
   checked against the clear, because the clear may then take a copy sent
   before the bank saw the reset. In a trial with writes spanning the reset,

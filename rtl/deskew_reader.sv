@@ -123,7 +123,7 @@ module deskew_reader #(
   logic            set_read;
 
   assign run_state = (state == RUN);
-  assign set_read = set_start;
+  assign set_read = set_start && run_state;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_pointer
     assign rd_behind[lane] = (rd_ptr_gray[lane] != wr_gray_sync[lane]);
@@ -281,7 +281,10 @@ module deskew_reader #(
   end
 
   // set control
-  assign set_ready = run_state && |active_lanes && &(~active_lanes | (rd_behind & ~in_reset));
+  // set_ready is held low in the cycle of a realignment trigger. The set it
+  // would start arrives one cycle later in STOP, where it must not step the
+  // pointers, and a lane that is joining could then be read while empty.
+  assign set_ready = run_state && !realign && |active_lanes && &(~active_lanes | (rd_behind & ~in_reset));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

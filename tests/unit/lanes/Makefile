@@ -9,7 +9,7 @@ SOURCES = $(RTL)/faenza_pkg.sv $(RTL)/sync_bits.sv $(RTL)/reset_sync.sv \
   $(RTL)/gray_pointer.sv $(RTL)/lane_rx.sv $(RTL)/lane_monitor.sv \
   $(RTL)/deskew_reader.sv buffer_model.sv lane_source.sv tb_lanes.sv
 
-TESTS = normal line_error lane_reset core_reset run_drop lane_disable clock_stop clock_pause
+TESTS = normal line_error lane_reset core_reset run_drop lane_disable clock_stop clock_stop_twice clock_pause
 
 VERILATOR_FLAGS = --binary --timing -j $(JOBS) --top-module tb_lanes \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-TIMESCALEMOD

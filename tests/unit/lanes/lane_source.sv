@@ -17,6 +17,7 @@ module lane_source #(
   real last_edge;
   real period;
   logic error_done;
+  bit  resume_at_frame;
 
   initial begin
     data = 16'h1C00;
@@ -26,6 +27,7 @@ module lane_source #(
     last_edge = 0.0;
     period = 65.1;
     error_done = 1'b0;
+    resume_at_frame = $test$plusargs("RESUME_AT_FRAME");
   end
 
   function automatic real frame_start(int index);
@@ -46,10 +48,11 @@ module lane_source #(
 
     // After a stopped clock the stream goes on in real time, so we rejoin
     // it at the word that is due now, in mid-frame.
+    // With +RESUME_AT_FRAME the rest of that frame is sent as idles instead.
     if (last_edge > 0.0 && now - last_edge > 4.0 * period && now > skew_ns) begin
       current = int'($floor((now - skew_ns) / FRAME_NS));
       frame_index = current;
-      word_index = int'((now - frame_start(current)) / period) - 1;
+      word_index = resume_at_frame ? 128 : int'((now - frame_start(current)) / period) - 1;
       if (word_index < 0) begin
         word_index = 0;
       end

@@ -458,11 +458,109 @@ module tb_lanes;
     cfg_lane_enable = lanes;
   endtask
 
+  // One lane clock stops at a given word of its frame until the lane times
+  // out, the other lanes go on, then the clock comes back and the lane
+  // rejoins through a realignment.
+  task automatic clock_stop_return(input int lane, input int stop_word, input logic [3:0] lanes, input real overflow_grace_ns);
+    logic [3:0] others;
+    real        stopped_at;
+    real        returned_at;
+    int         timeout_mark;
+    int         writes_mark;
+
+    others = lanes & ~(4'b0001 << lane);
+    wait (source_word[lane] == stop_word);
+    #(stop_delay);
+
+    // With 96 words of skew the leading buffers fill about three frames
+    // after the stop, ahead of the four-frame timeout, so an overflow and
+    // realignment can come first.
+    stopped_at = $realtime;
+    timeout_mark = timeouts;
+    overflow_allowed = 1'b1;
+    lane_clock_on[lane] = 1'b0;
+    wait_event(timeouts, timeout_mark, "timeout", 60.0);
+    $display("%0t lane %0d timed out %0.1f us after its clock stopped at word %0d", $realtime, lane, ($realtime - stopped_at) / 1000.0, stop_word);
+    if (($realtime - stopped_at) < TIMEOUT_CYCLES * CORE_PERIOD - FRAME_NS || !lane_timed_out[lane]) begin
+      fail("timeout too early or not shown");
+    end
+
+    // An overflow report formed just before the lanes saw the timeout
+    // realignment can still arrive after it.
+    #(overflow_grace_ns);
+    overflow_allowed = 1'b0;
+    wait_sets(320, others, 120.0);
+
+    // The clock comes back in mid-frame. For its first two edges the lane
+    // still sees the old run request, so it may finish the sample it held
+    // and write one more, which are never read. After that it must not
+    // write until it has rejoined.
+    writes_mark = lane_writes[lane];
+    lane_clock_on[lane] = 1'b1;
+    returned_at = $realtime;
+    repeat (3) @(posedge lane_clk[lane]);
+    #1.0;
+    $display("%0t lane %0d wrote %0d samples in the first three cycles after its clock returned", $realtime, lane, lane_writes[lane] - writes_mark);
+    if (lane_writes[lane] - writes_mark > 2) begin
+      fail($sformatf("lane %0d wrote more than two samples on stale state", lane));
+    end
+    writes_mark = lane_writes[lane];
+    while (lane_timed_out[lane] && $realtime < returned_at + 80000.0) begin
+      @(posedge core_clk);
+      if (run_req[lane]) begin
+        fail($sformatf("run request for lane %0d while it is timed out", lane));
+      end
+      if (lane_writes[lane] != writes_mark) begin
+        fail($sformatf("lane %0d writes while it is timed out", lane));
+        writes_mark = lane_writes[lane];
+      end
+    end
+    $display("%0t lane %0d rejoined %0.1f us after its clock returned", $realtime, lane, ($realtime - returned_at) / 1000.0);
+    if (lane_timed_out[lane]) begin
+      fail($sformatf("lane %0d did not rejoin", lane));
+    end
+    wait_sets(320, lanes, 120.0);
+  endtask
+
   // scenarios
   string test;
   real   mark;
   int    count_mark;
   int    writes_mark;
+
+  // lane settings and stop points from the command line
+  int first_lane = 1;
+  int second_lane = 3;
+  int first_word = 60;
+  int second_word = 60;
+  real stop_delay = 0.0;
+
+  initial begin
+    real value;
+    string name;
+    // Skews and offsets of the top-level lane_down run. Word 61 puts the
+    // realignment at the rejoin of lane 3 on the cycle in which a set is
+    // decided, which a set started as RUN is left fails.
+    if ($value$plusargs("TEST=%s", name) && name == "clock_stop_twice") begin
+      lane_skew = '{0.0, 96.0, 48.0, 24.0};
+      lane_ppm = '{100.0, -100.0, 100.0, -100.0};
+      first_word = 61;
+      second_word = 61;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if ($value$plusargs($sformatf("SKEW%0d=%%f", lane), value)) begin
+        lane_skew[lane] = value;
+      end
+      if ($value$plusargs($sformatf("PPM%0d=%%f", lane), value)) begin
+        lane_ppm[lane] = value;
+      end
+    end
+    void'($value$plusargs("FIRST=%d", first_lane));
+    void'($value$plusargs("SECOND=%d", second_lane));
+    void'($value$plusargs("FIRST_WORD=%d", first_word));
+    void'($value$plusargs("SECOND_WORD=%d", second_word));
+    void'($value$plusargs("STOP_DELAY=%f", stop_delay));
+  end
 
   initial begin
     $timeformat(-6, 3, " us", 12);
@@ -560,51 +658,16 @@ module tb_lanes;
 
       "clock_stop": begin
         wait_sets(200, 4'hF, 50.0);
-        wait (source_word[2] == 60);
-        // With 96 words of skew the leading buffers fill about three frames
-        // after the stop, ahead of the four-frame timeout, so an overflow and
-        // realignment come first.
-        mark = $realtime;
-        count_mark = timeouts;
-        overflow_allowed = 1'b1;
-        lane_clock_on[2] = 1'b0;
-        wait_event(timeouts, count_mark, "timeout", 60.0);
-        overflow_allowed = 1'b0;
-        $display("%0t lane 2 timed out %0.1f us after its clock stopped", $realtime, ($realtime - mark) / 1000.0);
-        if (($realtime - mark) < TIMEOUT_CYCLES * CORE_PERIOD - FRAME_NS || !lane_timed_out[2]) begin
-          fail("timeout too early or not shown");
-        end
-        wait_sets(320, 4'b1011, 120.0);
+        clock_stop_return(2, 60, 4'hF, 0.0);
+      end
 
-        // The clock comes back in mid-frame. For its first two edges the
-        // lane still sees the old run request, so it may finish the sample
-        // it held and write one more, which are never read. After that it
-        // must not write until it has rejoined.
-        writes_mark = lane_writes[2];
-        lane_clock_on[2] = 1'b1;
-        mark = $realtime;
-        repeat (3) @(posedge lane_clk[2]);
-        #1.0;
-        $display("%0t lane 2 wrote %0d samples in the first three cycles after its clock returned", $realtime, lane_writes[2] - writes_mark);
-        if (lane_writes[2] - writes_mark > 2) begin
-          fail("lane 2 wrote more than two samples on stale state");
-        end
-        writes_mark = lane_writes[2];
-        while (lane_timed_out[2] && $realtime < mark + 80000.0) begin
-          @(posedge core_clk);
-          if (run_req[2]) begin
-            fail("run request for lane 2 while it is timed out");
-          end
-          if (lane_writes[2] != writes_mark) begin
-            fail("lane 2 writes while it is timed out");
-            writes_mark = lane_writes[2];
-          end
-        end
-        $display("%0t lane 2 rejoined %0.1f us after its clock returned", $realtime, ($realtime - mark) / 1000.0);
-        if (lane_timed_out[2]) begin
-          fail("lane 2 did not rejoin");
-        end
-        wait_sets(320, 4'b1111, 120.0);
+      // Two clock stops in one run: the second lane stops after the first
+      // one has rejoined, so the rejoined lane must stay aligned with the
+      // others through the overflow, timeout and realignments that follow.
+      "clock_stop_twice": begin
+        wait_sets(200, 4'hF, 50.0);
+        clock_stop_return(first_lane, first_word, 4'hF, 1000.0);
+        clock_stop_return(second_lane, second_word, 4'hF, 1000.0);
       end
 
       // A clock that stops for less than the timeout while a realignment
