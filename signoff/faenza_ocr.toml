@@ -2,12 +2,12 @@ include = "signoff/faenza_ocr.limits.toml"
 design = "design.json"
 
 [vars]
-odb = "build/flow/6_final.odb"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "$odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -23,11 +23,11 @@ sign-off items that need a routed database have not run.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk | 140 MHz (7.142 ns) at the slow corner with 5% OCV | WNS -0.22 ns, ideal clocks, placed | `place_2255x1610` |
+| core_clk | 140 MHz (7.142 ns) at the slow corner with 5% OCV | WNS -0.19 ns, TNS -2.40 ns, ideal clocks, placed | `place_rtl2` |
 | Throughput | at most 18 core cycles per set | 18.00 | bench `test=workload` |
 | Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | 12 of 12 runs pass, 48,065 cycles | sign-off `bench` |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (open), 80% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants` |
 | Crossings | every crossing listed with its scheme | 13 of 13 items pass on the placed netlist | sign-off `crossings` |
 | Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 49.0% placed | `place_2255x1610` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
@@ -50,8 +50,6 @@ Closed:
 
 Open:
 
-* The all-modules mutant draw catches 25 of 30 (85% needed), listed in
-  `signoff/pending`.
 * Clock trees, routing, GDS, the full sign-off run, the clock and Gray-bus
   reports and the scan shift simulation.
 * The cell count is 51,000 logic cells against the plan's 31,000, so the die
