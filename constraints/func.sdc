@@ -60,15 +60,15 @@ set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # Scan ports
-# The chains carry nothing in this mode, where scan_en holds every flop on its D input. The ports
-# still get the core ports' budget, so that every port of the block is constrained in both modes.
-# The flow's own constraints time them on scan_clk instead, and a port delay with a reference pin
-# cannot be replaced, so they are left out there.
+# In this mode scan_en holds every flop on its D input, so the chains carry nothing and the scan
+# ports meet only scan multiplexer inputs and outputs of every domain. Like the asynchronous
+# inputs they are bounded by their wire delay alone. The flow's own constraints time them on
+# scan_clk instead, and leave these bounds out.
 if {![info exists ::scan_ports_on_scan_clk]} {
-  set_input_delay {*}$core_outside -max 3.2 [get_ports scan_in*]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$core_outside -max 3.2 [get_ports scan_out*]
-  set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+  set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay 5.0 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
 }
 
 # Scan lockup latches

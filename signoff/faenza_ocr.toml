@@ -104,16 +104,6 @@ modes = ["func"]
 reason = "lane resets, released through their synchronizers and seen by the core only through a two-flop synchronizer, as data"
 
 # port budgets that the locked limits leave to the implementation
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 3.2]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 3.2]
-
 # scan shift: the tester drives and strobes every port on scan_clk
 [[timing.port]]
 name = ["*"]
