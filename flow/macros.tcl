@@ -8,7 +8,7 @@ set core [$block getCoreArea]
 # Sizes, in um
 set halo 20.0
 set buffer_channel 100.0
-set track_offset 40.0
+set keepout_size 150.0
 # Room for 220,000 um2 of pipeline cells between the two track memories of a pipeline.
 set track_channel 281.0
 
@@ -65,9 +65,15 @@ place_macro [find_macro u_buffer3.u_macro] $buffer_x [expr {$core_top - $halo - 
 set eb2_y [expr {[lindex [box_um [find_macro u_buffer3.u_macro]] 1] - $buffer_channel - $buffer_height}]
 place_macro [find_macro u_buffer2.u_macro] $buffer_x $eb2_y MX
 
-# Track memories, one column east of the buffers
+# Track memories, one column against the east edge
+# The macros block Metal1 to Metal4, so the rows that they form stop every vertical wire. With
+# the track memories 40 um east of the buffers, the inner rows ran almost across the core and the
+# first global route overflowed by 57,817 (runs/floorplan_channel.rst). The column now stands
+# against the east edge, clear of the keep-out, and leaves a channel of about 570 um between the
+# two columns through which the pipelines reach the middle band.
 lassign [macro_size [find_macro u_track0.u_macro]] track_width track_height
-set track_x [expr {[lindex [box_um [find_macro u_buffer0.u_macro]] 2] + $track_offset}]
+set core_right [to_um [$core xMax]]
+set track_x [expr {$core_right - $keepout_size - $halo - $track_width}]
 place_macro [find_macro u_track0.u_macro] $track_x [expr {$core_bottom + $halo}] MX
 set tr1_y [expr {[lindex [box_um [find_macro u_track0.u_macro]] 3] + $track_channel}]
 place_macro [find_macro u_track1.u_macro] $track_x $tr1_y R0

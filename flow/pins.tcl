@@ -49,9 +49,9 @@ set middle [expr {$die_height / 2}]
 set_io_pin_constraint -region left:[expr {$middle - 10}]-[expr {$middle + 10}] \
   -pin_names [port_names core_clk core_rst_n]
 
-# Audio stream and APB3, south edge, east of TR0
-set window_left [expr {[lindex [macro_box u_track0.u_macro] 2] + 20.0}]
-set window_right [expr {$die_width - 10.0}]
+# Audio stream and APB3, south edge, between the buffer and track memory columns
+set window_left [expr {[lindex [macro_box u_buffer0.u_macro] 2] + 20.0}]
+set window_right [expr {[lindex [macro_box u_track0.u_macro] 0] - 20.0}]
 set window_split [expr {$window_left + ($window_right - $window_left) * 0.35}]
 set_io_pin_constraint -region bottom:$window_left-$window_split \
   -pin_names [port_names aud_data* aud_valid aud_ready]

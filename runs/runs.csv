@@ -2,3 +2,7 @@ run,rtl,die_um,stage,cells,flops,cell_area_um2,utilization,wns_core_clk_ns,tns_n
 place_2010x1435,full RTL first landing,2010 x 1435,detailed placement,58424,7390,987322,0.622,-0.22,-5.41,-0.61,not routed,not routed,outline from the plan; utilization over target
 place_2255x1610,full RTL second synthesis,2255 x 1610,detailed placement,64667,7233,975788,0.490,-0.22,-4.47,-0.57,not routed,not routed,outline from the measured area; floorplan check passes
 place_rtl2,carrier pipeline stages shortened,2255 x 1610,detailed placement,66476,7479,,0.50,-0.19,-2.40,-0.56,not routed,not routed,after the stage 3/4/8/9 RTL changes
+cts_2255x1610,second synthesis (before the pipeline stage fix),2255 x 1610,clock tree and repair,68486,7321,1081025,0.518,0.05,0.00,0.040,not routed,not routed,SRAM clocks fed ahead of their capture flops; core skew 0.72 ns estimated; func setup -1.93 ns on scan_in[0] under the old scan-port budget
+grt_2255x1610,second synthesis (before the pipeline stage fix),2255 x 1610,global route (failed),68486,7321,1081025,0.518,,,,57817,not routed,GRT-0116 after 50 iterations; overflow over the inner macro rows
+grt_routability,second synthesis (before the pipeline stage fix),2255 x 1610,global route (2 iterations),,,,,,,,35355,not routed,routability-driven global placement; 37315 without it
+fp_track_east,carrier pipeline stages shortened,2255 x 1610,detailed placement,,,,0.50,-0.17,-2.12,-0.60,651 (quick route),not routed,track memory column against the east edge

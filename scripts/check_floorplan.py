@@ -17,7 +17,6 @@ UTILIZATION = 0.52
 UTILIZATION_BELOW = 0.05
 HALO_UM = 20.0
 BUFFER_CHANNEL_UM = 100.0
-TRACK_OFFSET_UM = 40.0
 KEEPOUT_UM = 150.0
 CHAINS = 8
 ROW_UM = 3.78
@@ -179,10 +178,10 @@ def check_macros(layout, core):
         check(near(boxes[f"{name}.u_macro"][1], core[1] + HALO_UM, ROW_UM), f"{name} on the south edge")
     for name in ("u_buffer3", "u_track3"):
         check(near(boxes[f"{name}.u_macro"][3], core[3] - HALO_UM, ROW_UM), f"{name} on the north edge")
-    buffer_east = max(boxes[f"u_buffer{i}.u_macro"][2] for i in range(4))
     for i in range(4):
-        offset = boxes[f"u_track{i}.u_macro"][0] - buffer_east
-        check(near(offset, TRACK_OFFSET_UM, 0.5), f"u_track{i} {offset:.1f} um east of the buffers")
+        east_gap = core[2] - boxes[f"u_track{i}.u_macro"][2]
+        check(near(east_gap, KEEPOUT_UM + HALO_UM, 0.5), f"u_track{i} {east_gap:.1f} um from the east edge "
+              f"(keep-out {KEEPOUT_UM:.0f} plus halo)")
     check(boxes["u_track0.u_macro"][3] < boxes["u_track1.u_macro"][1] < boxes["u_track2.u_macro"][1]
           < boxes["u_track3.u_macro"][1], "track memories TR0 to TR3 from south to north")
 
@@ -222,7 +221,8 @@ def check_ports(layout, die):
                 wrong.append(name)
             elif below and not macros[below][3] <= box[1] and box[3] <= macros[above][1]:
                 wrong.append(name)
-            elif edge == "south" and "u_track0.u_macro" in macros and box[0] < macros["u_track0.u_macro"][2]:
+            elif edge == "south" and "u_track0.u_macro" in macros and not (
+                    macros["u_buffer0.u_macro"][2] <= box[0] and box[2] <= macros["u_track0.u_macro"][0]):
                 wrong.append(name)
             elif pattern.startswith("core_") and abs((box[1] + box[3]) / 2 - (die[1] + die[3]) / 2) > (die[3] - die[1]) / 6:
                 wrong.append(name)

@@ -26,16 +26,24 @@ def box_of(name):
 
 core = block.getCoreArea()
 tracks = [box_of(f"u_track{lane}.u_macro") for lane in range(4)]
+buffers = [box_of(f"u_buffer{lane}.u_macro") for lane in range(4)]
 east = max(box.xMax() for box in tracks)
 west = min(box.xMin() for box in tracks)
+
+# Each pipeline's region is its sandwich plus the open strip beside it: east of the track memory
+# column, or between the two macro columns when the column stands against the east edge.
+if core.xMax() - east > west - max(box.xMax() for box in buffers):
+    strip = (east, core.xMax())
+else:
+    strip = (max(box.xMax() for box in buffers), west)
 
 # regions as (x0, y0, x1, y1) in database units
 regions = {
     "pipeline 0 sandwich": (west, tracks[0].yMax(), east, tracks[1].yMin()),
-    "pipeline 0 east strip": (east, core.yMin(), core.xMax(), tracks[1].yMax()),
+    "pipeline 0 strip": (strip[0], core.yMin(), strip[1], tracks[1].yMax()),
     "middle band": (core.xMin(), tracks[1].yMax(), core.xMax(), tracks[2].yMin()),
     "pipeline 1 sandwich": (west, tracks[2].yMax(), east, tracks[3].yMin()),
-    "pipeline 1 east strip": (east, tracks[2].yMin(), core.xMax(), core.yMax()),
+    "pipeline 1 strip": (strip[0], tracks[2].yMin(), strip[1], core.yMax()),
 }
 
 # macro and blockage area inside each region is not free
