@@ -158,3 +158,37 @@ Second review
      - A hold lasts at most three frames and starts only when
        ``STATUS.drained`` is set.
      - bench run ``test=workload`` (three-frame hold at 96 words of skew)
+
+Findings of the implementation
+------------------------------
+
+Work after the reviews changed the plan where a run showed a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IF-1
+     - With the track memories 40 um east of the buffers, the inner macro
+       rows block Metal2 and Metal4 from the west edge to x = 1,558 um except
+       for the 40 um gap, and about 1,370 nets must cross each row there.
+       The first global route overflowed by 57,817.
+     - high
+     - Track memory column against the east edge, leaving a 570 um channel
+       between the columns.
+     - floorplan run record (quick global route 18,865 to 651 overflow);
+       floorplan check in CI
+   * - IF-2
+     - The netlist has 52,000 logic cells and 1.08 mm2 of standard cells,
+       so the planned 2,010 x 1,435 um die reaches 62% utilization at
+       placement.
+     - medium
+     - Die derived again from the measured area, 2,255 x 1,610 um; fixed
+       again at RTL freeze.
+     - first placement run record
+

@@ -392,7 +392,7 @@ edges facing a shared channel.
      - channel B, lanes 2 and 3
    * - TR0, TR1 (``RM_IHPSG13_1P_256x64_c2_bm_bist``)
      - MX, R0
-     - 40 um east of the buffers, TR0 on the south edge
+     - against the east edge, clear of the keep-out, TR0 on the south edge
      - pipeline 0 between them
    * - TR2, TR3
      - MX, R0
@@ -404,14 +404,20 @@ so the north macros follow the core's top edge wherever the outline settles,
 with a halo of 20 um to the core edge and a 100 um channel inside each buffer
 pair (DR-10). The lane pins enter channels A and B from the west, next to
 their receivers, so each lane tree stays inside its channel. The buffer read
-flops sit in the same channel at the port B pins, and the channel opens east
-into its pipeline's region, so the read data and the Gray buses run as one
-bundle. Each pipeline's region is the space between its track memories plus
-the east strip beside it, sized for a placement density of at most 0.65
-(DR-7). The notch, the scheduler and the rebuilt-carrier store sit in the band
-between TR1 and TR2, and the selection unit in the east end of that band.
-The output flops and the register bank sit at the south pin window east of
-TR0. ``core_clk`` enters mid-west, between the buffer pairs.
+flops sit in the same channel at the port B pins, and the channel opens east,
+so the read data and the Gray buses run as one bundle to the pipelines.
+
+The plan put the track memories 40 um east of the buffers. The macros block
+both vertical routing layers, so the inner macro rows (EB1 with TR1, EB2 with
+TR2) then formed walls across most of the core, and the first global route
+overflowed by 57,817. The track memory column therefore stands against the
+east edge, clear of the keep-out, and leaves a channel of about 570 um between
+the two columns. Each pipeline's region is the space between its track
+memories plus the strip of that channel beside it, sized for a placement
+density of at most 0.65 (DR-7). The scheduler, the selection unit and the
+register bank sit in the middle band and the channel, with the output and
+APB pins on the south edge between the two columns. ``core_clk`` enters
+mid-west, between the buffer pairs.
 
 Power
 -----
@@ -476,3 +482,8 @@ Where the design differs from the plan
   (second review, case 6).
 * Register crossings use four-phase handshakes with unreset payload
   registers (second review, case 3).
+* The track memory column stands against the east edge instead of 40 um
+  east of the buffers, because the inner macro rows otherwise block vertical
+  routing across the core (floorplan run record).
+* The netlist holds about 52,000 logic cells against the planned 31,000,
+  so the die is 2,255 x 1,610 um rather than 2,010 x 1,435 um.
