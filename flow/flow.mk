@@ -72,3 +72,73 @@ check_flow: $(FLOW_BUILD)/3_3_detail_place.odb
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log $(FLOW_BUILD)/orfs
+
+# Clock trees, routing and the hand-off
+.PHONY: cts route final views handoff
+
+cts: $(FLOW_BUILD)/4_4_shift_repair.odb
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+final: $(FLOW_BUILD)/6_final.gds
+views: $(FLOW_BUILD)/views/faenza_ocr.lef
+handoff: final views
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_3_detail_place.odb $(FAENZA_ROOT)/flow/cts.tcl $(FAENZA_ROOT)/flow/clock_report.tcl
+	$(call stage,cts)
+
+$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(FAENZA_ROOT)/flow/cts_repair.tcl
+	$(call stage,cts_repair)
+
+# The same repair in each sign-off mode alone
+define mode_stage
+	cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) REPAIR_MODE=$(1) \
+	  REPAIR_FROM=$(notdir $(<:.odb=)) REPAIR_TO=$(notdir $(@:.odb=)) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(@:.odb=.log) flow/mode_repair.tcl > /dev/null
+endef
+
+$(FLOW_BUILD)/4_3_func_repair.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(FAENZA_ROOT)/flow/mode_repair.tcl $(FAENZA_ROOT)/constraints/func.sdc
+	$(call mode_stage,func)
+
+$(FLOW_BUILD)/4_4_shift_repair.odb: $(FLOW_BUILD)/4_3_func_repair.odb $(FAENZA_ROOT)/flow/mode_repair.tcl $(FAENZA_ROOT)/constraints/shift.sdc
+	$(call mode_stage,shift)
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_4_shift_repair.odb $(FAENZA_ROOT)/flow/global_route.tcl
+	$(call stage,global_route)
+
+$(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(FAENZA_ROOT)/flow/detail_route.tcl
+	$(call stage,detail_route)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(FAENZA_ROOT)/flow/finish.tcl
+	$(call stage,finish)
+
+# GDS
+# KLayout finds the technology's LEF files relative to the DEF's folder, so the .lyt is made for
+# the build folder. Streamed from elsewhere, the GDS would lose its vias with only a warning.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+PYTHON_EXE ?= python3
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM layouts hold empty placeholder cells of their bit kit. The layer map puts every pin shape
+# on its metal's pin datatype (2) as well as on the metal, with its label on datatype 25.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=faenza_ocr -rd in_def=6_final.def -rd in_files="$(LAYOUT_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > 6_gds.log 2>&1
+
+# Views: each corner in a session of its own, then the shift SDC
+VIEW_SESSION = cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME)
+VIEW_TOOL = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+
+$(FLOW_BUILD)/views/faenza_ocr.lef: $(FLOW_BUILD)/6_final.odb $(FAENZA_ROOT)/flow/views.tcl
+	mkdir -p $(FLOW_BUILD)/views
+	$(VIEW_SESSION) VIEW_CORNER=slow VIEW_MODE=func $(VIEW_TOOL) -log $(FLOW_BUILD)/views/slow.log flow/views.tcl > /dev/null
+	$(VIEW_SESSION) VIEW_CORNER=fast VIEW_MODE=func $(VIEW_TOOL) -log $(FLOW_BUILD)/views/fast.log flow/views.tcl > /dev/null
+	$(VIEW_SESSION) VIEW_CORNER=slow VIEW_MODE=shift $(VIEW_TOOL) -log $(FLOW_BUILD)/views/shift.log flow/views.tcl > /dev/null

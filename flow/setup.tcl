@@ -6,12 +6,22 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # Corners
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $macro_masters {
-  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+# A session that writes timing views loads one corner alone (VIEW_CORNER), because with both
+# loaded the fast view gets the slow corner's clock-to-output.
+set corners {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+}
+set stdcell_corner(slow) slow_1p08V_125C
+set stdcell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner($corner).lib
+  }
 }
 
 proc load_stage {odb} {

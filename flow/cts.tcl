@@ -1,0 +1,293 @@
+# Clock trees of every domain, with the SRAM clocks hung on them afterwards
+
+source flow/setup.tcl
+load_stage 3_3_detail_place.odb
+set_routing_layers -signal Metal2-Metal5
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder balances the SRAMs against the registers, which clocked them later than the
+# flops that capture their read data. They come off the nets here and go back on below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+      lappend macro_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# Clock trees
+# Leaf clusters stay at 8 sinks, because Liberty's fanout limit of 8 binds clock nets too. Trunk
+# buffers stand 200 um apart: at 100 um the core tree was 13 to 14 buffers deep and missed the
+# 2.7 ns insertion target, and at 300 um its skew grew. The scan_clk net into the six clock muxes
+# is built as a tree of its own, which removes its 3.4 ns slew. The tree gets no non-default rule,
+# because timing repair after a tree with one can stop with ODB-0445.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+
+# Propagated clocks and port budgets at the mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+
+proc instance_pin {inst name} {
+  return [[sta::find_instance [$inst getName]] find_pin $name]
+}
+
+# Latest arrival in ns at the slow corner of a rising clock edge, scan_clk aside. The arrival
+# procedures read the search as it stands, so the timing is brought up to date first.
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set latest ""
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {$clock ne "scan_clk" && [dict exists $corners slow]} {
+      set time [expr {[dict get $corners slow] * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  return $latest
+}
+
+# Clock nets of the registers behind a macro's read port, through buffers and inverters
+proc capture_clock_nets {macro port} {
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set clock_nets {}
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm CLK] ne "NULL" && [regexp {^(D|SCD)$} [[$iterm getMTerm] getName]]} {
+          lappend clock_nets [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          lappend next [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $clock_nets]
+}
+
+# Nets of a tree from its root down through buffers, so never behind a clock gate or mux
+proc ungated_tree_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match clkbuf_macro_* [$inst getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend found $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Far leaves
+# The tree builder hangs some leaf buffers on a branch over a millimetre away, and that wire alone
+# makes their registers the latest of the tree. A leaf that arrives more than 0.15 ns after its
+# tree's mean moves to the nearest branch net of the same tree that is driven at most 0.15 ns
+# before its own branch (and never after), lies at most half as far away and has a load to spare.
+set moved 0
+set roots {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set driver [driver_of [[$inst findITerm A] getNet]]
+  if {$driver ne "NULL" && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend roots [$driver getNet]
+  }
+}
+foreach output [lsort -unique $roots] {
+  set branches {}
+  set leaves {}
+  foreach net [ungated_tree_nets $output] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    if {[string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      lappend leaves [$driver getInst]
+    } else {
+      lappend branches $net
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  set arrivals {}
+  foreach leaf $leaves {
+    lappend arrivals [clock_arrival [instance_pin $leaf A]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach leaf $leaves arrival $arrivals {
+    if {$arrival - $mean <= 0.15} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set current [driver_of [$input getNet]]
+    set current_arrival [clock_arrival [instance_pin [$current getInst] [[$current getMTerm] getName]]]
+    lassign [$leaf getLocation] x y
+    lassign [[$current getInst] getLocation] cx cy
+    set best_distance [expr {(abs($x - $cx) + abs($y - $cy)) / 2}]
+    set best ""
+    foreach net $branches {
+      set driver [driver_of $net]
+      if {$net eq [$input getNet] || [load_count $net] >= 8} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance >= $best_distance} {
+        continue
+      }
+      set time [clock_arrival [instance_pin [$driver getInst] [[$driver getMTerm] getName]]]
+      if {$time <= $current_arrival && $time >= $current_arrival - 0.15} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+  }
+}
+puts "far leaves moved: $moved"
+estimate_parasitics -placement
+
+# SRAM clocks back on the trees
+# Each SRAM clock pin gets a buffer of its own, fed from the ungated net of its old tree whose
+# arrival lies between 0.35 and 0.9 ns ahead of the earliest capture register, nearest first. A
+# port without read data (the write port of an elastic buffer) goes on its tree's root net.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set advance_min 0.35
+set advance_max 0.9
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  set macro [$iterm getInst]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set root [$block findNet $root_name]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set captures {}
+  foreach net [capture_clock_nets $macro $port] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set time [clock_arrival [instance_pin [$load getInst] [[$load getMTerm] getName]]]
+        if {$time ne ""} {
+          lappend captures $time
+        }
+      }
+    }
+  }
+
+  set chosen $root
+  if {[llength $captures]} {
+    set earliest [tcl::mathfunc::min {*}$captures]
+    set best_distance ""
+    set fallback ""
+    foreach net [ungated_tree_nets $root] {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [load_count $net] >= 8} {
+        continue
+      }
+      set time [clock_arrival [instance_pin [$driver getInst] [[$driver getMTerm] getName]]]
+      if {$time eq ""} {
+        continue
+      }
+      set advance [expr {$earliest - $time}]
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$advance >= $advance_min && $advance <= $advance_max} {
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set chosen $net
+        }
+      } elseif {$advance > $advance_max && ($fallback eq "" || $advance < [lindex $fallback 1])} {
+        set fallback [list $net $advance]
+      }
+    }
+    if {$best_distance eq "" && $fallback ne ""} {
+      set chosen [lindex $fallback 0]
+    }
+    puts [format "%s/%s_CLK: capture from %.3f ns, fed from %s" [$macro getName] $port $earliest [$chosen getName]]
+  } else {
+    puts "[$macro getName]/${port}_CLK: no read data, fed from [$chosen getName]"
+  }
+
+  set name "clkbuf_macro_[string map {. _} [$macro getName]]_$port"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $chosen
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+}
+
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+source flow/clock_report.tcl
+report_clock_arrivals
+report_macro_clocks
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage 4_1_cts.odb
