@@ -42,3 +42,35 @@ pipelines, about 600 um, which the register at the macro pins and the composite 
 already split.
 
 .. image:: place_track_east.png
+
+Clock trees and repair on the new floorplan
+-------------------------------------------
+
+Run ``route_track_east`` took the same netlist through ``make final`` on the new floorplan. After
+the tree and the repair in both modes (stage ``4_4_shift_repair``), ``flow/timing.tcl`` on
+placement parasitics gives:
+
+=====  ======  =============  ============
+Mode   Corner  Setup WNS, ns  Hold WNS, ns
+=====  ======  =============  ============
+func   slow    +0.040         +0.054
+func   fast    +2.226         +0.041
+shift  slow    +1.224         +0.178
+shift  fast    +3.362         +0.040
+=====  ======  =============  ============
+
+``scripts/clock_report.py --estimate`` on the same database (every register and macro clock pin):
+
+==========  ======  ==============  =========  ==================  ============================
+Clock       Corner  Insertion, ns   Skew, ns   Register skew, ns   Result
+==========  ======  ==============  =========  ==================  ============================
+core_clk    slow    2.978           0.850      0.554               miss (2.7 and 0.6 allowed)
+core_clk    fast    1.659           0.557      0.424               pass
+lane_clk3   slow    1.209           0.511      0.154               miss (0.5 allowed)
+other lanes slow    0.93 to 1.11    0.37-0.40  0.04-0.05           pass
+==========  ======  ==============  =========  ==================  ============================
+
+The SRAM clocks are hung ahead of their capture flops on purpose (0.10 to 0.45 ns early at the
+slow corner), which protects the read path but adds to the skew that the specification counts
+over every clock pin. The core tree itself is 0.55 ns wide and 0.28 ns too slow at the slow
+corner. Both are estimates and must be measured again on extracted parasitics.

@@ -6,3 +6,5 @@ cts_2255x1610,second synthesis (before the pipeline stage fix),2255 x 1610,clock
 grt_2255x1610,second synthesis (before the pipeline stage fix),2255 x 1610,global route (failed),68486,7321,1081025,0.518,,,,57817,not routed,GRT-0116 after 50 iterations; overflow over the inner macro rows
 grt_routability,second synthesis (before the pipeline stage fix),2255 x 1610,global route (2 iterations),,,,,,,,35355,not routed,routability-driven global placement; 37315 without it
 fp_track_east,carrier pipeline stages shortened,2255 x 1610,detailed placement,,,,0.50,-0.17,-2.12,-0.60,651 (quick route),not routed,track memory column against the east edge
+cts_track_east,carrier pipeline stages shortened,2255 x 1610,clock tree and repair,68697,7479,1088057,0.520,0.056,0.00,0.040,not routed,not routed,far leaves moved; core skew 0.53 ns and insertion 2.81 ns estimated; all modes and corners met on placement parasitics
+route_track_east,carrier pipeline stages shortened,2255 x 1610,clock tree and mode repair (4_4),,,,,+0.040,0.00,+0.054,not routed at the time of writing,not routed,placement parasitics; core_clk skew 0.850 and insertion 2.978 ns slow (estimate)

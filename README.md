@@ -10,31 +10,38 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![placed layout](runs/place_2255x1610.png)
+![placed layout](runs/place_track_east.png)
 
-The picture is the detailed placement of run `place_2255x1610` (2,255 x
-1,610 um die, keep-out at the northeast corner).
+The picture is the detailed placement of run `fp_track_east` (2,255 x 1,610 um
+die, elastic buffers on the west edge, track memories against the east edge,
+keep-out at the northeast corner).
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT`, at the run named in each row.
-The design is **not signed off**: it has been placed, not yet routed, and the
-sign-off items that need a routed database have not run.
+Figures are from commit `FIGURES_COMMIT` and the run named in each row. The
+design is **not signed off**. It has been placed and given its clock trees;
+global routing of the current floorplan was still running when these figures
+were taken, and the sign-off items that need a routed database have not run.
+Figures marked *estimate* rest on placement parasitics, not extraction.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk | 140 MHz (7.142 ns) at the slow corner with 5% OCV | WNS -0.19 ns, TNS -2.40 ns, ideal clocks, placed | `place_rtl2` |
+| core_clk setup and hold, functional mode | 7.142 ns, slow and fast corners, 5% OCV | setup +0.040 ns slow, +2.23 ns fast; hold +0.054 ns slow, +0.041 ns fast (estimate, after the tree) | `route_track_east`, stage 4_4 |
+| Scan shift | 25 MHz, both corners | setup +1.22 ns slow; hold +0.178 ns slow, +0.040 ns fast (estimate) | `route_track_east`, stage 4_4 |
+| Placed timing before the tree | within 5% of the period | WNS -0.17 ns, TNS -2.12 ns, ideal clocks | `fp_track_east` |
 | Throughput | at most 18 core cycles per set | 18.00 | bench `test=workload` |
 | Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | 12 of 12 runs pass, 48,065 cycles | sign-off `bench` |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.9% branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants` |
-| Crossings | every crossing listed with its scheme | 13 of 13 items pass on the placed netlist | sign-off `crossings` |
-| Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 49.0% placed | `place_2255x1610` |
+| Crossings and structure | every crossing listed with its scheme | pass on the placed netlist | sign-off `crossings`, `structure` |
+| Constraints | every port budget and exception per the limits | early run passes on the placed database | sign-off `--early` |
+| core_clk tree | skew 0.6 ns, insertion 2.7 ns | skew 0.850 ns (0.554 among registers), insertion 2.978 ns at the slow corner (estimate, **miss**) | `scripts/clock_report.py`, `route_track_east` |
+| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | lane_clk3 skew 0.511 ns at the slow corner (estimate, **miss**), others pass | same |
+| Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 50% at placement | `fp_track_east` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
-| Clock skew and insertion | core_clk 0.6 / 2.7 ns, lane clocks 0.5 / 2.7 ns | not measured (no tree yet) | |
-| Gray buses | spread 1.5 ns, delay 5 ns, both corners | not measured (not routed) | |
+| Pipeline regions | density at most 0.65 | 0.46 in each sandwich | `scripts/region_density.py`, `fp_track_east` |
+| Gray buses | spread 1.5 ns, delay 5 ns, both corners | not measured on extracted parasitics (not routed) | |
 | Static IR drop | 3% per rail | not measured | |
-| Setup and hold, both modes and corners | no negative slack | not measured after the tree | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Status
@@ -42,18 +49,28 @@ sign-off items that need a routed database have not run.
 Closed:
 
 * Specification, interface description, design review table, reference
-  model, full RTL, self-checking testbench, unit benches.
+  model, full RTL, self-checking testbench, unit benches, the four-state
+  reset check.
 * Constraints for the functional and scan-shift modes, with every exception
   explained; the early sign-off run passes on the placed database.
 * Synthesis, floorplan, macro and pin placement, power grid, scan insertion
-  and placement, with the floorplan check.
+  and placement, with the floorplan check; clock trees and timing repair in
+  both modes at both corners.
+* The project's own scripts for clock trees, Gray buses, utilization, region
+  density and scan flush, each seen to fail on a bad input.
 
 Open:
 
-* Clock trees, routing, GDS, the full sign-off run, the clock and Gray-bus
-  reports and the scan shift simulation.
-* The cell count is 51,000 logic cells against the plan's 31,000, so the die
-  grew from the plan's 2,010 x 1,435 um (see `runs/first_placement.rst`).
+* Routing, GDS and the full sign-off run. The plan's floorplan could not be
+  routed (global route overflow 57,817, `runs/clock_tree_and_global_route.rst`);
+  the track memories now stand against the east edge
+  (`runs/floorplan_channel.rst`), and the route of that floorplan is the next
+  step.
+* The core clock tree misses its skew and insertion targets on estimates,
+  partly because the SRAM clocks are deliberately early.
+* RTL freeze and the final outline, which follow the first routed run.
+* The cell count is 52,000 logic cells against the plan's 31,000, so the die
+  grew from the plan's 2,010 x 1,435 um (`runs/first_placement.rst`).
 
 ## Building and testing
 
@@ -66,8 +83,11 @@ checks, the unit benches, the four-state reset check, the flow through
 detailed placement with its constraint and floorplan checks, and sign-off's
 early run on the placed database. It ends with a line `N passed, N failed`.
 
-Other targets: `make bench`, `make place`, `make early`, `make vectors`
-(regenerates `tests/cases` from the model), `make unit`, and `make signoff`.
+Other targets: `make bench`, `make place`, `make cts`, `make route`,
+`make final` (GDS), `make handoff` (GDS and views), `make early`,
+`make vectors` (regenerates `tests/cases` from the model), `make unit`, and
+`make signoff` (the sign-off command and the project's own scripts on the
+routed design).
 
 The project needs these tools, all installed on the build machine: the
 `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed
