@@ -7,7 +7,7 @@ set_routing_layers -signal Metal2-Metal5
 
 proc route {} {
   detailed_route -output_drc $::flow_build/5_2_route_drc.rpt -output_maze $::flow_build/5_2_maze.log \
-    -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1
 }
 
 route

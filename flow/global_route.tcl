@@ -60,12 +60,11 @@ detailed_placement
 check_placement -verbose
 
 # Layers and capacity
-# Most of Metal2 and half of Metal3 are held back for pin access and the detailed router.
+# Every layer keeps 15% back. Holding back 65% of Metal2 and 50% of Metal3 for the detailed router
+# left 12,142 of overflow after five iterations, against 973 here, mostly where nets cross the
+# macro rows beside the channels.
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2-Metal5 0.15
 
 # A failed route is saved with its congestion markers for the layout viewer, then the stage stops.
 pin_access

@@ -1,5 +1,7 @@
 include = "signoff/faenza_ocr.limits.toml"
 design = "design.json"
+# a flat 69,000-cell block: every tool gets twice its usual time
+patience = 2
 
 [vars]
 flow = "build/flow"
