@@ -35,3 +35,43 @@ Detailed route
 The first detailed route stopped at once: the router rejects ``-bottom_routing_layer`` in this
 release (DRT-0509). ``detail_route.tcl`` now takes its layers from ``set_routing_layers``, and the
 detailed route was started again from the saved global route.
+
+Clock nets on Metal4 and Metal5
+-------------------------------
+
+A global route of the same tree database with the clock nets held to Metal4 and Metal5
+(``set_routing_layers -clock``) also converged with no overflow (20 iterations, 7,336,044 um).
+On the routed parasitics, before any repair (the clock figures of the first column come from the
+end of its stage, where repair had added no clock buffer):
+
+=========================  ==================  ===================
+Figure, slow corner        Clocks on Metal2-5  Clocks on Metal4-5
+=========================  ==================  ===================
+core_clk skew, ns          0.917               0.772
+core_clk latest, ns        3.313               2.666
+lane_clk0 skew, ns         0.533               0.130
+lane_clk2 latest, ns       2.348               1.777
+lane_clk3 skew, ns         0.537               0.294
+setup WNS, ns              -5.11               -4.40
+hold WNS, ns               -1.01               -0.52
+=========================  ==================  ===================
+
+``global_route.tcl`` now routes the clock nets on Metal4 and Metal5. Every lane tree is then
+inside its 0.5 ns skew target and the core tree inside its 2.7 ns insertion target, while the
+core skew stays 0.17 ns over 0.6 ns. The database in ``build/flow`` was routed before this
+change, and the stage has not been rerun with it.
+
+Not run or not checked
+----------------------
+
+* The repairs and antenna repair at global route with the clock nets on Metal4 and Metal5.
+* Detailed route, fill, GDS, views and the full sign-off run of this floorplan, which were still
+  to come when this record was written.
+* Extraction, so every clock and timing figure here rests on placement or global-route
+  parasitics.
+* The setup misses at global route are mostly the stage-7 loop update of both pipelines
+  (``integ_7``), whose shift amounts come straight from the core's configuration copy in
+  ``core_regs`` over long, weakly driven wires. A register of the loop gains inside each pipeline,
+  loaded at the start of a set, would shorten these paths and also hold the gains for a whole
+  set. It changes when a new gain takes effect, so it needs the model, the unit bench and the
+  specification to follow; it is the next RTL change to make before the RTL freeze.

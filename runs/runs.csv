@@ -8,3 +8,5 @@ grt_routability,second synthesis (before the pipeline stage fix),2255 x 1610,glo
 fp_track_east,carrier pipeline stages shortened,2255 x 1610,detailed placement,,,,0.50,-0.17,-2.12,-0.60,651 (quick route),not routed,track memory column against the east edge
 cts_track_east,carrier pipeline stages shortened,2255 x 1610,clock tree and repair,68697,7479,1088057,0.520,0.056,0.00,0.040,not routed,not routed,far leaves moved; core skew 0.53 ns and insertion 2.81 ns estimated; all modes and corners met on placement parasitics
 route_track_east,carrier pipeline stages shortened,2255 x 1610,clock tree and mode repair (4_4),,,,,+0.040,0.00,+0.054,not routed at the time of writing,not routed,placement parasitics; core_clk skew 0.850 and insertion 2.978 ns slow (estimate)
+grt_track_east,carrier pipeline stages shortened,2255 x 1610,global route and repair,,,,0.53,-1.04,-34.69,-0.07,0,not routed,15% on every layer; clock skew grew on the routed parasitics (core 0.92 ns)
+grt_clock_m45,carrier pipeline stages shortened,2255 x 1610,global route (before repair),,,,,-4.40,,-0.52,0,not routed,clock nets on Metal4 and Metal5; core skew 0.77 ns and lane skews under 0.35 ns
