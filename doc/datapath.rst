@@ -220,7 +220,10 @@ used, so the scheduler may leave them at any value.
 The composite is used in stage 3 of pass 1 (cycles 3-10) and in stage 9 of a
 lane's first valid context (cycles 9-16), which the reader's composite, held
 from cycle 3 until cycle 3 of the next set, covers. The gain shifts are used
-only in stage 7.
+only in stage 7, from a copy that each pipeline registers beside its stage-7
+logic. A new gain therefore reaches stage 7 one cycle after the core's
+configuration copy changes, and a set whose first context reaches stage 7 in
+cycle 7 uses the gains that the copy held in cycle 6.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +309,10 @@ by about 0.2 ns from the next, so small differences are noise.
      - 5.8 ns
 
 Every stage meets setup, but stages 3, 4, 7, 8 and 9 are still above the
-5.5 ns of logic we aim for. Stage 7 cannot take a registered copy of the gain
-shifts, because the gains may change between two consecutive contexts in
-that stage.
+5.5 ns of logic we aim for. After global routing the stage-7 paths were the
+worst of the design, because the gain shifts came straight from the core's
+configuration copy across the die. The pipeline now registers its own copy of
+the gains, which moves that wire into a cycle of its own.
 
 Verification
 ------------

@@ -245,9 +245,23 @@ module carrier_pipe #(parameter int PIPE = 0) (
   logic [15:0]             sine_7;
   logic [15:0]             cosine_7;
 
-  assign amp_step = signed'({amp_error_6, 1'b0}) >>> cfg_amp_ka_shift;
-  assign phase_step = signed'({phase_error_6, 1'b0}) >>> cfg_loop_kp_shift;
-  assign frequency_step = signed'({phase_error_6, 13'h0000}) >>> cfg_loop_ki_shift;
+  // loop gains
+  // The gains come from the core's configuration copy on the far side of the die, so each
+  // pipeline keeps a registered copy beside its stage-7 logic. A new gain takes effect one
+  // cycle after the configuration copy changes.
+  logic [3:0] kp_shift_q;
+  logic [3:0] ki_shift_q;
+  logic [3:0] ka_shift_q;
+
+  always_ff @(posedge clk) begin
+    kp_shift_q <= cfg_loop_kp_shift;
+    ki_shift_q <= cfg_loop_ki_shift;
+    ka_shift_q <= cfg_amp_ka_shift;
+  end
+
+  assign amp_step = signed'({amp_error_6, 1'b0}) >>> ka_shift_q;
+  assign phase_step = signed'({phase_error_6, 1'b0}) >>> kp_shift_q;
+  assign frequency_step = signed'({phase_error_6, 13'h0000}) >>> ki_shift_q;
 
   assign amp_sum = 20'(amp_6) + 20'(signed'(amp_step[18:1])) + 20'(amp_step[0]);
   assign integ_sum = 17'(integ_6) + 17'(frequency_step[16:1]) + 17'(frequency_step[0]);
