@@ -75,3 +75,22 @@ Not run or not checked
   loaded at the start of a set, would shorten these paths and also hold the gains for a whole
   set. It changes when a new gain takes effect, so it needs the model, the unit bench and the
   specification to follow; it is the next RTL change to make before the RTL freeze.
+
+Detailed route, first pass
+--------------------------
+
+The detailed route of the saved global route (clocks still on Metal2 to Metal5, setup -1.04 ns)
+ran in ``build/flow_dr`` with ten threads, to see whether the floorplan routes at all. The router's
+marker count per iteration went 64,113, 45,979, 43,749, 3,465, 903, 109, 38 and 25 within an
+hour, so the design routes. The run had not ended at the stop, so there is no final marker count,
+no antenna check after routing, no fill and no GDS from it.
+
+Run ``route_gains``
+-------------------
+
+``route_gains`` is the netlist with the pipelines' own loop-gain register, through the current
+stages with four threads. After the tree and the repair in both modes (stage ``4_4``), on
+placement parasitics, functional setup is +0.050 ns at the slow corner and +2.241 ns at the fast
+one, and hold +0.057 and +0.040 ns. Its global route, with the clock nets on Metal4 and Metal5,
+had 171 overflow after the first pass (Metal2 42, Metal3 30, Metal4 68, Metal5 31) and was
+still in its congestion iterations at the stop, so its setup on routed parasitics is not known.

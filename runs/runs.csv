@@ -10,3 +10,5 @@ cts_track_east,carrier pipeline stages shortened,2255 x 1610,clock tree and repa
 route_track_east,carrier pipeline stages shortened,2255 x 1610,clock tree and mode repair (4_4),,,,,+0.040,0.00,+0.054,not routed at the time of writing,not routed,placement parasitics; core_clk skew 0.850 and insertion 2.978 ns slow (estimate)
 grt_track_east,carrier pipeline stages shortened,2255 x 1610,global route and repair,,,,0.53,-1.04,-34.69,-0.07,0,not routed,15% on every layer; clock skew grew on the routed parasitics (core 0.92 ns)
 grt_clock_m45,carrier pipeline stages shortened,2255 x 1610,global route (before repair),,,,,-4.40,,-0.52,0,not routed,clock nets on Metal4 and Metal5; core skew 0.77 ns and lane skews under 0.35 ns
+route_gains,pipelines register their loop gains,2255 x 1610,global route (running at the stop),,,,,+0.050,0.00,+0.057,171 after the first pass,not routed,clock nets on Metal4 and Metal5; placement parasitics at stage 4_4
+route_track_east (detail),carrier pipeline stages shortened,2255 x 1610,detailed route (running at the stop),,,,0.53,-1.04 (global route),-34.7,-0.07,0,25 markers in iteration 8,first detailed route of the new floorplan

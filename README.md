@@ -19,14 +19,17 @@ keep-out at the northeast corner).
 ## Targets and results
 
 Figures are from commit `FIGURES_COMMIT` and the run named in each row. The
-design is **not signed off**. It has been placed and given its clock trees;
-global routing of the current floorplan was still running when these figures
-were taken, and the sign-off items that need a routed database have not run.
-Figures marked *estimate* rest on placement parasitics, not extraction.
+design is **not signed off**. It has been placed, given its clock trees and
+routed globally with no overflow; detailed routing was still converging
+(25 router markers in its eighth iteration, run `route_track_east`) when these
+figures were taken, and the sign-off items that need a routed database and a
+GDS have not run. Figures marked *estimate* rest on placement or global-route
+parasitics, not extraction.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk setup and hold, functional mode | 7.142 ns, slow and fast corners, 5% OCV | setup +0.040 ns slow, +2.23 ns fast; hold +0.054 ns slow, +0.041 ns fast (estimate, after the tree) | `route_track_east`, stage 4_4 |
+| core_clk setup and hold, functional mode | 7.142 ns, slow and fast corners, 5% OCV | after the tree: setup +0.050 ns slow, +2.24 ns fast; hold +0.057 ns slow, +0.040 ns fast (estimate) | `route_gains`, stage 4_4 |
+| Same, on global-route parasitics | | setup -1.04 ns, TNS -34.7 ns, hold -0.07 ns before the loop-gain register (estimate, **miss**) | `route_track_east`, stage 5_1 |
 | Scan shift | 25 MHz, both corners | setup +1.22 ns slow; hold +0.178 ns slow, +0.040 ns fast (estimate) | `route_track_east`, stage 4_4 |
 | Placed timing before the tree | within 5% of the period | WNS -0.17 ns, TNS -2.12 ns, ideal clocks | `fp_track_east` |
 | Throughput | at most 18 core cycles per set | 18.00 | bench `test=workload` |
@@ -61,11 +64,15 @@ Closed:
 
 Open:
 
-* Routing, GDS and the full sign-off run. The plan's floorplan could not be
-  routed (global route overflow 57,817, `runs/clock_tree_and_global_route.rst`);
-  the track memories now stand against the east edge
-  (`runs/floorplan_channel.rst`), and the route of that floorplan is the next
-  step.
+* Detailed routing, GDS, views and the full sign-off run. The plan's
+  floorplan could not be routed (global route overflow 57,817,
+  `runs/clock_tree_and_global_route.rst`); the track memories now stand
+  against the east edge (`runs/floorplan_channel.rst`), where the global
+  route has no overflow and detailed routing converges
+  (`runs/route_track_east.rst`).
+* Setup at global route (-1.04 ns, the stage-7 loop gains); the pipelines
+  now register their own copy of the gains, and that netlist's route
+  (`route_gains`) had not finished its global route at the stop.
 * The core clock tree misses its skew and insertion targets on estimates,
   partly because the SRAM clocks are deliberately early.
 * RTL freeze and the final outline, which follow the first routed run.
