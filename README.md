@@ -18,13 +18,15 @@ keep-out at the northeast corner).
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT` and the run named in each row. The
-design is **not signed off**. It has been placed, given its clock trees and
-routed globally with no overflow; detailed routing was still converging
-(25 router markers in its eighth iteration, run `route_track_east`) when these
-figures were taken, and the sign-off items that need a routed database and a
-GDS have not run. Figures marked *estimate* rest on placement or global-route
-parasitics, not extraction.
+Figures are from commit `a385076` (bench, coverage, mutants and run
+`route_gains`) and commit `b778374` (runs `fp_track_east` and
+`route_track_east`, whose RTL predates the loop-gain register), each at the
+run named in its row. The design is **not signed off**. It has been placed,
+given its clock trees and routed globally with no overflow; detailed routing
+was still converging (25 router markers in its eighth iteration, run
+`route_track_east`) when these figures were taken, and the sign-off items
+that need a routed database and a GDS have not run. Figures marked
+*estimate* rest on placement or global-route parasitics, not extraction.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
