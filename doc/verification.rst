@@ -25,8 +25,9 @@ Bench structure
    * - ``tb/lane_driver.sv``
      - ``lane_driver``
      - one lane: clock with its ppm offset, frames on the common 96 kHz grid,
-       skew, idles, injected line errors, stopped clock, sample delivery times,
-       the marker from which the lane may lock again after a fault
+       skew, idles, injected line errors, frames without markers, stopped or
+       late clock, sample delivery times, the marker from which the lane may
+       lock again after a fault
    * - ``tb/apb_master.sv``
      - ``apb_master``
      - APB3 transfers, wait-state count, unknown-response check
@@ -142,6 +143,22 @@ or a returning clock it is the second marker presented after the event. From
 marker, ``STATUS`` is read every 100 ns and must show the lane unlocked, and
 a timed-out lane must also still show ``lane_timed_out``.
 
+Timeout without markers. At the end of the line error run lane 0 keeps its
+clock but sends an idle in place of each marker. The first such frame ends in
+a line error, and from then on the unlocked lane has nothing to report.
+``STATUS.lane_timed_out`` must show it within six frames of the first unmarked
+frame, though not sooner than 5,840 core cycles after its last marker, with
+``irq``, ``IRQ_STATUS.timeout``, one more ``CNT_TIMEOUT`` and no overflow. The
+other lanes must then align without it. When the markers return, the lane
+must stay out and unlocked until its second marker, and then rejoin.
+
+Late lane clock. In the lane reset runs the clock of the reset lane starts one
+frame after the core is up. Its reset has cleared the receiver without a
+clock edge, so the lane has nothing to report, and ``STATUS`` read every
+200 ns over that frame must show it unlocked. The simulator applies an
+asynchronous reset only at an edge, so the bench starts the lane resets high
+and lowers them at 1 ns.
+
 Overflow bound. A buffer holds 256 entries, so a lane must report an overflow
 when a sample arrives with 256 entries unread. In the long hold of the
 back-pressure run the bench knows the read point from the model stream (start
@@ -191,14 +208,17 @@ Runs
      - aligned sets at full load with skew and ppm (job-specific
        deliverables), DR-4, DR-5, second review case 6, activity for power
    * - ``+test=lane_reset +lane=N`` (N = 0 to 3)
-     - the reset lane is the last to deliver (96 words of skew); reset in
+     - the reset lane's clock starts one frame after the core is up, and the
+       lane must show unlocked until then; it is the last to deliver (96
+       words of skew); reset in
        mid-frame, released so that a marker is the first word after it;
        realignment, planned lanes, audio continues, status and counters, no
        line error; then a 30 ns reset between two lane clock edges, with the
        same checks; then the lane clock stops in mid-frame until the lane times
        out and comes back, as in the lane-down run; lock after each event
      - DR-11, lane reset alone with an access in the first cycle after it,
-       the shortest lane reset, DR-1 and the timeout on every lane
+       the shortest lane reset, a lane clock that starts late, DR-1 and the
+       timeout on every lane
    * - ``+test=core_reset``
      - alternate settings; core reset for 50 cycles in mid-traffic;
        ``TRACK_CMD`` in the first pclk cycle after the release must get
@@ -220,8 +240,10 @@ Runs
        frame on lane 3, a bad control word on lane 2 and a frame of 129 data
        words on lane 0, one after another; lock after each fault;
        ``CNT_LINE_ERR``, ``CNT_REALIGN``, ``IRQ_STATUS.line_error``, ``irq``
-       and its clear
-     - line errors and realignment
+       and its clear; then lane 0 sends frames without markers while its clock
+       runs, until the others have aligned without it: timeout, its bounds,
+       flags and counters, and the rejoin after the second marker
+     - line errors and realignment, timeout of a lane whose clock runs
    * - ``+test=backpressure``
      - lane 1 leads by 80 to 96 words; ``aud_ready`` low for 40 set times,
        then random; queue depth, dropped words against ``CNT_DROP``,
@@ -250,13 +272,14 @@ Runs
 Results
 -------
 
-The runs below are from ``signoff run signoff/faenza_ocr.toml --only
-design,bench`` on the working tree with this bench entry in ``design.json``.
-Both groups passed (bench 21 of 21 items, 18 s including the build), with
-``bench_set_interval_cycles = 18`` and ``bench_cycles = 48065``. The
-simulation of all twelve runs took 5.4 s. Times are wall-clock seconds of
-each run on its own, on a shared machine. The epoch count includes channel-0
-words that the checker took as a restart while a realignment was armed.
+The runs below are from ``signoff run signoff/faenza_ocr.toml -j 3 --only
+lock,design,bench`` on the working tree with this bench entry in
+``design.json``. All three groups passed (bench 21 of 21 items, 26 s including
+the build), with ``bench_set_interval_cycles = 18`` and ``bench_cycles =
+48065``. The simulation of all twelve runs took 9.2 s. Times are wall-clock
+seconds of each run, three at a time on a shared machine. The epoch count
+includes channel-0 words that the checker took as a restart while a
+realignment was armed.
 
 .. list-table::
    :header-rows: 1
@@ -269,85 +292,86 @@ words that the checker took as a restart while a realignment was armed.
      - Core cycles
      - Result
    * - workload
-     - 0.40
+     - 0.61
      - 1873
      - 1873
      - 1
      - 48,065
      - pass, ``set_interval_cycles`` 18.00
    * - lane_reset, lane 0
-     - 0.55
-     - 2765
-     - 794
+     - 1.16
+     - 2767
+     - 793
      - 8
-     - 94,450
+     - 95,889
      - pass, 1 overflow, 1 timeout
    * - lane_reset, lane 1
-     - 0.57
-     - 2770
+     - 1.21
+     - 2769
      - 800
      - 8
-     - 94,413
+     - 95,872
      - pass, 1 overflow, 1 timeout
    * - lane_reset, lane 2
-     - 0.56
-     - 2781
-     - 806
+     - 0.81
+     - 2784
+     - 807
      - 8
-     - 94,413
+     - 95,872
      - pass, 1 overflow, 1 timeout
    * - lane_reset, lane 3
-     - 0.65
-     - 2790
-     - 814
+     - 0.94
+     - 2787
+     - 813
      - 8
-     - 94,413
+     - 95,872
      - pass, 1 overflow, 1 timeout
    * - core_reset
-     - 0.47
+     - 0.95
      - 1455
      - 1326
      - 3
      - 78,324
      - pass, 8 resets in transfers
    * - apb_reset
-     - 0.25
+     - 0.53
      - 1047
      - 530
      - 2
      - 37,487
      - pass
    * - line_error
-     - 0.50
-     - 2220
+     - 0.73
+     - 2737
      - 436
-     - 11
-     - 82,788
-     - pass, 5 faults
+     - 14
+     - 107,541
+     - pass, 5 faults, lane 0 timed out 7,412 core cycles after its last
+       marker
    * - backpressure
-     - 0.30
+     - 0.55
      - 999
      - 869
      - 2
      - 38,992
      - pass, 8 words queued, 31 dropped and counted, overflow at 260 samples
    * - registers
-     - 0.26
+     - 0.34
      - 1408
      - 814
      - 1
      - 37,429
      - pass, 64 window trials
    * - lane_down
-     - 0.47
+     - 0.57
      - 2358
      - 642
      - 5
      - 76,917
      - pass, 1 overflow, 1 timeout
    * - run_drop
-     - 0.43
-     - 1953
+     - 0.80
+     - 1951
      - 390
      - 6
      - 71,084
@@ -360,15 +384,20 @@ once before the timeout. The timeout (5,840 cycles) equals four frames, the
 buffer depth, and the leading lane is up to 48 samples ahead, so this follows
 from the specification's numbers and the bench allows one overflow for each
 stopped clock. In the long hold lane 1 reported its overflow 35.7 us into the
-hold, with 260 samples offered past the read point.
+hold, with 260 samples offered past the read point. Lane 0 without markers
+timed out 7,412 core cycles after its last marker. That is one frame of 1,458
+cycles to the first unmarked frame and its line error, the 5,840 silent
+cycles after the last report, and the report and snapshot delays. The line
+error dropped the run requests at once, so unlike a stopped clock it brought
+no overflow before the timeout.
 
 Mutation check
 --------------
 
-``signoff run signoff/faenza_ocr.toml --only mutants`` (169 s with six jobs)
-gave the figures below. The carrier pipeline changed in between, which
-brought one new mutant into the all-modules draw (caught) and moved one caught
-mutant out of it. The other 29 and the whole control draw are the same.
+``signoff run signoff/faenza_ocr.toml -j 3 --only lock,design,bench,mutants``
+(251 s for the mutants) gave the figures below. The draw is the one of the
+earlier rounds. Before is the bench without the lost-marker and late-clock
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -378,15 +407,15 @@ mutant out of it. The other 29 and the whole control draw are the same.
      - After
      - Needed
    * - all modules
-     - 25 of 30
      - 27 of 30
+     - 28 of 30
      - 26
    * - control logic
-     - 16 of 20
      - 19 of 20
+     - 20 of 20
      - 14
 
-The new checks catch these earlier survivors:
+Checks of earlier rounds catch these mutants:
 
 * the lane 3 timeout that never fires (lane reset run of lane 3, the lane
   never times out and the core waits for it),
@@ -398,17 +427,34 @@ The new checks catch these earlier survivors:
   only at 292 samples),
 * an inverted report acknowledge of lane 2 (lane reset run of lane 2).
 
-Four survive. The lane 2 reset synchronizer whose output flop has no reset
-still clears the receiver one lane clock edge after the reset asserts,
-because the first flop is reset and passes its zero on. The release is
-unchanged, so no port sees the difference. The core-side synchronizer of
-the configuration request without reset keeps shifting through a core reset,
-so at the release it holds the request as it stands, and it differs only
-when the request changes within two core cycles of a release. The eight
-resets inside transfers did not hit that. The pipeline 1 clock-gate enable stuck at 1
-changes only power. The lane 0 report on a change of its lock is followed at
-once by the marker report that carries the same lock, so its loss is
-probably not visible at the ports.
+The new checks catch two more:
+
+* the lane 2 reset synchronizer whose output flop has no reset (lane reset run
+  of lane 2 from the all-ones start). With the lane clock not yet running,
+  the receiver keeps its start state, and the core takes its report register
+  as a lock report, so ``STATUS`` shows lane 2 locked in the first read.
+* lane 0 taking every cycle for a change of its lock state while unlocked
+  (line error run). The lane then reports without pause, never times out and
+  holds the core in its realignment.
+
+Two survive, and no test at the ports can catch them.
+
+* The second flop of the core-side synchronizer of the configuration request
+  has no reset. The first flop still has one, and the core reset synchronizer
+  keeps the core in reset for two ``core_clk`` edges after any release. At
+  each of them the second flop loads the first one's zero, so both are zero
+  whenever the core leaves reset, as in the design. Only ``test_mode``, which
+  bypasses the reset synchronizers, could expose it. The twelve runs from zero
+  and all-ones starts gave the same audio words, APB responses and ``irq``
+  edges with and without this mutant. So did 1,880 core resets in scratch
+  copies of the bench, from 2 ns to six core cycles long and placed in steps
+  of 0.1 to 0.7 ns across configuration transfers.
+* The pipeline 1 clock-gate enable stuck at 1 only clocks pipeline 1 while it
+  has no work. Its contexts and results carry valid bits, which are clear
+  before the gate closes, and a window read keeps the gate open by itself,
+  so no output changes. The twelve runs gave the same port traces with and
+  without it. Counting edges of the gated clock would need a probe inside
+  the design, which the sign-off design check refuses for the bench.
 
 Checks seen to fail
 -------------------
@@ -438,12 +484,28 @@ and failed as shown.
    * - channel order
      - lane reset without an armed realignment
      - word for channel 0 follows channel 37
+   * - timeout without markers
+     - lane 0 reporting in every cycle while unlocked (sign-off mutant 101)
+     - no timeout in 62 us, ``irq`` low, ``IRQ_STATUS`` 0x2, no alignment
+       without lane 0
+   * - timeout not too early
+     - ``TIMEOUT_CYCLES`` 4,000 in a copy of the RTL
+     - lane 0 timed out after only 5,564 core cycles without a marker
+   * - late lane clock
+     - lane 2 reset synchronizer output without reset (sign-off mutant 12),
+       all-ones start
+     - lane 2 shows locked before its clock has started, ``STATUS`` 0x40B
 
 During bring-up the delivery check also fired on a bench fault. Delivery
 times were first taken by the checker when it saw the sample index change, and
 Verilator evaluated that process only at the checker's next clock, so a
 sample looked later than the word that used it. The lane driver now stamps the
 time itself.
+
+The late-clock check first fired on the bench too. From an all-ones start
+lanes 0, 1 and 3 showed locked before their clocks ran, because their resets
+were low from time 0 and so never gave an edge. The lane resets now fall at
+1 ns, and every run passes from the all-ones start and three random starts.
 
 Open points
 -----------

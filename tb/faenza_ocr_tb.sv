@@ -68,7 +68,12 @@ module faenza_ocr_tb;
   // resets
   logic core_rst_n = 1'b0;
   logic presetn = 1'b0;
-  logic [3:0] lane_rst_n = 4'h0;
+  logic [3:0] lane_rst_n = 4'hF;
+
+  // The simulator applies an asynchronous reset only at an edge, so the
+  // lane resets start high and fall at 1 ns. A lane whose clock has not
+  // started yet is then cleared as the reset level would clear it in silicon.
+  initial #1 lane_rst_n = 4'h0;
 
   // design ports
   logic [3:0] lane_clk;
@@ -452,12 +457,34 @@ module faenza_ocr_tb;
   // resets, settings, run enable and the first aligned word
   task automatic bring_up(input int scenario, input int lanes);
     release_resets();
+    start_run(scenario, lanes);
+  endtask
+
+  task automatic start_run(input int scenario, input int lanes);
     if (scenario != RESET_VALUES) begin
       program_scenario(scenario);
     end
     u_check.expect_epoch(scenario, lanes);
     reg_write(CTRL, run_word(lanes));
     wait_epochs(1, 80.0, "first alignment");
+  endtask
+
+  // A lane held in reset before its clock has started is cleared by the
+  // reset level alone. Until the clock runs it has nothing to report, so
+  // STATUS must show it unlocked while the core waits for it.
+  task automatic expect_lane_waiting(input int lane, input real span_us);
+    logic [31:0] status;
+    real until_ns;
+
+    until_ns = $realtime + span_us * 1000.0;
+    while ($realtime < until_ns) begin
+      read_status(status);
+      if (status[8 + lane] !== 1'b0) begin
+        fail($sformatf("lane %0d shows locked before its clock has started, STATUS %h", lane, status));
+        break;
+      end
+      #200;
+    end
   endtask
 
   // Reset values. LOCK_THRESHOLD and LOOP_GAIN come from the model's own
@@ -589,7 +616,13 @@ module faenza_ocr_tb;
     skew[lane] = 96;
     configure_lanes(skew, ppm, 241);
     u_lane0.split_idles = 2;
-    bring_up(BASE, 4'hF);
+
+    // the reset lane's clock starts a frame after the core is up
+    lane_clock(lane, 1'b0);
+    release_resets();
+    expect_lane_waiting(lane, FRAME_NS / 1000.0);
+    lane_clock(lane, 1'b1);
+    start_run(BASE, 4'hF);
     wait_index(6 * CHANNELS);
     u_check.lane_check = 1'b1;
 
@@ -856,7 +889,7 @@ module faenza_ocr_tb;
   endtask
 
   //--------------------------------------------------------------------
-  // line errors on every lane, one after another
+  // line errors on every lane one after another, then lost markers
   task automatic test_line_error();
     int counts [6];
     int final_counts [6];
@@ -909,6 +942,83 @@ module faenza_ocr_tb;
       end
     end
     expect_audio(2.0 * FRAME_NS / 1000.0, "audio after the line errors");
+
+    // lane 0 keeps its clock but loses its markers
+    lane_markers_lost(4'hF);
+  endtask
+
+  // Lane 0 keeps its clock while its front end sends frames with an idle in
+  // place of the marker. The first such frame breaks the lock, and from then
+  // on the lane has nothing to report, so it must time out as a stopped lane
+  // does, though not before 5,840 core cycles have passed since its last
+  // marker. Once the markers are back it rejoins after its second one.
+  task automatic lane_markers_lost(input int lanes);
+    int counts [6];
+    int final_counts [6];
+    int epochs;
+    int first;
+    int marker;
+    real silent_cycles;
+    real returned_ns;
+    int words;
+    real until_ns;
+
+    reg_write(IRQ_ENABLE, 32'h1);
+    read_counters(counts);
+    first = u_lane0.frame + 1;
+    u_lane0.unmarked_frames = 1000;
+    u_lane0.unmarked_frame = first;
+    while (u_lane0.frame < first || !u_lane0.in_frame) begin
+      @(negedge core_clk);
+    end
+
+    wait_status(32'h0000_1000, 32'h0000_1000, 6.0 * FRAME_NS / 1000.0, "lane 0 timeout without markers");
+    silent_cycles = ($realtime - u_lane0.marker_ns) / core_period_ns;
+    $display("note: lane 0 timed out %0.0f core cycles after its last marker", silent_cycles);
+    if (silent_cycles < 5840.0) begin
+      fail($sformatf("lane 0 timed out after only %0.0f core cycles without a marker", silent_cycles));
+    end
+    if (irq !== 1'b1) begin
+      fail("irq low after the timeout of lane 0");
+    end
+    expect_register(IRQ_STATUS, 32'h3, 32'h3, "timeout and line error flags of lane 0");
+
+    // Audio stopped at the line error and comes back only after the
+    // timeout, so the new epoch is armed here.
+    epochs = u_check.epochs;
+    u_check.expect_epoch(-1, lanes & 4'hE);
+    wait_epochs(epochs + 1, 80.0, "alignment without lane 0");
+    read_counters(final_counts);
+    if (delta(counts[CNT_TIMEOUT], final_counts[CNT_TIMEOUT]) != 1 || delta(counts[CNT_LINE_ERR], final_counts[CNT_LINE_ERR]) < 1
+        || final_counts[CNT_OVERFLOW] != counts[CNT_OVERFLOW]) begin
+      fail($sformatf("lost markers gave %0d timeouts, %0d line errors and %0d overflows", delta(counts[CNT_TIMEOUT], final_counts[CNT_TIMEOUT]),
+                     delta(counts[CNT_LINE_ERR], final_counts[CNT_LINE_ERR]), delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW])));
+    end
+    expect_audio(2.0 * FRAME_NS / 1000.0, "audio without lane 0");
+
+    // markers return from the next frame
+    marker = u_lane0.markers_sent + 2;
+    returned_ns = $realtime;
+    u_lane0.unmarked_frames = u_lane0.frame + 1 - first;
+    expect_unlocked(0, returned_ns, marker, 1'b1, "lane 0 markers back");
+    epochs = u_check.epochs;
+    u_check.expect_epoch(-1, lanes, 2);
+    u_check.other_mask = lanes & 4'hE;
+    wait_epochs(epochs + 1, 120.0, "alignment with lane 0 back");
+    wait_status(32'h0000_F004 | 32'(lanes << 8), 32'(lanes << 8) | 32'h4, 10.0 * FRAME_NS / 1000.0, "lane 0 back");
+    reg_write(IRQ_STATUS, 32'h3);
+    #100;
+    if (irq !== 1'b0) begin
+      fail("irq high after clearing the timeout of lane 0");
+    end
+
+    // aligned again, audio follows within four frames
+    words = u_check.words;
+    until_ns = $realtime + 4.0 * FRAME_NS;
+    while (u_check.words == words && $realtime < until_ns) begin
+      @(negedge core_clk);
+    end
+    expect_audio(3.0 * FRAME_NS / 1000.0, "audio with lane 0 back");
   endtask
 
   //--------------------------------------------------------------------

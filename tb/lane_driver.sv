@@ -39,6 +39,10 @@ module lane_driver (
   int  short_frame = -1;
   int  long_frame = -1;
 
+  // frames sent with an idle in place of their marker
+  int  unmarked_frame = -1;
+  int  unmarked_frames;
+
   // After a fault the lane may lock again only once markers_sent reaches
   // relock_marker: two markers after a bad word, one after a bad marker,
   // which itself starts the new pair.
@@ -54,6 +58,7 @@ module lane_driver (
   int  word_sample = -1;
   bit  word_is_marker;
   int  markers_sent;
+  real marker_ns = -1.0;
 
   task automatic configure(input int index, input real ppm, input int skew_words, input int number, input real phase_ns);
     lane = index;
@@ -122,6 +127,12 @@ module lane_driver (
         frame++;
         marker_fault = 1'b1;
         send_idle();
+      end else if (next_edge_ns >= frame_start(frame) && frame >= unmarked_frame && frame < unmarked_frame + unmarked_frames) begin
+        in_frame = 1'b1;
+        position = 0;
+        broken = 1'b1;
+        marker_fault = 1'b1;
+        send_idle();
       end else if (next_edge_ns >= frame_start(frame)) begin
         in_frame = 1'b1;
         position = 0;
@@ -130,6 +141,7 @@ module lane_driver (
         lane_data = {8'hBC, 8'(first_number + frame)};
         word_is_marker = 1'b1;
         markers_sent++;
+        marker_ns = $realtime;
         if (marker_fault) begin
           marker_fault = 1'b0;
           fault_ns = $realtime;
