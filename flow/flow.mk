@@ -77,7 +77,7 @@ clean_flow:
 .PHONY: cts route final views handoff
 
 cts: $(FLOW_BUILD)/4_4_shift_repair.odb
-route: $(FLOW_BUILD)/5_2_detail_route.odb
+route: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/views/faenza_ocr.lef
 handoff: final views
@@ -104,11 +104,31 @@ $(FLOW_BUILD)/4_4_shift_repair.odb: $(FLOW_BUILD)/4_3_func_repair.odb $(FAENZA_R
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_4_shift_repair.odb $(FAENZA_ROOT)/flow/global_route.tcl
 	$(call stage,global_route)
 
-$(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(FAENZA_ROOT)/flow/detail_route.tcl
+ROUTED = $(FAENZA_ROOT)/flow/routed.tcl
+
+$(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(FAENZA_ROOT)/flow/detail_route.tcl $(ROUTED)
 	$(call stage,detail_route)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(FAENZA_ROOT)/flow/finish.tcl
+# Extracted parasitics of a routed stage, one SPEF a corner
+$(FLOW_BUILD)/%_slow.spef: $(FLOW_BUILD)/%.odb $(FAENZA_ROOT)/flow/extract.tcl $(ROUTED)
+	cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) EXTRACT_STAGE=$* \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/$*_extract.log flow/extract.tcl > /dev/null
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_2_detail_route_slow.spef \
+    $(FAENZA_ROOT)/flow/eco.tcl $(ROUTED)
+	$(call stage,eco)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FAENZA_ROOT)/flow/finish.tcl
 	$(call stage,finish)
+
+# Slack of each mode on the extracted route, before and after the repair
+.PHONY: route_timing
+route_timing: $(FLOW_BUILD)/5_2_detail_route_slow.spef $(FLOW_BUILD)/5_3_eco_slow.spef
+	set -e; cd $(FAENZA_ROOT); for stage in 5_2_detail_route 5_3_eco; do for mode in func shift; do \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) TIMING_STAGE=$$stage TIMING_MODE=$$mode \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/timing_$${stage}_$$mode.log \
+	    flow/timing.tcl > /dev/null; \
+	done; done
 
 # GDS
 # KLayout finds the technology's LEF files relative to the DEF's folder, so the .lyt is made for

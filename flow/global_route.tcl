@@ -62,11 +62,12 @@ check_placement -verbose
 # Layers and capacity
 # Clock nets route on Metal4 and Metal5 only. On all four layers they detoured through the crowded
 # buffer channels, and lane 2's tree arrived 0.9 ns later than placed.
-# Every layer keeps 15% back. Holding back 65% of Metal2 and 50% of Metal3 for the detailed router
-# left 12,142 of overflow after five iterations, against 973 here, mostly where nets cross the
-# macro rows beside the channels.
+# Every layer keeps 10% back. Holding back 65% of Metal2 and 50% of Metal3 for the detailed router
+# left 12,142 of overflow after five iterations, mostly where nets cross the macro rows beside the
+# channels. With the clocks on two layers, 15% left 171 after 50 iterations, mostly at the east
+# end of the lane 1 buffer and over the first pipeline.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.15
+set_global_routing_layer_adjustment Metal2-Metal5 0.10
 
 # A failed route is saved with its congestion markers for the layout viewer, then the stage stops.
 pin_access

@@ -7,11 +7,11 @@ read_db $flow_build/$::env(TIMING_STAGE).odb
 read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 
-# Parasitics: extracted SPEF of each corner where the views exist, else placement estimates
-set spef_dir $flow_build/views
-if {[file exists $spef_dir/faenza_ocr_slow.spef]} {
+# Parasitics: the stage's extracted SPEF of each corner where it exists, else placement estimates
+set spef $flow_build/$::env(TIMING_STAGE)
+if {[file exists ${spef}_slow.spef]} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef_dir/faenza_ocr_$corner.spef
+    read_spef -corner $corner ${spef}_$corner.spef
   }
 } else {
   set_routing_layers -signal Metal2-Metal5

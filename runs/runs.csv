@@ -12,3 +12,5 @@ grt_track_east,carrier pipeline stages shortened,2255 x 1610,global route and re
 grt_clock_m45,carrier pipeline stages shortened,2255 x 1610,global route (before repair),,,,,-4.40,,-0.52,0,not routed,clock nets on Metal4 and Metal5; core skew 0.77 ns and lane skews under 0.35 ns
 route_gains,pipelines register their loop gains,2255 x 1610,global route (running at the stop),,,,,+0.050,0.00,+0.057,171 after the first pass,not routed,clock nets on Metal4 and Metal5; placement parasitics at stage 4_4
 route_track_east (detail),carrier pipeline stages shortened,2255 x 1610,detailed route (running at the stop),,,,0.53,-1.04 (global route),-34.7,-0.07,0,25 markers in iteration 8,first detailed route of the new floorplan
+route_gains (global route),pipelines register their loop gains,2255 x 1610,global route and repair,70337,,1107809,0.527,-0.70,-5.57,-0.21,0 (10% held back),not routed,clock nets on Metal4 and Metal5; core skew 0.989 ns and latest 2.910 ns slow (estimate)
+route_gains (detail),pipelines register their loop gains,2255 x 1610,detailed route (running at the stop),,,,0.527,-0.70 (global route),-5.57,-0.21,0,4 violations in iteration 23,eight threads

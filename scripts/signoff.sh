@@ -35,6 +35,7 @@ run gray_report python3 scripts/gray_report.py "$odb" --spef-slow "$spef_slow" -
 run utilization openroad -python -exit scripts/utilization.py "$odb" --min 51 --max 53
 run scan_flush tests/scan/run.sh "$odb"
 run xcheck tests/xcheck/run.sh
+run antenna scripts/antenna_check.sh build/flow/6_final.gds
 
-echo "$failed of 6 steps failed"
+echo "$failed of 7 steps failed"
 [ "$failed" -eq 0 ]

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import math
 import pathlib
 import sys
 
@@ -20,6 +21,8 @@ def arguments():
     parser.add_argument("odb")
     parser.add_argument("--min", type=float, required=True, help="lowest utilization, percent")
     parser.add_argument("--max", type=float, required=True, help="highest utilization, percent")
+    parser.add_argument("--target", type=float, default=52.0, help="utilization of the derived outline, percent")
+    parser.add_argument("--aspect", type=float, default=1.4, help="width over height of the derived outline")
     return parser.parse_args()
 
 
@@ -66,6 +69,21 @@ def main():
     for group in ("standard cells", "macros", "fill, decap and tap"):
         print(f"{group:<20} {counts[group]:>7} {areas[group]:>12.0f} um2")
     print(f"utilization   {utilization:.2f}% (standard cells and macros over the core)")
+
+    # Outline at the target utilization and aspect ratio
+    # The core keeps the present margins to the die edge, and the die takes the aspect ratio.
+    die = block.getDieArea()
+    margin_x = (die.dx() - core.dx()) / micron
+    margin_y = (die.dy() - core.dy()) / micron
+    needed = (areas["standard cells"] + areas["macros"]) / (options.target / 100.0)
+    height = math.sqrt(needed / options.aspect)
+    for _ in range(50):
+        height = needed / (options.aspect * (height + margin_y) - margin_x)
+    width = options.aspect * (height + margin_y) - margin_x
+    print(f"die           {die.dx() / micron:.2f} x {die.dy() / micron:.2f} um, {die.dx() * die.dy() / micron ** 2:.0f} um2")
+    print(f"outline       {width + margin_x:.2f} x {height + margin_y:.2f} um die, "
+          f"{(width + margin_x) * (height + margin_y):.0f} um2, for {options.target:.0f}% at "
+          f"{options.aspect}:1 (core {width:.2f} x {height:.2f} um, {needed:.0f} um2)")
 
     if options.min <= utilization <= options.max:
         print(f"UTILIZATION PASS: {utilization:.2f}% within {options.min}% to {options.max}%")

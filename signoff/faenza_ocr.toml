@@ -112,3 +112,9 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# outline for 52% utilization at 1.4:1, from the cell area of the global-routed design
+# (1,107,809 um2 of standard cells and 757,789 um2 of macros; scripts/utilization.py)
+[[goal]]
+figure = "die_area_um2"
+max = 3698200.0

@@ -10,39 +10,41 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![placed layout](runs/place_track_east.png)
+![global route](runs/global_route_gains.png)
 
-The picture is the detailed placement of run `fp_track_east` (2,255 x 1,610 um
-die, elastic buffers on the west edge, track memories against the east edge,
+The picture is the global route of run `route_gains` (2,255 x 1,610 um die,
+elastic buffers on the west edge, track memories against the east edge,
 keep-out at the northeast corner).
+
+**RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
+their own loop gains). Later RTL changes need a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
-Figures are from commit `a385076` (bench, coverage, mutants and run
-`route_gains`) and commit `b778374` (runs `fp_track_east` and
-`route_track_east`, whose RTL predates the loop-gain register), each at the
-run named in its row. The design is **not signed off**. It has been placed,
-given its clock trees and routed globally with no overflow; detailed routing
-was still converging (25 router markers in its eighth iteration, run
-`route_track_east`) when these figures were taken, and the sign-off items
-that need a routed database and a GDS have not run. Figures marked
+Figures are from commit `98c4c4c` (bench and mutants) and the run named in
+each row; runs `route_gains` used the RTL of commit `a385076` and the flow of
+the commit that adds `runs/route_gains.rst`. The design is **not signed
+off**: it has been placed, given its clock trees and routed globally with no
+overflow, and its detailed route was down to 4 router violations in its
+23rd iteration when these figures were taken. There is no GDS yet, and the
+sign-off items that need a routed database have not run. Figures marked
 *estimate* rest on placement or global-route parasitics, not extraction.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | core_clk setup and hold, functional mode | 7.142 ns, slow and fast corners, 5% OCV | after the tree: setup +0.050 ns slow, +2.24 ns fast; hold +0.057 ns slow, +0.040 ns fast (estimate) | `route_gains`, stage 4_4 |
-| Same, on global-route parasitics | | setup -1.04 ns, TNS -34.7 ns, hold -0.07 ns before the loop-gain register (estimate, **miss**) | `route_track_east`, stage 5_1 |
+| Same, on global-route parasitics | | setup -0.70 ns, TNS -5.57 ns; hold -0.21 ns fast (estimate, **miss**) | `route_gains`, stage 5_1 |
 | Scan shift | 25 MHz, both corners | setup +1.22 ns slow; hold +0.178 ns slow, +0.040 ns fast (estimate) | `route_track_east`, stage 4_4 |
-| Placed timing before the tree | within 5% of the period | WNS -0.17 ns, TNS -2.12 ns, ideal clocks | `fp_track_east` |
 | Throughput | at most 18 core cycles per set | 18.00 | bench `test=workload` |
 | Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | 12 of 12 runs pass, 48,065 cycles | sign-off `bench` |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | sign-off `mutants` |
 | Crossings and structure | every crossing listed with its scheme | pass on the placed netlist | sign-off `crossings`, `structure` |
 | Constraints | every port budget and exception per the limits | early run passes on the placed database | sign-off `--early` |
-| core_clk tree | skew 0.6 ns, insertion 2.7 ns | skew 0.850 ns (0.554 among registers), insertion 2.978 ns at the slow corner (estimate, **miss**) | `scripts/clock_report.py`, `route_track_east` |
-| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | lane_clk3 skew 0.511 ns at the slow corner (estimate, **miss**), others pass | same |
-| Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 50% at placement | `fp_track_east` |
+| core_clk tree | skew 0.6 ns, insertion 2.7 ns | skew 0.989 ns, latest arrival 2.910 ns at the slow corner (estimate, **miss**) | stage 5_1 clock report, `route_gains` |
+| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | skew at most 0.345 ns, latest 1.706 ns (estimate) | same |
+| Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 52.7% at global route; derived outline 2,275.39 x 1,625.28 um | `scripts/utilization.py`, `route_gains` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
 | Pipeline regions | density at most 0.65 | 0.46 in each sandwich | `scripts/region_density.py`, `fp_track_east` |
 | Gray buses | spread 1.5 ns, delay 5 ns, both corners | not measured on extracted parasitics (not routed) | |
@@ -54,30 +56,28 @@ that need a routed database and a GDS have not run. Figures marked
 Closed:
 
 * Specification, interface description, design review table, reference
-  model, full RTL, self-checking testbench, unit benches, the four-state
-  reset check.
+  model, full RTL (frozen), self-checking testbench, unit benches, the
+  four-state reset check.
 * Constraints for the functional and scan-shift modes, with every exception
   explained; the early sign-off run passes on the placed database.
 * Synthesis, floorplan, macro and pin placement, power grid, scan insertion
   and placement, with the floorplan check; clock trees and timing repair in
-  both modes at both corners.
-* The project's own scripts for clock trees, Gray buses, utilization, region
-  density and scan flush, each seen to fail on a bad input.
+  both modes at both corners; global routing with no overflow.
+* The project's own scripts for clock trees, Gray buses, utilization (with
+  the outline derivation), region density, scan flush and the strict antenna
+  check of the GDS, each seen to fail on a bad input.
 
 Open:
 
-* Detailed routing, GDS, views and the full sign-off run. The plan's
-  floorplan could not be routed (global route overflow 57,817,
-  `runs/clock_tree_and_global_route.rst`); the track memories now stand
-  against the east edge (`runs/floorplan_channel.rst`), where the global
-  route has no overflow and detailed routing converges
-  (`runs/route_track_east.rst`).
-* Setup at global route (-1.04 ns, the stage-7 loop gains); the pipelines
-  now register their own copy of the gains, and that netlist's route
-  (`route_gains`) had not finished its global route at the stop.
-* The core clock tree misses its skew and insertion targets on estimates,
-  partly because the SRAM clocks are deliberately early.
-* RTL freeze and the final outline, which follow the first routed run.
+* The end of the detailed route, the post-route repair stage (`flow/eco.tcl`,
+  written but not yet run), fill, GDS, views, the full sign-off run and the
+  pending list that follows from it (`runs/route_gains.rst`).
+* Setup (-0.70 ns) and hold (-0.21 ns) on global-route parasitics, which
+  the post-route repair is to close on extracted parasitics.
+* The core clock tree misses its skew (0.989 ns) and insertion (2.910 ns)
+  targets on estimates; the hold misses follow from it.
+* Two mutants survive that no test at the ports can catch
+  (`doc/verification.rst`).
 * The cell count is 52,000 logic cells against the plan's 31,000, so the die
   grew from the plan's 2,010 x 1,435 um (`runs/first_placement.rst`).
 
@@ -93,6 +93,7 @@ detailed placement with its constraint and floorplan checks, and sign-off's
 early run on the placed database. It ends with a line `N passed, N failed`.
 
 Other targets: `make bench`, `make place`, `make cts`, `make route`,
+`make route` (detailed route and the post-route repair), `make route_timing`,
 `make final` (GDS), `make handoff` (GDS and views), `make early`,
 `make vectors` (regenerates `tests/cases` from the model), `make unit`, and
 `make signoff` (the sign-off command and the project's own scripts on the
