@@ -128,15 +128,47 @@ proc load_count {net} {
   return $count
 }
 
-# Far leaves
+# Wire length between two points as the router can lay it
+# The SRAMs block Metal1 to Metal4 and the clocks route on Metal4 and Metal5, so a clock wire
+# crosses a macro only on Metal5, which runs east and west. A wire that would run north or south
+# across a macro goes round its nearer end. The tree builder measures straight across, and at
+# global route such wires made the core tree 0.99 ns wide (runs/clock_macros.rst).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc routed_distance {ax ay bx by} {
+  set detour 0
+  set low [expr {min($ay, $by)}]
+  set high [expr {max($ay, $by)}]
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$low < $y1 && $high > $y2 && min($ax, $bx) > $x1 && max($ax, $bx) < $x2} {
+      set detour [expr {max($detour, 2 * min(min($ax, $bx) - $x1, $x2 - max($ax, $bx)))}]
+    }
+  }
+  return [expr {abs($ax - $bx) + abs($ay - $by) + $detour}]
+}
+
+proc crosses_macro {ax ay bx by} {
+  return [expr {[routed_distance $ax $ay $bx $by] > abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Far buffers
 # The tree builder hangs some leaf buffers on a branch over a millimetre away, and that wire alone
-# makes their registers the latest of the tree. A leaf that arrives more than 0.15 ns after its
-# tree's mean moves to the nearest branch net of the same tree that is driven at most 0.15 ns
-# before its own branch (and never after), lies at most half as far away and has a load to spare.
+# makes their registers the latest of the tree; others hang across a macro. A clock buffer whose
+# input wire must go round a macro, or a leaf that arrives more than 0.15 ns after its tree's mean,
+# moves to the nearest net of the same tree, outside its own subtree, that is driven at most
+# 0.15 ns before its own (and never after), lies at most half as far away as the router goes and
+# has a load to spare. Buffers higher in the tree move first.
 set moved 0
 set roots {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} {
     continue
   }
   set driver [driver_of [[$inst findITerm A] getNet]]
@@ -146,44 +178,52 @@ foreach inst [$block getInsts] {
 }
 foreach output [lsort -unique $roots] {
   set branches {}
-  set leaves {}
+  set buffers {}
+  set leaf_arrivals {}
   foreach net [ungated_tree_nets $output] {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
       continue
     }
-    if {[string match clkbuf_leaf_* [[$driver getInst] getName]]} {
-      lappend leaves [$driver getInst]
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    set input_driver [driver_of $input_net]
+    if {$input_driver ne "NULL" && [string match clkbuf_* [[$input_driver getInst] getName]]} {
+      set time [clock_arrival [instance_pin [$input_driver getInst] [[$input_driver getMTerm] getName]]]
+      lappend buffers [list $time $inst]
+    }
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaf_arrivals [clock_arrival [instance_pin $inst A]]
     } else {
       lappend branches $net
     }
   }
-  if {![llength $leaves]} {
+  if {![llength $leaf_arrivals]} {
     continue
   }
-  set arrivals {}
-  foreach leaf $leaves {
-    lappend arrivals [clock_arrival [instance_pin $leaf A]]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  foreach leaf $leaves arrival $arrivals {
-    if {$arrival - $mean <= 0.15} {
+  set mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+  foreach entry [lsort -real -index 0 $buffers] {
+    set buffer [lindex $entry 1]
+    set input [$buffer findITerm A]
+    set current [driver_of [$input getNet]]
+    lassign [$buffer getLocation] x y
+    lassign [[$current getInst] getLocation] cx cy
+    set late [expr {[string match clkbuf_leaf_* [$buffer getName]]
+      && [clock_arrival [instance_pin $buffer A]] - $mean > 0.15}]
+    if {!$late && ![crosses_macro $x $y $cx $cy]} {
       continue
     }
-    set input [$leaf findITerm A]
-    set current [driver_of [$input getNet]]
     set current_arrival [clock_arrival [instance_pin [$current getInst] [[$current getMTerm] getName]]]
-    lassign [$leaf getLocation] x y
-    lassign [[$current getInst] getLocation] cx cy
-    set best_distance [expr {(abs($x - $cx) + abs($y - $cy)) / 2}]
+    set best_distance [expr {[routed_distance $x $y $cx $cy] / 2}]
     set best ""
+    set subtree [ungated_tree_nets [[$buffer findITerm X] getNet]]
     foreach net $branches {
       set driver [driver_of $net]
-      if {$net eq [$input getNet] || [load_count $net] >= 8} {
+      if {$net eq [$input getNet] || [load_count $net] >= 8 || $net in $subtree} {
         continue
       }
       lassign [[$driver getInst] getLocation] dx dy
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set distance [routed_distance $x $y $dx $dy]
       if {$distance >= $best_distance} {
         continue
       }
@@ -200,7 +240,7 @@ foreach output [lsort -unique $roots] {
     }
   }
 }
-puts "far leaves moved: $moved"
+puts "far clock buffers moved: $moved"
 estimate_parasitics -placement
 
 # SRAM clocks back on the trees
@@ -251,7 +291,7 @@ foreach entry $macro_clocks {
       }
       set advance [expr {$earliest - $time}]
       lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set distance [routed_distance $x $y $pin_x $pin_y]
       if {$advance >= $advance_min && $advance <= $advance_max} {
         if {$best_distance eq "" || $distance < $best_distance} {
           set best_distance $distance

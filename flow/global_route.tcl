@@ -66,8 +66,15 @@ check_placement -verbose
 # left 12,142 of overflow after five iterations, mostly where nets cross the macro rows beside the
 # channels. With the clocks on two layers, 15% left 171 after 50 iterations, mostly at the east
 # end of the lane 1 buffer and over the first pipeline.
+# GLOBAL_ROUTE_ADJUSTMENTS (layer and fraction pairs) overrides the held-back capacity for a trial.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.10
+set adjustments {Metal2 0.10 Metal3 0.10 Metal4 0.10 Metal5 0.10}
+if {[info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)]} {
+  set adjustments $::env(GLOBAL_ROUTE_ADJUSTMENTS)
+}
+foreach {layer fraction} $adjustments {
+  set_global_routing_layer_adjustment $layer $fraction
+}
 
 # A failed route is saved with its congestion markers for the layout viewer, then the stage stops.
 pin_access

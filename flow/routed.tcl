@@ -31,9 +31,10 @@ proc read_extracted {prefix} {
 
 # Detailed route, with antenna repair until the nets are clean
 # Each repair reroutes the nets that it touched, and a rerouted net can break the rule again.
-proc route_detailed {name} {
+# The router stops after the given number of passes, with what it could not clear in the report.
+proc route_detailed {name {passes 64}} {
   set route_args [list -output_drc $::flow_build/${name}_drc.rpt -output_maze $::flow_build/${name}_maze.log \
-    -droute_end_iter 64 -verbose 1]
+    -droute_end_iter $passes -verbose 1]
   detailed_route {*}$route_args
   set round 0
   while {[check_antennas] && $round < 3} {
