@@ -243,6 +243,135 @@ foreach output [lsort -unique $roots] {
 puts "far clock buffers moved: $moved"
 estimate_parasitics -placement
 
+# Channel buffers
+# A leaf in a channel between two macros, whose branch stands on the far side of one of them,
+# still goes round that macro's nearer end when no net of its tree lies nearer. The end must have
+# room for a buffer: the buffers' west ends lie on the core edge. Such leaves, up to
+# six at a time, get a buffer of their own at that end, beside the channel, fed from a net of the
+# tree driven 0.10 to 0.35 ns before their old branch (the new buffer's delay and its wire), the
+# nearest by the router's measure. The wire into the channel then runs only along it.
+proc crossed_macro {ax ay bx by} {
+  set found ""
+  set widest 0
+  set low [expr {min($ay, $by)}]
+  set high [expr {max($ay, $by)}]
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$low < $y1 && $high > $y2 && min($ax, $bx) > $x1 && max($ax, $bx) < $x2} {
+      set west [expr {min($ax, $bx) - $x1}]
+      set east [expr {$x2 - max($ax, $bx)}]
+      set detour [expr {2 * min($west, $east)}]
+      # The buffer must fit between the macro and the core edge.
+      set core [[ord::get_db_block] getCoreArea]
+      if {$x1 - [um 30] <= [$core xMin]} {
+        set west 1e12
+      }
+      if {$x2 + [um 30] >= [$core xMax]} {
+        set east 1e12
+      }
+      if {$detour > $widest && min($west, $east) < 1e12} {
+        set widest $detour
+        set found [list $box [expr {$west < $east ? "west" : "east"}]]
+      }
+    }
+  }
+  return $found
+}
+
+set channel_master [[ord::get_db] findMaster sg13g2_buf_16]
+set channel_count 0
+set channel_leaves 0
+set core [$block getCoreArea]
+foreach output [lsort -unique $roots] {
+  set tree [ungated_tree_nets $output]
+  set groups {}
+  foreach net $tree {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set current [driver_of [[$leaf findITerm A] getNet]]
+    if {$current eq "NULL" || ![string match clkbuf_* [[$current getInst] getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    lassign [[$current getInst] getLocation] cx cy
+    set crossing [crossed_macro $x $y $cx $cy]
+    if {$crossing eq ""} {
+      continue
+    }
+    lassign $crossing box end
+    set side [expr {$y > [lindex $box 3] ? "above" : "below"}]
+    dict lappend groups "$box $end $side" $leaf
+  }
+  dict for {key leaves} $groups {
+    lassign $key x1 y1 x2 y2 end side
+    set mouth_x [expr {$end eq "east" ? $x2 + [um 30] : $x1 - [um 30]}]
+    if {$mouth_x <= [$core xMin] || $mouth_x >= [$core xMax]} {
+      continue
+    }
+    set leaves [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $leaves]
+    if {$end eq "east"} {
+      set leaves [lreverse $leaves]
+    }
+    for {set first 0} {$first < [llength $leaves]} {incr first 6} {
+      set chunk [lrange $leaves $first [expr {$first + 5}]]
+      set latest ""
+      set sum_y 0
+      foreach leaf $chunk {
+        set current [driver_of [[$leaf findITerm A] getNet]]
+        set time [clock_arrival [instance_pin [$current getInst] [[$current getMTerm] getName]]]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+        set sum_y [expr {$sum_y + [lindex [$leaf getLocation] 1]}]
+      }
+      set mouth_y [expr {round(double($sum_y) / [llength $chunk])}]
+      set best ""
+      set best_distance ""
+      foreach net $tree {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [load_count $net] >= 8
+            || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+          continue
+        }
+        set time [clock_arrival [instance_pin [$driver getInst] [[$driver getMTerm] getName]]]
+        if {$time eq "" || $time > $latest - 0.10 || $time < $latest - 0.35} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [routed_distance $mouth_x $mouth_y $dx $dy]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set name "clkbuf_channel_$channel_count"
+      set buffer [odb::dbInst_create $block $channel_master $name]
+      $buffer setLocation $mouth_x $mouth_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $best
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      foreach leaf $chunk {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $net
+        incr channel_leaves
+      }
+      lappend tree $net
+      incr channel_count
+    }
+  }
+}
+puts "channel buffers: $channel_count for $channel_leaves leaves"
+estimate_parasitics -placement
+
 # SRAM clocks back on the trees
 # Each SRAM clock pin gets a buffer of its own, fed from the ungated net of its old tree whose
 # arrival lies between 0.35 and 0.9 ns ahead of the earliest capture register, nearest first. A

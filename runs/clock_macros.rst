@@ -52,11 +52,38 @@ overflow                     0               0
 ===========================  ==============  ==============
 
 The latest arrival now meets 2.7 ns on the global-route estimate; the skew (0.720 ns against
-0.6 ns) does not. 58 clock buffers still cross a macro, where no net of the right arrival lies
+0.6 ns) does not. 58 clock buffers still crossed a macro, where no net of the right arrival lay
 nearer: the lane 2 registers in the buffer 2/3 channel, leaves of both pipelines, the lane write
-trees of buffers 0 to 3, and four SRAM clock buffers. Their registers are now the latest of the
-core tree. Closing the skew needs branch buffers inside the channels, fed from their mouths;
-that is not done.
+trees of buffers 0 to 3, and four SRAM clock buffers. Their registers were the latest of the
+core tree (2.64 ns, leaves in the buffer 2/3 channel hung on branches below buffer 2).
+
+Channel buffers
+---------------
+
+A second step gives such leaves, up to six at a time, a buffer of their own at the macro's end
+beside their channel, fed from a net of the tree driven 0.10 to 0.35 ns before their old
+branch. The first version took the nearer end of the macro, which for the elastic buffers is
+their west end on the core edge, with no room for a buffer, so only 5 buffers for 21 leaves
+were made and the core skew stayed at 0.718 ns (``cts_v3``). With the end chosen among those
+with room (``cts_v4``), 7 buffers took 31 leaves:
+
+===========================  ==============  ==============
+global route, slow corner    clock_macros    cts_v4
+===========================  ==============  ==============
+core_clk skew                0.720 ns        0.459 ns
+core_clk latest              2.645 ns        2.378 ns
+core_clk skew, fast          0.541 ns        0.285 ns
+lane clock skew, worst       0.313 ns        0.334 ns
+setup WNS / TNS              -0.56 / -7.79   -0.72 / -8.97
+hold WNS                     +0.04 ns        +0.04 ns
+overflow                     0               0
+===========================  ==============  ==============
+
+Both core_clk targets are met on the global-route estimate with the channel buffers. Setup is
+0.16 ns worse at global route; it is left to the post-route repair. The channel buffers entered
+``flow/cts.tcl`` after the detailed route of ``clock_macros`` had started, so the routed
+database and the sign-off run of this session have the tree without them (commit
+``df34c66``); the tree with them has been taken only to global route.
 
 Detailed route
 --------------

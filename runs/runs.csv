@@ -15,3 +15,4 @@ route_track_east (detail),carrier pipeline stages shortened,2255 x 1610,detailed
 route_gains (global route),pipelines register their loop gains,2255 x 1610,global route and repair,70337,,1107809,0.527,-0.70,-5.57,-0.21,0 (10% held back),not routed,clock nets on Metal4 and Metal5; core skew 0.989 ns and latest 2.910 ns slow (estimate)
 route_gains (detail),pipelines register their loop gains,2255 x 1610,detailed route (running at the stop),,,,0.527,-0.70 (global route),-5.57,-0.21,0,4 violations in iteration 23,eight threads
 clock_macros,pipelines register their loop gains,2255 x 1610,global route and repair,,,,0.527,-0.56,-7.79,+0.04,0 (10% held back),not routed,clock buffers moved off wires that cross a macro; core skew 0.720 ns and latest 2.645 ns slow (estimate)
+cts_v4,pipelines register their loop gains,2255 x 1610,global route and repair,,,,,-0.72,-8.97,+0.04,0 (10% held back),not routed,channel buffers at the macro ends: core skew 0.459 ns and latest 2.378 ns slow (estimate)
