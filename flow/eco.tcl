@@ -61,6 +61,6 @@ foreach inst $changed {
 puts "ECO nets stripped: $stripped"
 global_route -end_incremental
 
-route_detailed 5_3 10
+route_detailed 5_3 10 1
 
 save_stage 5_3_eco.odb

@@ -29,15 +29,18 @@ proc read_extracted {prefix} {
   }
 }
 
-# Detailed route, with antenna repair until the nets are clean
-# Each repair reroutes the nets that it touched, and a rerouted net can break the rule again.
+# Detailed route, then antenna repair until the nets are clean
 # The router stops after the given number of passes, with what it could not clear in the report.
-proc route_detailed {name {passes 64}} {
+# Each antenna repair reroutes the nets that it touched, and a rerouted net can break the rule
+# again. The router's run after a repair starts again from its first pass, over the whole
+# block, so a stage that can't wait for it asks for no rounds and leaves the antennas to the
+# post-route repair stage.
+proc route_detailed {name {passes 64} {antenna_rounds 3}} {
   set route_args [list -output_drc $::flow_build/${name}_drc.rpt -output_maze $::flow_build/${name}_maze.log \
     -droute_end_iter $passes -verbose 1]
   detailed_route {*}$route_args
   set round 0
-  while {[check_antennas] && $round < 3} {
+  while {$round < $antenna_rounds && [check_antennas]} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
     detailed_route {*}$route_args
     incr round

@@ -5,8 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs="${JOBS:-8}"
-odb=build/flow/6_final.odb
-out=build/signoff/full
+# FLOW names another build folder of the flow, OUT another folder for the run.
+flow="${FLOW:-build/flow}"
+odb=$flow/6_final.odb
+out="${OUT:-build/signoff/full}"
 log=build/signoff/own
 mkdir -p "$log"
 failed=0
@@ -24,7 +26,12 @@ run() {
   tail -n 3 "$log/$name.log"
 }
 
-run signoff signoff run signoff/faenza_ocr.toml -j "$jobs" --out "$out"
+# RECORD=1 renews runs/signoff.csv, the figures that the record check compares against.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+run signoff signoff run signoff/faenza_ocr.toml -j "$jobs" -D flow="$flow" --out "$out" "${record[@]}"
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$log/signoff.log"
 
 spef_slow=$(ls "$out"/parasitics/*slow*.spef 2>/dev/null | head -n 1)
@@ -35,7 +42,7 @@ run gray_report python3 scripts/gray_report.py "$odb" --spef-slow "$spef_slow" -
 run utilization openroad -python -exit scripts/utilization.py "$odb" --min 51 --max 53
 run scan_flush tests/scan/run.sh "$odb"
 run xcheck tests/xcheck/run.sh
-run antenna scripts/antenna_check.sh build/flow/6_final.gds
+run antenna scripts/antenna_check.sh "$flow/6_final.gds"
 
 echo "$failed of 7 steps failed"
 [ "$failed" -eq 0 ]
