@@ -113,8 +113,9 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# outline for 52% utilization at 1.4:1, from the cell area of the global-routed design
-# (1,107,809 um2 of standard cells and 757,789 um2 of macros; scripts/utilization.py)
+# outline for 52% utilization at 1.4:1, from the cell area of the routed design of run
+# first_signoff (standard cells without fill plus 757,789 um2 of macros; scripts/utilization.py):
+# a 2,276.20 x 1,625.85 um die
 [[goal]]
 figure = "die_area_um2"
-max = 3698200.0
+max = 3700800.0
