@@ -103,7 +103,10 @@ Own scripts on the sign-off run's parasitics:
   (3,700,765 um2); the sign-off configuration's die_area_um2 goal now holds it.
 * ``tests/scan/run.sh``: the shift through all eight chains of the final netlist passes.
 * ``tests/xcheck/run.sh``: no control output unknown after reset (8,233 cycles).
-* ``scripts/antenna_check.sh`` (strict deck): had not ended when this record was written.
+* ``scripts/antenna_check.sh`` (strict deck): **ANTENNA FAIL**, 3,862 markers (Ant.b on Metal2 38,
+  Metal3 488, and 834 each on Metal4, Metal5, TopMetal1 and TopMetal2, the same gates counted
+  again at each higher layer), against 412 nets that check_antennas reports; the route had no
+  antenna repair after detailed routing.
 
 Not run
 -------

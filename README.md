@@ -10,11 +10,11 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![global route](runs/global_route_gains.png)
+![routed GDS](runs/first_signoff.png)
 
-The picture is the global route of run `route_gains` (2,255 x 1,610 um die,
+The picture is the GDS of run `first_signoff` (2,255 x 1,610 um die,
 elastic buffers on the west edge, track memories against the east edge,
-keep-out at the northeast corner).
+keep-out at the northeast corner), drawn by `scripts/gds_picture.py`.
 
 **RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
 their own loop gains). Later RTL changes need a reason from a report, a review
@@ -22,34 +22,34 @@ finding or a failing test.
 
 ## Targets and results
 
-Figures are from commit `98c4c4c` (bench and mutants) and the run named in
-each row; runs `route_gains` used the RTL of commit `a385076` and the flow of
-the commit that adds `runs/route_gains.rst`. The design is **not signed
-off**: it has been placed, given its clock trees and routed globally with no
-overflow, and its detailed route was down to 4 router violations in its
-23rd iteration when these figures were taken. There is no GDS yet, and the
-sign-off items that need a routed database have not run. Figures marked
-*estimate* rest on placement or global-route parasitics, not extraction.
+Figures are from run `first_signoff` (`runs/first_signoff.rst`): the RTL of
+commit `a385076`, the flow and scripts of commit `6900e6c`, run by the
+sign-off command and the project's own scripts; bench, coverage and mutant
+figures are from the same sign-off run. The design is **not signed off**
+(SIGNOFF FAIL). It has been routed to GDS and the full sign-off has run in
+both modes, but the detailed route stopped with 2,539 router violations and
+the final database was made without the post-route repair stage, which has
+not run yet. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk setup and hold, functional mode | 7.142 ns, slow and fast corners, 5% OCV | after the tree: setup +0.050 ns slow, +2.24 ns fast; hold +0.057 ns slow, +0.040 ns fast (estimate) | `route_gains`, stage 4_4 |
-| Same, on global-route parasitics | | setup -0.70 ns, TNS -5.57 ns; hold -0.21 ns fast (estimate, **miss**) | `route_gains`, stage 5_1 |
-| Scan shift | 25 MHz, both corners | setup +1.22 ns slow; hold +0.178 ns slow, +0.040 ns fast (estimate) | `route_track_east`, stage 4_4 |
-| Throughput | at most 18 core cycles per set | 18.00 | bench `test=workload` |
-| Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | 12 of 12 runs pass, 48,065 cycles | sign-off `bench` |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | sign-off `mutants` |
-| Crossings and structure | every crossing listed with its scheme | pass on the placed netlist | sign-off `crossings`, `structure` |
-| Constraints | every port budget and exception per the limits | early run passes on the placed database | sign-off `--early` |
-| core_clk tree | skew 0.6 ns, insertion 2.7 ns | skew 0.989 ns, latest arrival 2.910 ns at the slow corner (estimate, **miss**) | stage 5_1 clock report, `route_gains` |
-| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | skew at most 0.345 ns, latest 1.706 ns (estimate) | same |
-| Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 52.7% at global route; derived outline 2,275.39 x 1,625.28 um | `scripts/utilization.py`, `route_gains` |
+| core_clk setup, functional mode | 7.142 ns, 5% OCV | -1.5415 ns slow, 431 endpoints, TNS -116.3 ns (**miss**) | sign-off `slack` |
+| Hold, functional mode | no negative slack | -0.131 ns slow, -0.076 ns typical, -0.040 ns fast, lane data inputs (**miss**) | sign-off `slack` |
+| Scan shift | 25 MHz, both corners | recovery -0.557 ns slow on core_rst_n, hold -0.005 ns fast (**miss**) | sign-off `slack` |
+| Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
+| Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass | sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | pass | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | pass (two survivors, `doc/verification.rst`) | sign-off `mutants` |
+| Equivalence, crossings, structure | final netlist | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
+| Constraints | every port budget and exception per the limits | pass | sign-off `sdc`, `constrained`, `exceptions` |
+| core_clk tree | skew 0.6 ns, insertion 2.7 ns | skew 0.735 ns (0.542 ns over registers alone), insertion 2.695 ns at the slow corner (**miss** on skew) | `scripts/clock_report.py` on extracted parasitics |
+| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | skew 0.482, 0.697, 0.510, 0.743 ns slow (**miss** on lanes 1-3; registers alone at most 0.254 ns); insertion at most 2.241 ns | same |
+| Gray buses | spread 1.5 ns, delay 5 ns, both corners | spread at most 1.496 ns, delay at most 2.562 ns (pass, on a route with shorts) | `scripts/gray_report.py`, `runs/gray_buses.csv` |
+| Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 52.76% routed; derived outline 2,276.20 x 1,625.85 um | `scripts/utilization.py` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
-| Pipeline regions | density at most 0.65 | 0.46 in each sandwich | `scripts/region_density.py`, `fp_track_east` |
-| Gray buses | spread 1.5 ns, delay 5 ns, both corners | not measured on extracted parasitics (not routed) | |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Power and static IR drop | 3% per rail | 117.5 mW; IR drop within limit | sign-off `power`, `ir` |
+| Routing, DRC, LVS, antennas | clean | 2,386 routing markers and 720 shorts; 424 DRC markers; 89 LVS shorts; 412 antenna nets, 3,862 markers of the strict antenna deck (**miss**) | sign-off `routing`, `drc`, `lvs`, `antenna`; `scripts/antenna_check.sh` |
+| Electrical | Liberty and SDC limits | 458 slew and 542 capacitance pins over at the slow corner (**miss**) | sign-off `electrical` |
 
 ## Status
 
@@ -57,25 +57,28 @@ Closed:
 
 * Specification, interface description, design review table, reference
   model, full RTL (frozen), self-checking testbench, unit benches, the
-  four-state reset check.
+  four-state reset check, coverage and mutants in CI.
 * Constraints for the functional and scan-shift modes, with every exception
-  explained; the early sign-off run passes on the placed database.
+  explained.
 * Synthesis, floorplan, macro and pin placement, power grid, scan insertion
-  and placement, with the floorplan check; clock trees and timing repair in
-  both modes at both corners; global routing with no overflow.
+  and stitching, clock trees (with clock buffers moved off wires that must go
+  round a macro, and channel buffers), timing repair in both modes, global
+  routing with no overflow, a detailed route, fill and GDS, and one full
+  sign-off run in both modes with its pending list.
 * The project's own scripts for clock trees, Gray buses, utilization (with
-  the outline derivation), region density, scan flush and the strict antenna
-  check of the GDS, each seen to fail on a bad input.
+  the outline derivation), region density, scan flush, the strict antenna
+  check of the GDS and the GDS picture; all but the picture seen to fail on
+  a bad input.
 
 Open:
 
-* The end of the detailed route, the post-route repair stage (`flow/eco.tcl`,
-  written but not yet run), fill, GDS, views, the full sign-off run and the
-  pending list that follows from it (`runs/route_gains.rst`).
-* Setup (-0.70 ns) and hold (-0.21 ns) on global-route parasitics, which
-  the post-route repair is to close on extracted parasitics.
-* The core clock tree misses its skew (0.989 ns) and insertion (2.910 ns)
-  targets on estimates; the hold misses follow from it.
+* The detailed route is not clean (2,539 router violations, 412 antenna
+  nets) and the post-route repair stage (`flow/eco.tcl`) has not run; the
+  routing, drc, lvs, antenna, slack, clocks and electrical items of
+  `signoff/pending` follow from it.
+* Clock skew on extracted parasitics: core_clk 0.735 ns and lanes 1-3 up to
+  0.743 ns, widened by the SRAM clock pins.
+* Hand-off views (`make views`) have not been built from a routed database.
 * Two mutants survive that no test at the ports can catch
   (`doc/verification.rst`).
 * The cell count is 52,000 logic cells against the plan's 31,000, so the die
@@ -92,12 +95,13 @@ checks, the unit benches, the four-state reset check, the flow through
 detailed placement with its constraint and floorplan checks, and sign-off's
 early run on the placed database. It ends with a line `N passed, N failed`.
 
-Other targets: `make bench`, `make place`, `make cts`, `make route`,
-`make route` (detailed route and the post-route repair), `make route_timing`,
+Other targets: `make bench`, `make place`, `make cts`,
+`make route` (detailed route, extraction and the post-route repair), `make route_timing`,
 `make final` (GDS), `make handoff` (GDS and views), `make early`,
 `make vectors` (regenerates `tests/cases` from the model), `make unit`, and
 `make signoff` (the sign-off command and the project's own scripts on the
-routed design).
+routed design; `scripts/signoff.sh` takes `FLOW` for another build folder,
+`OUT` for the run's folder and `RECORD=1` to renew `runs/signoff.csv`).
 
 The project needs these tools, all installed on the build machine: the
 `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed
