@@ -113,6 +113,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Channel mouths
+# The macros block Metal1 to Metal4, so every vertical wire between a channel and the middle band
+# turns round the inner corner of the macro row beside it. On the first routed pass the router's
+# violations crowded there: 2,539 after six passes, 1,700 of them on Metal2, most within 175 um
+# of the west end of track memory 1 and 100 um of the east end of elastic buffer 1, where the
+# cells took half of the area and the tracks their pins need (runs/first_signoff.rst). These
+# blockages keep cells off the four inner corners, so that the tracks there carry the wires
+# that go round them. The lower corners are where the violations were; the upper ones mirror
+# them.
+set mouth_depth 100.0
+set buffer_mouth 120.0
+set track_mouth 160.0
+proc mouth_blockage {x1 y1 x2 y2} {
+  odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]
+}
+lassign [box_um [find_macro u_buffer1.u_macro]] - - eb_east eb1_top
+mouth_blockage $eb_east [expr {$eb1_top - 20.0}] [expr {$eb_east + $buffer_mouth}] [expr {$eb1_top - 20.0 + $mouth_depth}]
+lassign [box_um [find_macro u_buffer2.u_macro]] - eb2_bottom - -
+mouth_blockage $eb_east [expr {$eb2_bottom + 20.0 - $mouth_depth}] [expr {$eb_east + $buffer_mouth}] [expr {$eb2_bottom + 20.0}]
+lassign [box_um [find_macro u_track1.u_macro]] tr_west tr1_bottom - -
+mouth_blockage [expr {$tr_west - $track_mouth}] [expr {$tr1_bottom - 40.0}] $tr_west [expr {$tr1_bottom - 40.0 + $mouth_depth}]
+lassign [box_um [find_macro u_track2.u_macro]] - - - tr2_top
+mouth_blockage [expr {$tr_west - $track_mouth}] [expr {$tr2_top + 40.0 - $mouth_depth}] $tr_west [expr {$tr2_top + 40.0}]
+
 # Rows under macros and the keep-out
 cut_rows
 

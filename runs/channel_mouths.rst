@@ -1,0 +1,46 @@
+Channel mouths kept free of cells
+=================================
+
+Run ``channel_mouths`` is the frozen RTL (commit ``a385076``) with the clock stage of
+``cts_v4`` on a floorplan whose channel mouths hold no cells. It starts again from the
+macro stage; synthesis and the outline are those of ``first_signoff``.
+
+Cause
+-----
+
+On ``first_signoff`` the detailed router stopped after six passes with 2,539 violations. Binned
+in 25 um squares (``5_2_drc.rpt``), they crowd in two places: 1,700 of them are on Metal2, and
+the ten busiest squares lie within 175 um west of the south-west corner of track memory 1
+(1,100-1,275, 400-475 um; 252 in the busiest square) and within 100 um of the north-east corner
+of elastic buffer 1 (725-825, 400-450 um). The macros block Metal1 to Metal4, so every vertical
+wire between a channel and the middle band turns round the inner corner of the macro row beside
+it, and there the cells took half of the area (5,224 of 11,250 um2 and 8,020 of 17,000 um2) and
+with it the Metal2 tracks that their pins need.
+
+Change
+------
+
+``flow/macros.tcl`` puts a placement blockage on each of the four inner corners that face the
+middle band: 120 x 100 um east of elastic buffers 1 and 2 and 160 x 100 um west of track
+memories 1 and 2, the upper two mirroring the lower ones. Together 56,000 um2 of the core.
+
+Results at global route
+-----------------------
+
+Same settings as before (10% of every layer held back, clocks on Metal4 and Metal5, one thread
+count):
+
+=======================================  ===============  ================
+                                         ``cts_v4``       ``channel_mouths``
+=======================================  ===============  ================
+overflow                                 0                0
+setup, slow corner, after repair (ns)    -0.72            -0.19
+TNS (ns)                                 -8.97            -1.08
+hold (ns)                                +0.04            +0.04
+core_clk latest / skew, slow (ns)        2.378 / 0.459    2.349 / 0.389
+design area, utilization                 -                1,866,630 um2, 53%
+=======================================  ===============  ================
+
+A trial with more held back for the detailed router (30% of Metal2, 20% of Metal3, 15% above),
+which the kit's notes suggest shortens detailed routing, overflowed by 163 on the same
+placement, so the route goes on with 10%.
