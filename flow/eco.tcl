@@ -1,6 +1,7 @@
 # Post-route repair on extracted parasitics
-# We repair setup and hold on the detailed route's own parasitics, let only the new and resized
-# cells move, strip the wires of every net whose pins changed, and route those nets again.
+# SRAM clock arrivals, slew, capacitance, setup and hold are repaired on the detailed route's own
+# parasitics; only the new and resized cells move, and every net whose pins changed loses its
+# wires and is routed again.
 
 source flow/setup.tcl
 source flow/routed.tcl
@@ -9,22 +10,39 @@ load_stage 5_2_detail_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.10
-read_extracted $flow_build/5_2_detail_route
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # Cells as routed
 foreach inst [$block getInsts] {
   set routed([$inst getName]) [[$inst getMaster] getName]
 }
 
+# Parasitics
+# Nets that the repair changes are estimated from their placement; the rest keep the extracted
+# figures. Inside an incremental global route the repair stopped on nets whose guides did not
+# reach their pins (RSZ-0074 in rebuffering, GRT-0703), so the repair runs first and the
+# incremental route begins afterwards, with every changed net marked for it.
+estimate_parasitics -placement
+read_extracted $flow_build/5_2_detail_route
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Repair
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20
+# Only moves that leave every unchanged cell on its nets: new buffers and resized cells. Removing
+# a buffer, swapping a cell's input pins or cloning a gate would move pins between nets while
+# their old wires stay.
+source flow/macro_clocks.tcl
+set clock_nets [macro_clock_feeds {core_clk 0.6 lane_clk0 0.5 lane_clk1 0.5 lane_clk2 0.5 lane_clk3 0.5}]
+repair_design
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20 \
+  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Only new and resized cells move
+global_route -start_incremental
 set changed {}
 set held {}
 foreach inst [$block getInsts] {
@@ -43,22 +61,30 @@ foreach inst $held {
 check_placement -verbose
 puts "ECO cells: [llength $changed] new or resized"
 
-# Nets whose pins changed lose their wires
-set stripped 0
+# Nets whose pins changed lose their wires and go back to the global router, which takes a net
+# as changed when one of its pins is connected again.
+set nets $clock_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stripped
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets $net
     }
   }
 }
-puts "ECO nets stripped: $stripped"
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "ECO nets rerouted: [llength $nets]"
 global_route -end_incremental
 
 route_detailed 5_3 10 1

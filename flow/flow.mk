@@ -82,7 +82,9 @@ final: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/views/faenza_ocr.lef
 handoff: final views
 
-$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_3_detail_place.odb $(FAENZA_ROOT)/flow/cts.tcl $(FAENZA_ROOT)/flow/clock_report.tcl
+CLOCK_PROCS = $(FAENZA_ROOT)/flow/clock_procs.tcl $(FAENZA_ROOT)/flow/clock_report.tcl
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_3_detail_place.odb $(FAENZA_ROOT)/flow/cts.tcl $(CLOCK_PROCS)
 	$(call stage,cts)
 
 $(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(FAENZA_ROOT)/flow/cts_repair.tcl
@@ -115,7 +117,7 @@ $(FLOW_BUILD)/%_slow.spef: $(FLOW_BUILD)/%.odb $(FAENZA_ROOT)/flow/extract.tcl $
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/$*_extract.log flow/extract.tcl > /dev/null
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_2_detail_route_slow.spef \
-    $(FAENZA_ROOT)/flow/eco.tcl $(ROUTED)
+    $(FAENZA_ROOT)/flow/eco.tcl $(FAENZA_ROOT)/flow/macro_clocks.tcl $(CLOCK_PROCS) $(ROUTED)
 	$(call stage,eco)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FAENZA_ROOT)/flow/finish.tcl

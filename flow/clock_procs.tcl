@@ -1,0 +1,122 @@
+# Clock tree procedures shared by the tree and the post-route repair stages
+# Sourced after a database and the flow constraints are loaded.
+
+proc instance_pin {inst name} {
+  return [[sta::find_instance [$inst getName]] find_pin $name]
+}
+
+# Latest arrival in ns at the slow corner of a rising clock edge, scan_clk aside. The arrival
+# procedures read the search as it stands, so the timing is brought up to date first.
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set latest ""
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {$clock ne "scan_clk" && [dict exists $corners slow]} {
+      set time [expr {[dict get $corners slow] * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  return $latest
+}
+
+# Clock nets of the registers behind a macro's read port, through buffers and inverters
+proc capture_clock_nets {macro port} {
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set clock_nets {}
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm CLK] ne "NULL" && [regexp {^(D|SCD)$} [[$iterm getMTerm] getName]]} {
+          lappend clock_nets [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          lappend next [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $clock_nets]
+}
+
+# Nets of a tree from its root down through buffers, so never behind a clock gate or mux
+proc ungated_tree_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match clkbuf_macro_* [$inst getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend found $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Wire length between two points as the router can lay it
+# The SRAMs block Metal1 to Metal4 and the clocks route on Metal4 and Metal5, so a clock wire
+# crosses a macro only on Metal5, which runs east and west. A wire that would run north or south
+# across a macro goes round its nearer end. The tree builder measures straight across, and at
+# global route such wires made the core tree 0.99 ns wide (runs/clock_macros.rst).
+set ::macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc routed_distance {ax ay bx by} {
+  set detour 0
+  set low [expr {min($ay, $by)}]
+  set high [expr {max($ay, $by)}]
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$low < $y1 && $high > $y2 && min($ax, $bx) > $x1 && max($ax, $bx) < $x2} {
+      set detour [expr {max($detour, 2 * min(min($ax, $bx) - $x1, $x2 - max($ax, $bx)))}]
+    }
+  }
+  return [expr {abs($ax - $bx) + abs($ay - $by) + $detour}]
+}
+
+proc crosses_macro {ax ay bx by} {
+  return [expr {[routed_distance $ax $ay $bx $by] > abs($ax - $bx) + abs($ay - $by)}]
+}
