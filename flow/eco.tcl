@@ -87,6 +87,9 @@ foreach net $nets {
 puts "ECO nets rerouted: [llength $nets]"
 global_route -end_incremental
 
-route_detailed 5_3 10 1
+# Eight passes and no antenna round. On the channel_mouths route the repaired nets took the
+# router from 23,133 violations to 1,155 in five passes (25 minutes, the fifth alone 9), and an
+# antenna round would begin it again from its first pass; antennas stay open until a round fits.
+route_detailed 5_3 8 0
 
 save_stage 5_3_eco.odb

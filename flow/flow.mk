@@ -3,7 +3,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 FAENZA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FAENZA_ROOT)/build/flow
-NUM_CORES ?= 4
+# Thread counts are pinned, since the router's and the placer's results depend on them. Run
+# channel_mouths placed, built its trees and routed in detail with eight threads, routed globally
+# with four and ran the post-route repair with seven.
+override NUM_CORES := 8
 OPENROAD ?= openroad
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FAENZA_ROOT)/flow/config.mk \
@@ -103,6 +106,7 @@ $(FLOW_BUILD)/4_3_func_repair.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(FAENZA_ROO
 $(FLOW_BUILD)/4_4_shift_repair.odb: $(FLOW_BUILD)/4_3_func_repair.odb $(FAENZA_ROOT)/flow/mode_repair.tcl $(FAENZA_ROOT)/constraints/shift.sdc
 	$(call mode_stage,shift)
 
+$(FLOW_BUILD)/5_1_global_route.odb: private override NUM_CORES = 4
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_4_shift_repair.odb $(FAENZA_ROOT)/flow/global_route.tcl
 	$(call stage,global_route)
 
@@ -116,12 +120,22 @@ $(FLOW_BUILD)/%_slow.spef: $(FLOW_BUILD)/%.odb $(FAENZA_ROOT)/flow/extract.tcl $
 	cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) EXTRACT_STAGE=$* \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/$*_extract.log flow/extract.tcl > /dev/null
 
+$(FLOW_BUILD)/5_3_eco.odb: private override NUM_CORES = 7
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_2_detail_route_slow.spef \
     $(FAENZA_ROOT)/flow/eco.tcl $(FAENZA_ROOT)/flow/macro_clocks.tcl $(CLOCK_PROCS) $(ROUTED)
 	$(call stage,eco)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FAENZA_ROOT)/flow/finish.tcl
 	$(call stage,finish)
+
+# Antenna rounds on the repaired route: a trial stage, not yet on the way to the final database
+# (runs/channel_mouths.rst)
+.PHONY: antenna
+antenna: $(FLOW_BUILD)/5_4_antenna.odb
+
+$(FLOW_BUILD)/5_4_antenna.odb: private override NUM_CORES = 7
+$(FLOW_BUILD)/5_4_antenna.odb: $(FLOW_BUILD)/5_3_eco.odb $(FAENZA_ROOT)/flow/antenna.tcl $(ROUTED)
+	$(call stage,antenna)
 
 # Slack of each mode on the extracted route, before and after the repair
 .PHONY: route_timing

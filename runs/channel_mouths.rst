@@ -44,3 +44,29 @@ design area, utilization                 -                1,866,630 um2, 53%
 A trial with more held back for the detailed router (30% of Metal2, 20% of Metal3, 15% above),
 which the kit's notes suggest shortens detailed routing, overflowed by 163 on the same
 placement, so the route goes on with 10%.
+
+Detailed route (stage 5_2, eight threads)
+-----------------------------------------
+
+Five passes, 49 minutes: 49,587 violations after the first pass, 522 after the fifth (366
+shorts, 156 spacing; 420 on Metal2), against 2,539 after six passes on ``first_signoff``. What
+is left sits at the north-west corner of track memory 1 (1,200-1,300, 550-650 um), just north
+of the new blockage, where the wires that went round its west end turn into the middle band.
+
+Post-route repair (stage 5_3, seven threads)
+--------------------------------------------
+
+On the detailed route's own extracted parasitics the slack was -1.74 ns (setup, slow corner,
+TNS -179.2 ns) and -0.01 ns (hold). Slew and capacitance repair took 98 resizes and 63 buffers on
+608 nets; setup repair 137 resizes and 65 buffers, down to -0.152 ns on one endpoint
+(``u_carrier_pipe0.u_sine_table.forward[10]``); hold repair 81 buffers, to +0.032 ns. These
+figures mix extracted parasitics with placement estimates of the changed nets. Nine SRAM clock
+pins outside their windows got one to three buffers after their clock buffer (the lane write
+ports 0.47 to 0.55 ns ahead of their lane's earliest register; ``u_buffer3.u_macro/B_CLK``,
+60 ps late for its window, had no nearer net and stayed). 457 cells were new or resized and
+1,398 nets went back to the router.
+
+The router then went from 14,895 violations to one in eight passes and 12 minutes (a Metal2
+spacing marker at 1,250.8, 569.2 um), leaving 394 nets over the antenna ratio. The same stage
+run with eight threads took another path: 23,133 after the first pass and 1,060 after the
+seventh, 40 minutes in, when it was stopped; the stage is pinned to seven threads.
