@@ -61,8 +61,10 @@ foreach inst $held {
 check_placement -verbose
 puts "ECO cells: [llength $changed] new or resized"
 
-# Nets whose pins changed lose their wires and go back to the global router, which takes a net
-# as changed when one of its pins is connected again.
+# Nets whose pins changed lose their wires and go back to the global router. It takes a net as
+# changed when a cell on it moves: on the channel_mouths route, marking the nets by connecting a
+# pin again left 77 new nets without guides or wires (opens at sign-off), so a cell of each net
+# moves one site and back.
 set nets $clock_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -73,16 +75,25 @@ foreach inst $changed {
   }
 }
 set nets [lsort -unique $nets]
+set site [[lindex [$block getRows] 0] getSite]
+set nudged {}
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend nudged $inst
+      break
+    }
   }
+}
+foreach inst [lsort -unique $nudged] {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + [$site getWidth]}] $y
+  $inst setLocation $x $y
 }
 puts "ECO nets rerouted: [llength $nets]"
 global_route -end_incremental
@@ -91,5 +102,6 @@ global_route -end_incremental
 # router from 23,133 violations to 1,155 in five passes (25 minutes, the fifth alone 9), and an
 # antenna round would begin it again from its first pass; antennas stay open until a round fits.
 route_detailed 5_3 8 0
+check_unrouted 5_3_eco
 
 save_stage 5_3_eco.odb

@@ -61,3 +61,22 @@ proc antenna_rounds {name passes rounds} {
   }
   check_antennas -report_file $::flow_build/${name}_antennas.rpt
 }
+
+# Nets with two or more pins and no wire, such as nets that an ECO made and the global router never
+# saw; the stage stops on any, after saving its database beside the stage's name.
+proc check_unrouted {name} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    save_stage ${name}_unrouted.odb
+    error "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+  }
+  puts "unrouted nets: 0"
+}

@@ -70,3 +70,38 @@ The router then went from 14,895 violations to one in eight passes and 12 minute
 spacing marker at 1,250.8, 569.2 um), leaving 394 nets over the antenna ratio. The same stage
 run with eight threads took another path: 23,133 after the first pass and 1,060 after the
 seventh, 40 minutes in, when it was stopped; the stage is pinned to seven threads.
+
+Sign-off of this route
+----------------------
+
+``RECORD=1 JOBS=10 bash scripts/signoff.sh`` on the final database of this route (post-route
+repair at flow commit ``35a5a33``, finished straight from it): SIGNOFF FAIL, 21 checks passing.
+
+* The repair left 77 of its new nets with neither guides nor wires: routing and lvs report 77
+  opens, and parasitics fails at every corner (77 loaded nets without parasitics). The repair
+  stage had marked the changed nets for the global router by connecting one of their pins
+  again; 471 new nets were routed and 71 new output nets were not. The likely cause, not
+  traced further, is that the router took only nets whose cells the legaliser moved.
+  The project's clock and Gray-bus reports refused to measure for the same reason (their
+  parasitics guard), so neither figure exists for this route.
+* routing: one Metal2 spacing marker (1,250.9, 569.3 um) besides the opens; drc: that marker
+  (M2.b) and the TopMetal1 marker in the power grid beside the keep-out (TM1.b at 2,089.94,
+  1,467.88 um), 2 in all against 424.
+* antenna: 394 nets over the ratio (no antenna round ran).
+* slack: setup -0.644 ns at the slow corner in the carrier selector (189 endpoints, TNS
+  -48.8 ns), a flop driving 237 fF and a buf_1 driving 307 fF on the path; hold -0.073,
+  -0.057 and -0.020 ns (slow, typical, fast) on lane 3 data inputs. Shift mode passes at every
+  corner: the recovery miss on core_rst_n (-0.557 ns) and the shift hold miss are gone.
+* clocks: 255 ps clock slew at the typical corner on 65 lane 2 register pins (limit 150 ps).
+* electrical: 146 slew and 371 capacitance pins over at the slow corner.
+* The strict antenna check of the GDS did not finish: its KLayout run was stopped by a
+  process kill meant for another run, so it has no result for this route.
+
+Antenna rounds (trial, ``make antenna``)
+----------------------------------------
+
+On this route's repaired database, the first round put 555 diodes and the router went from
+13,285 violations to 231 in eight passes; the second put 30 more (21 pins still over), and its
+router stood at 626 after two passes when the trial was stopped. Antenna repair after the
+detailed route costs more router violations than it clears antenna nets, so the final database
+does not use it yet.

@@ -10,11 +10,12 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![routed GDS](runs/first_signoff.png)
+![routed GDS](runs/channel_mouths.png)
 
-The picture is the GDS of run `first_signoff` (2,255 x 1,610 um die,
+The picture is the GDS of run `channel_mouths` (2,255 x 1,610 um die,
 elastic buffers on the west edge, track memories against the east edge,
-keep-out at the northeast corner), drawn by `scripts/gds_picture.py`.
+keep-out at the northeast corner, the four cell-free squares at the inner
+macro corners), drawn by `scripts/gds_picture.py`.
 
 **RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
 their own loop gains). Later RTL changes need a reason from a report, a review
@@ -22,34 +23,37 @@ finding or a failing test.
 
 ## Targets and results
 
-Figures are from run `first_signoff` (`runs/first_signoff.rst`): the RTL of
-commit `a385076`, the flow and scripts of commit `6900e6c`, run by the
-sign-off command and the project's own scripts; bench, coverage and mutant
-figures are from the same sign-off run. The design is **not signed off**
-(SIGNOFF FAIL). It has been routed to GDS and the full sign-off has run in
-both modes, but the detailed route stopped with 2,539 router violations and
-the final database was made without the post-route repair stage, which has
-not run yet. Every miss stands in `signoff/pending` with its figure.
+Figures are from run `channel_mouths` (`runs/channel_mouths.rst`): the RTL of
+commit `a385076`, the flow and scripts of commit `35a5a33`, run by the
+sign-off command (`RECORD=1 JOBS=10 bash scripts/signoff.sh`, which renewed
+`runs/signoff.csv`); bench, coverage and mutant figures are from the same
+sign-off run. The design is **not signed off** (SIGNOFF FAIL, 21 checks
+passing). Since that run the post-route repair stage marks its changed nets
+for the router in another way and stops on any net left without wires
+(`flow/eco.tcl`, `flow/routed.tcl`); no sign-off run has been made with that
+version yet. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk setup, functional mode | 7.142 ns, 5% OCV | -1.5415 ns slow, 431 endpoints, TNS -116.3 ns (**miss**) | sign-off `slack` |
-| Hold, functional mode | no negative slack | -0.131 ns slow, -0.076 ns typical, -0.040 ns fast, lane data inputs (**miss**) | sign-off `slack` |
-| Scan shift | 25 MHz, both corners | recovery -0.557 ns slow on core_rst_n, hold -0.005 ns fast (**miss**) | sign-off `slack` |
+| core_clk setup, functional mode | 7.142 ns, 5% OCV | -0.644 ns slow, 189 endpoints, TNS -48.8 ns, carrier selector (**miss**) | sign-off `slack` |
+| Hold, functional mode | no negative slack | -0.073 ns slow, -0.057 ns typical, -0.020 ns fast, lane 3 data inputs (**miss**) | sign-off `slack` |
+| Scan shift | 25 MHz, both corners | pass at every corner (setup +0.398 ns, hold +0.026 ns) | sign-off `slack` |
 | Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
 | Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | pass | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | pass (two survivors, `doc/verification.rst`) | sign-off `mutants` |
 | Equivalence, crossings, structure | final netlist | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
 | Constraints | every port budget and exception per the limits | pass | sign-off `sdc`, `constrained`, `exceptions` |
-| core_clk tree | skew 0.6 ns, insertion 2.7 ns | skew 0.735 ns (0.542 ns over registers alone), insertion 2.695 ns at the slow corner (**miss** on skew) | `scripts/clock_report.py` on extracted parasitics |
-| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | skew 0.482, 0.697, 0.510, 0.743 ns slow (**miss** on lanes 1-3; registers alone at most 0.254 ns); insertion at most 2.241 ns | same |
-| Gray buses | spread 1.5 ns, delay 5 ns, both corners | spread at most 1.496 ns, delay at most 2.562 ns (pass, on a route with shorts) | `scripts/gray_report.py`, `runs/gray_buses.csv` |
-| Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 52.76% routed; derived outline 2,276.20 x 1,625.85 um | `scripts/utilization.py` |
+| core_clk tree | skew 0.6 ns, insertion 2.7 ns | not measured on this route: the clock script refuses a design with 77 unrouted nets (**open**); on run `first_signoff` skew 0.735 ns, insertion 2.695 ns | `scripts/clock_report.py` on extracted parasitics |
+| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | not measured on this route, as above (**open**); on run `first_signoff` up to 0.743 ns skew, which the SRAM clock step of the post-route repair now addresses | same |
+| Gray buses | spread 1.5 ns, delay 5 ns, both corners | not measured on this route, as above (**open**); `runs/gray_buses.csv` still holds run `first_signoff` (pass) | `scripts/gray_report.py` |
+| Outline | landscape 1.4:1, 52% utilization | 2,255 x 1,610 um, 52.86% routed; the outline for 52% would be 2,278.34 x 1,627.39 um (the goal on die area, set from run `first_signoff`, is met) | `scripts/utilization.py` |
+| Scan chains | eight chains, every bit shifts | flush passes on the final netlist | `tests/scan/run.sh` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
-| Power and static IR drop | 3% per rail | 117.5 mW; IR drop within limit | sign-off `power`, `ir` |
-| Routing, DRC, LVS, antennas | clean | 2,386 routing markers and 720 shorts; 424 DRC markers; 89 LVS shorts; 412 antenna nets, 3,862 markers of the strict antenna deck (**miss**) | sign-off `routing`, `drc`, `lvs`, `antenna`; `scripts/antenna_check.sh` |
-| Electrical | Liberty and SDC limits | 458 slew and 542 capacitance pins over at the slow corner (**miss**) | sign-off `electrical` |
+| Power and static IR drop | 3% per rail | 117.3 mW; IR drop within limit | sign-off `power`, `ir` |
+| Routing, DRC, LVS, antennas | clean | 77 open nets from the post-route repair and 1 router marker; 2 DRC markers; LVS opens (the same 77 nets), no shorts; 394 antenna nets; the strict antenna deck did not finish (**miss**) | sign-off `routing`, `drc`, `lvs`, `antenna`, `parasitics`; `scripts/antenna_check.sh` |
+| Electrical | Liberty and SDC limits | 146 slew and 371 capacitance pins over at the slow corner (**miss**) | sign-off `electrical` |
+| Clock slew | 150 ps typical | 255 ps on 65 lane 2 register pins (**miss**) | sign-off `clocks` |
 
 ## Status
 
@@ -60,25 +64,35 @@ Closed:
   four-state reset check, coverage and mutants in CI.
 * Constraints for the functional and scan-shift modes, with every exception
   explained.
-* Synthesis, floorplan, macro and pin placement, power grid, scan insertion
-  and stitching, clock trees (with clock buffers moved off wires that must go
-  round a macro, and channel buffers), timing repair in both modes, global
-  routing with no overflow, a detailed route, fill and GDS, and one full
-  sign-off run in both modes with its pending list.
+* Synthesis, floorplan (with cell-free squares at the four inner macro
+  corners, `runs/channel_mouths.rst`), macro and pin placement, power grid,
+  scan insertion and stitching, clock trees, timing repair in both modes,
+  global routing with no overflow, detailed routing, post-route repair on
+  extracted parasitics (SRAM clock arrivals, slew and capacitance, setup and
+  hold), fill, GDS and the hand-off views (`make views`: LEF, Liberty and
+  SPEF for the slow and fast corners, netlist, SDC for both modes, each
+  corner in a session of its own), and full sign-off runs in both modes with
+  their pending list.
 * The project's own scripts for clock trees, Gray buses, utilization (with
   the outline derivation), region density, scan flush, the strict antenna
   check of the GDS and the GDS picture; all but the picture seen to fail on
-  a bad input.
+  a bad input. The post-route repair stage's check for nets without wires
+  was seen to fail on the route of run `channel_mouths` (77 nets).
 
 Open:
 
-* The detailed route is not clean (2,539 router violations, 412 antenna
-  nets) and the post-route repair stage (`flow/eco.tcl`) has not run; the
-  routing, drc, lvs, antenna, slack, clocks and electrical items of
-  `signoff/pending` follow from it.
-* Clock skew on extracted parasitics: core_clk 0.735 ns and lanes 1-3 up to
-  0.743 ns, widened by the SRAM clock pins.
-* Hand-off views (`make views`) have not been built from a routed database.
+* The 77 open nets of run `channel_mouths`. The repair stage now moves a
+  cell of each changed net so that the global router takes it, and stops on
+  any net left without wires; that version has not been signed off
+  (`runs/channel_mouths.rst` says how far its trial got).
+* Setup at the slow corner (-0.644 ns, carrier selector) and hold on lane
+  data inputs (-0.073 ns); a second round of post-route repair on the new
+  route's parasitics is the next step.
+* 394 antenna nets: one antenna round after detailed routing cost more
+  router violations than it cleared (trial stage `make antenna`).
+* Clock slew on lane 2's tree, electrical slew and capacitance pins, the
+  TopMetal1 DRC marker beside the keep-out.
+* Clock skew, Gray-bus and strict-antenna figures of the present route.
 * Two mutants survive that no test at the ports can catch
   (`doc/verification.rst`).
 * The cell count is 52,000 logic cells against the plan's 31,000, so the die
@@ -96,7 +110,8 @@ detailed placement with its constraint and floorplan checks, and sign-off's
 early run on the placed database. It ends with a line `N passed, N failed`.
 
 Other targets: `make bench`, `make place`, `make cts`,
-`make route` (detailed route, extraction and the post-route repair), `make route_timing`,
+`make route` (detailed route, extraction and the post-route repair), `make antenna` (trial
+antenna rounds on the repaired route), `make route_timing`,
 `make final` (GDS), `make handoff` (GDS and views), `make early`,
 `make vectors` (regenerates `tests/cases` from the model), `make unit`, and
 `make signoff` (the sign-off command and the project's own scripts on the
