@@ -1,7 +1,7 @@
 # Post-route repair on extracted parasitics
 # SRAM clock arrivals, slew, capacitance, setup and hold are repaired on the detailed route's own
 # parasitics; only the new and resized cells move, and every net whose pins changed loses its
-# wires and is routed again.
+# wires. flow/eco_route.tcl routes those nets again in a session of its own.
 
 source flow/setup.tcl
 source flow/routed.tcl
@@ -42,7 +42,6 @@ report_worst_slack -min
 report_tns
 
 # Only new and resized cells move
-global_route -start_incremental
 set changed {}
 set held {}
 foreach inst [$block getInsts] {
@@ -61,10 +60,12 @@ foreach inst $held {
 check_placement -verbose
 puts "ECO cells: [llength $changed] new or resized"
 
-# Nets whose pins changed lose their wires and go back to the global router. It takes a net as
-# changed when a cell on it moves: on the channel_mouths route, marking the nets by connecting a
-# pin again left 77 new nets without guides or wires (opens at sign-off), so a cell of each net
-# moves one site and back.
+# Nets whose pins changed lose their wires and are listed for the routing session
+# (flow/eco_route.tcl). Routed in this session, 77 nets that the hold repair made were left with
+# neither guides nor wires on the channel_mouths route (opens at sign-off), whether they were
+# marked for the global router by connecting a pin again or by moving a cell, while the nets of
+# the setup repair were routed. The router seems to have been set up during the setup repair and
+# never to have known the later nets; a new session starts it from a database that holds them.
 set nets $clock_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -74,34 +75,15 @@ foreach inst $changed {
     }
   }
 }
-set nets [lsort -unique $nets]
-set site [[lindex [$block getRows] 0] getSite]
-set nudged {}
-foreach net $nets {
+set stream [open $flow_build/5_3_eco_nets.txt w]
+foreach net [lsort -unique $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      lappend nudged $inst
-      break
-    }
-  }
+  puts $stream [$net getName]
 }
-foreach inst [lsort -unique $nudged] {
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + [$site getWidth]}] $y
-  $inst setLocation $x $y
-}
-puts "ECO nets rerouted: [llength $nets]"
-global_route -end_incremental
+close $stream
+puts "ECO nets to route: [llength [lsort -unique $nets]]"
 
-# Eight passes and no antenna round. On the channel_mouths route the repaired nets took the
-# router from 23,133 violations to 1,155 in five passes (25 minutes, the fifth alone 9), and an
-# antenna round would begin it again from its first pass; antennas stay open until a round fits.
-route_detailed 5_3 8 0
-check_unrouted 5_3_eco
-
-save_stage 5_3_eco.odb
+save_stage 5_3_eco_repaired.odb

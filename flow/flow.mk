@@ -122,8 +122,12 @@ $(FLOW_BUILD)/%_slow.spef: $(FLOW_BUILD)/%.odb $(FAENZA_ROOT)/flow/extract.tcl $
 
 $(FLOW_BUILD)/5_3_eco.odb: private override NUM_CORES = 7
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_2_detail_route_slow.spef \
-    $(FAENZA_ROOT)/flow/eco.tcl $(FAENZA_ROOT)/flow/macro_clocks.tcl $(CLOCK_PROCS) $(ROUTED)
-	$(call stage,eco)
+    $(FAENZA_ROOT)/flow/eco.tcl $(FAENZA_ROOT)/flow/eco_route.tcl $(FAENZA_ROOT)/flow/macro_clocks.tcl \
+    $(CLOCK_PROCS) $(ROUTED)
+	cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/5_3_eco_repair.log flow/eco.tcl > /dev/null
+	cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/5_3_eco.log flow/eco_route.tcl > /dev/null
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FAENZA_ROOT)/flow/finish.tcl
 	$(call stage,finish)

@@ -105,3 +105,22 @@ On this route's repaired database, the first round put 555 diodes and the router
 router stood at 626 after two passes when the trial was stopped. Antenna repair after the
 detailed route costs more router violations than it clears antenna nets, so the final database
 does not use it yet.
+
+Repair stage after the sign-off (trials on the same detailed route)
+-------------------------------------------------------------------
+
+* Marking each changed net by moving one of its cells a site and back, in the same session as
+  the repair (``make`` at seven threads): the router went from 29,222 violations to 1,134 in
+  nine passes, and the stage then stopped on its new check for nets without wires: the same 77
+  nets, all outputs of buffers that the hold repair made (for instance ``hold24559/X``), with
+  neither guides nor wires, while their input nets were routed again. The nets of the setup
+  and slew repairs were routed both times. So the global router seems to have been set up
+  during the setup repair and never to have known the hold repair's nets.
+* The stage is now split: the repair session saves its database and the list of nets to route,
+  and a second session (``flow/eco_route.tcl``) starts the global router from that database.
+* First run of the split stage: the repair session repeated the repair (457 new or resized
+  cells, 1,398 nets to route, setup -0.15 ns and hold +0.03 ns on placement estimates), saved
+  ``5_3_eco_repaired.odb`` and the net list, and then exited with status 1, which stopped
+  ``make``. The single-session stage of the sign-off route exited with status 1 after saving
+  its database as well. The cause is not traced; the routing session had not finished when
+  this record was written.

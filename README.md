@@ -28,10 +28,10 @@ commit `a385076`, the flow and scripts of commit `35a5a33`, run by the
 sign-off command (`RECORD=1 JOBS=10 bash scripts/signoff.sh`, which renewed
 `runs/signoff.csv`); bench, coverage and mutant figures are from the same
 sign-off run. The design is **not signed off** (SIGNOFF FAIL, 21 checks
-passing). Since that run the post-route repair stage marks its changed nets
-for the router in another way and stops on any net left without wires
-(`flow/eco.tcl`, `flow/routed.tcl`); no sign-off run has been made with that
-version yet. Every miss stands in `signoff/pending` with its figure.
+passing). Since that run the post-route repair stage routes its changed nets
+in a session of its own and stops on any net left without wires
+(`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/routed.tcl`); no sign-off run
+has been made with that version yet. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -81,10 +81,15 @@ Closed:
 
 Open:
 
-* The 77 open nets of run `channel_mouths`. The repair stage now moves a
-  cell of each changed net so that the global router takes it, and stops on
-  any net left without wires; that version has not been signed off
-  (`runs/channel_mouths.rst` says how far its trial got).
+* The 77 open nets of run `channel_mouths`, all outputs of the hold
+  repair's buffers, which the global router never took in the repair's
+  session. The repair stage now hands its nets to a routing session of its
+  own (`flow/eco_route.tcl`) and stops on any net left without wires; that
+  version has not been signed off (`runs/channel_mouths.rst` says how far
+  its trials got). Its repair session saves its database and net list and
+  then exits with status 1, as the single-session stage did on the route of
+  run `channel_mouths`; the cause is not traced, and until it is, `make
+  route` and `make signoff` stop there.
 * Setup at the slow corner (-0.644 ns, carrier selector) and hold on lane
   data inputs (-0.073 ns); a second round of post-route repair on the new
   route's parasitics is the next step.
