@@ -122,5 +122,11 @@ Repair stage after the sign-off (trials on the same detailed route)
   cells, 1,398 nets to route, setup -0.15 ns and hold +0.03 ns on placement estimates), saved
   ``5_3_eco_repaired.odb`` and the net list, and then exited with status 1, which stopped
   ``make``. The single-session stage of the sign-off route exited with status 1 after saving
-  its database as well. The cause is not traced; the routing session had not finished when
-  this record was written.
+  its database as well. The cause is not traced.
+* The routing session, run by hand on that database (seven threads): the router went from
+  20,596 violations to 332 in eight passes (370 antenna nets), and the unrouted check then
+  stopped the stage on 224 nets, every net that the repair made (the hold buffers', the
+  setup and slew buffers' and the SRAM clock delay buffers'). Started from a database, the
+  incremental global route takes only nets that it can find guides for. The next change is to
+  route the new nets globally on their own (a global route of just those nets, or the
+  incremental route begun before the repair, as at first, with the cause of GRT-0703 found).

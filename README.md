@@ -89,7 +89,9 @@ Open:
   its trials got). Its repair session saves its database and net list and
   then exits with status 1, as the single-session stage did on the route of
   run `channel_mouths`; the cause is not traced, and until it is, `make
-  route` and `make signoff` stop there.
+  route` and `make signoff` stop there. Its routing session, run by hand,
+  left all 224 new nets without wires (its unrouted check stopped it), so
+  the new nets still need a global route of their own.
 * Setup at the slow corner (-0.644 ns, carrier selector) and hold on lane
   data inputs (-0.073 ns); a second round of post-route repair on the new
   route's parasitics is the next step.
