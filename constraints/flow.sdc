@@ -29,3 +29,18 @@ set_input_delay {*}$tester_outside -max 10.0 $tester_inputs
 set_input_delay {*}$tester_outside -min 0.0 $tester_inputs
 set_output_delay {*}$tester_outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$tester_outside -min 0.0 [get_ports scan_out*]
+
+# Gray pointer buses
+# The specification bounds each pointer bus's bit-to-bit spread at 1.5 ns and its longest path at
+# 5 ns, from the launch register's clock pin to the first synchronizer stage. func.sdc bounds the
+# crossing at 5 ns; the flow bounds each Gray bit at 1.4 ns, which keeps the spread under 1.4 ns
+# less the fastest bit's clock-to-output. On run eco_rounds the read pointers of lanes 0 and 3
+# spread 1.646 and 1.500 ns at the slow corner. Sign-off reads func.sdc alone.
+foreach gray_register [get_cells -quiet -hierarchical *] {
+  set gray_name [get_full_name $gray_register]
+  if {[regexp {^u_lane_rx(\d)\.u_wr_ptr\.gray\[\d+\]} $gray_name -> gray_lane]} {
+    set_max_delay 1.4 -ignore_clock_latency -from $gray_register -to [get_clocks core_clk]
+  } elseif {[regexp {^u_deskew_reader\.g_pointer\[(\d)\]\.u_rd_ptr\.gray\[\d+\]} $gray_name -> gray_lane]} {
+    set_max_delay 1.4 -ignore_clock_latency -from $gray_register -to [get_clocks lane_clk$gray_lane]
+  }
+}

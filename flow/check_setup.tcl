@@ -4,7 +4,7 @@ source flow/setup.tcl
 set mode $::env(CHECK_MODE)
 read_db $flow_build/3_3_detail_place.odb
 read_sdc constraints/$mode.sdc
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 sta::redirect_string_begin

@@ -7,7 +7,8 @@ set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout of the nets that the tree changed
-repair_design
+# A 10% margin on slew and capacitance limits, for routes that come out longer than the model.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Setup, then hold
 # flow.sdc times both modes in one session, so the shift paths get their hold buffers here too.

@@ -9,7 +9,8 @@ estimate_parasitics -placement
 buffer_ports
 
 # Slew, capacitance and fanout
-repair_design
+# A 10% margin on slew and capacitance limits, for routes that come out longer than the model.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Setup
 # Only the worst path of each group is repaired here, which keeps this stage within the CI budget.

@@ -25,13 +25,8 @@ foreach inst [$block getInsts] {
 # figures. Inside an incremental global route the repair stopped on nets whose guides did not
 # reach their pins (RSZ-0074 in rebuffering, GRT-0703), so no global route is open here: the
 # routing session routes the changed nets afterwards.
-# The platform's wire model (setRC.tcl: 0.173 fF and 2.07 mohm per um) falls short of these
-# routes: on the first round's route of channel_mouths, 247 rerouted two-pin nets had a median of
-# 0.255 fF of extracted capacitance per um of their span at the slow corner (0.55 at the 90th
-# percentile), and a fanout buffer that the second round judged on the model drove 0.63 pF once
-# routed, at 4 ns of slew. The estimates here take 1.6 times the capacitance and 1.5 times the
-# resistance of the model.
-set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.5}] -capacitance [expr {1.73072e-4 * 1.6}]
+# The estimates take the correlated wire model of flow/wire_rc.tcl (1.3 times the platform's
+# capacitance, per corner).
 estimate_parasitics -placement
 read_extracted $flow_build/$eco_input
 report_worst_slack -max
@@ -56,9 +51,16 @@ sta::redirect_file_end
 source flow/drive_repair.tcl
 drive_repair
 puts "After drive repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20 \
+# Setup by resizing alone. A buffer that the repair puts into an extracted net replaces that
+# net's routed capacitance by two estimates, so every split looks like a gain: on run eco_rounds
+# the two rounds strung 29 and 27 sg13g2_buf_1 in series on two paths, and the second chain made
+# the worst path at sign-off (-1.606 ns).
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20 -sequence "sizeup" \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0.03
+# Hold is repaired at the slow and fast corners only. At a margin of 0.03 ns, run eco_rounds
+# read -0.016 ns at the typical corner and -0.126 ns at the slow one, where the rerouting after
+# the repair lengthened nets; the margin is now 0.05 ns.
+repair_timing -hold -hold_margin 0.05
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -19,7 +19,7 @@ define stage
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(@:.odb=.log) flow/$(1).tcl > /dev/null
 endef
 
-SETUP = $(FAENZA_ROOT)/flow/setup.tcl $(FAENZA_ROOT)/constraints/flow.sdc $(FAENZA_ROOT)/constraints/func.sdc
+SETUP = $(FAENZA_ROOT)/flow/setup.tcl $(FAENZA_ROOT)/flow/wire_rc.tcl $(FAENZA_ROOT)/constraints/flow.sdc $(FAENZA_ROOT)/constraints/func.sdc
 
 SHELL = /bin/bash
 

@@ -89,7 +89,8 @@ report_worst_slack -min
 report_tns
 
 # Repair on routed parasitics
-repair_design
+# A 10% margin on slew and capacitance limits, for routes that come out longer than the model.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/5_1_congestion_repair_design.rpt

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 set mode $::env(REPAIR_MODE)
 read_db $flow_build/$::env(REPAIR_FROM).odb
 read_sdc constraints/$mode.sdc
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 read_db $flow_build/3_3_detail_place.odb
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -27,7 +27,7 @@ foreach corner $corners {
 proc load_stage {odb} {
   read_db $::flow_build/$odb
   read_sdc constraints/flow.sdc
-  source $::platform_dir/setRC.tcl
+  source flow/wire_rc.tcl
   set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 }
 

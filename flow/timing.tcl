@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 set mode $::env(TIMING_MODE)
 read_db $flow_build/$::env(TIMING_STAGE).odb
 read_sdc constraints/$mode.sdc
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 
 # Parasitics: the stage's extracted SPEF of each corner where it exists, else placement estimates
 set spef $flow_build/$::env(TIMING_STAGE)
