@@ -43,7 +43,9 @@ set clock_nets [macro_clock_feeds {core_clk 0.6 lane_clk0 0.5 lane_clk1 0.5 lane
 # leaves margin for the corner's difference.
 source flow/clock_leaves.tcl
 lappend clock_nets {*}[clock_leaf_buffers 0.160 40]
-repair_design
+# A 20% margin on slew and capacitance: the nets that this round changes are judged on estimates,
+# and on run eco_rounds the second round's fanout buffers drove up to 618 fF once routed.
+repair_design -slew_margin 20 -cap_margin 20
 puts "After repair_design: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
 sta::redirect_file_begin $flow_build/${eco_stage}_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
