@@ -30,17 +30,28 @@ set_input_delay {*}$tester_outside -min 0.0 $tester_inputs
 set_output_delay {*}$tester_outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$tester_outside -min 0.0 [get_ports scan_out*]
 
-# Gray pointer buses
+# Gray pointer buses and synchronizer inputs
 # The specification bounds each pointer bus's bit-to-bit spread at 1.5 ns and its longest path at
 # 5 ns, from the launch register's clock pin to the first synchronizer stage. func.sdc bounds the
 # crossing at 5 ns; the flow bounds each Gray bit at 1.4 ns, which keeps the spread under 1.4 ns
 # less the fastest bit's clock-to-output. On run eco_rounds the read pointers of lanes 0 and 3
 # spread 1.646 and 1.500 ns at the slow corner. Sign-off reads func.sdc alone.
-foreach gray_register [get_cells -quiet -hierarchical *] {
-  set gray_name [get_full_name $gray_register]
-  if {[regexp {^u_lane_rx(\d)\.u_wr_ptr\.gray\[\d+\]} $gray_name -> gray_lane]} {
-    set_max_delay 1.4 -ignore_clock_latency -from $gray_register -to [get_clocks core_clk]
-  } elseif {[regexp {^u_deskew_reader\.g_pointer\[(\d)\]\.u_rd_ptr\.gray\[\d+\]} $gray_name -> gray_lane]} {
-    set_max_delay 1.4 -ignore_clock_latency -from $gray_register -to [get_clocks lane_clk$gray_lane]
+#
+# Under scan_clk the flow also times each synchronizer's D pin from the other domain's register,
+# across two branches of the scan clock tree (1.6 ns apart at the slow corner), and hold repair
+# put up to 1 ns of delay cells on those paths, Gray bits included. No mode uses them: the
+# functional clocks are asynchronous there (func.sdc cuts hold), and in shift mode scan_en
+# selects the scan input. Their hold is cut under scan_clk; shift paths into the same registers
+# enter by the scan input and keep their repair.
+set sync_inputs {}
+foreach flow_register [get_cells -quiet -hierarchical *] {
+  set flow_name [get_full_name $flow_register]
+  if {[regexp {^u_lane_rx(\d)\.u_wr_ptr\.gray\[\d+\]} $flow_name -> gray_lane]} {
+    set_max_delay 1.4 -ignore_clock_latency -from $flow_register -to [get_clocks core_clk]
+  } elseif {[regexp {^u_deskew_reader\.g_pointer\[(\d)\]\.u_rd_ptr\.gray\[\d+\]} $flow_name -> gray_lane]} {
+    set_max_delay 1.4 -ignore_clock_latency -from $flow_register -to [get_clocks lane_clk$gray_lane]
+  } elseif {[regexp {_sync\.stage_q\[\d+\]} $flow_name]} {
+    lappend sync_inputs {*}[get_pins -of_objects $flow_register -filter "lib_pin_name == D"]
   }
 }
+set_false_path -hold -from [get_clocks scan_clk] -to $sync_inputs
