@@ -3,8 +3,95 @@
 source flow/setup.tcl
 load_stage 2_5_pdn.odb
 set_routing_layers -signal Metal2-Metal5
+set block [ord::get_db_block]
 
+# Lane registers in their channel
+# Each lane enters the channel between its buffer pair on the west edge, and the pair's pins face
+# that channel. Left free, the placer put part of each lane's registers on the far side of its
+# buffer (run eco_rounds: 30 lane 2 registers at y 1,094 to 1,160 um, under EB2, and the rest in
+# the channel above it). The placer's wire model goes straight across a macro, the router goes
+# round its east end, so those nets and clock leaves came out about 1,000 um longer than placed:
+# the lane clock skews of 0.52 to 0.64 ns at the slow corner and the leaf slew buffers behind them.
+# After global placement, each lane register and each gate of its input cone (traced back to a
+# register, port or macro) that lies within the buffer's x span but outside the channel moves
+# into the channel at the same x, spread over its rows; detailed placement legalizes them. A placement region was
+# tried first: this placer diverged on it (GPL-0305, a region's fixed area counted as 263,041
+# um2 against its 63,674).
+proc macro_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc is_register {inst} {
+  return [regexp {^sg13g2_(s?df|dl|sdf)} [[$inst getMaster] getName]]
+}
+# Gates of the input cones of the given registers
+proc input_cone {registers} {
+  set cone {}
+  set seen {}
+  set nets {}
+  foreach inst $registers {
+    dict set seen [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      if {[[$inst getMaster] isBlock] || [is_register $inst] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cone $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
 # Target density 0.60, below the 0.65 that the pipeline regions were sized for.
 global_placement -density 0.60 -timing_driven -routability_driven
+
+set core [$block getCoreArea]
+set row_height [um 3.78]
+foreach {lower upper lanes} {u_buffer0.u_macro u_buffer1.u_macro {0 1} u_buffer2.u_macro u_buffer3.u_macro {2 3}} {
+  set bottom [expr {[lindex [macro_box $lower] 3] + $row_height}]
+  set top [expr {[lindex [macro_box $upper] 1] - 2 * $row_height}]
+  set right [lindex [macro_box $lower] 2]
+  set registers {}
+  foreach inst [$block getInsts] {
+    foreach lane $lanes {
+      if {[string match "u_lane_rx$lane.*" [$inst getName]]} {
+        lappend registers $inst
+      }
+    }
+  }
+  set cone [input_cone $registers]
+  # Spread over the channel's rows, so that legalization has no pile to undo.
+  set rows [expr {($top - $bottom) / $row_height + 1}]
+  set moved 0
+  foreach inst [concat $registers $cone] {
+    lassign [$inst getLocation] x y
+    if {$x < $right && ($y < $bottom || $y > $top)} {
+      $inst setLocation $x [expr {$bottom + (($moved * 7) % $rows) * $row_height}]
+      incr moved
+    }
+  }
+  puts "Lanes $lanes: [llength $registers] registers and [llength $cone] gates, $moved moved into the channel"
+}
 
 save_stage 3_1_global_place.odb
