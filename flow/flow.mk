@@ -80,7 +80,7 @@ clean_flow:
 .PHONY: cts route final views handoff
 
 cts: $(FLOW_BUILD)/4_4_shift_repair.odb
-route: $(FLOW_BUILD)/5_4_eco.odb
+route: $(FLOW_BUILD)/5_5_route_fix.odb
 final: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/views/faenza_ocr.lef
 handoff: final views
@@ -145,7 +145,14 @@ $(FLOW_BUILD)/5_4_eco.odb: private override NUM_CORES = 7
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco_slow.spef $(ECO_SCRIPTS)
 	$(call eco_round,5_3_eco,5_4_eco,2)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(FAENZA_ROOT)/flow/finish.tcl $(FAENZA_ROOT)/flow/grid_spacing.tcl
+# The router violations that the second round leaves, rerouted (flow/route_fix.tcl)
+$(FLOW_BUILD)/5_5_route_fix.odb: private override NUM_CORES = 4
+$(FLOW_BUILD)/5_5_route_fix.odb: $(FLOW_BUILD)/5_4_eco.odb $(FAENZA_ROOT)/flow/route_fix.tcl $(ROUTED)
+	cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) FIX_INPUT=5_4_eco FIX_STAGE=5_5_route_fix \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/5_5_route_fix.log flow/route_fix.tcl \
+	  > $(FLOW_BUILD)/5_5_route_fix.out 2>&1
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_route_fix.odb $(FAENZA_ROOT)/flow/finish.tcl $(FAENZA_ROOT)/flow/grid_spacing.tcl
 	$(call stage,finish)
 
 # Slack of each mode on the extracted route, before and after the repair
