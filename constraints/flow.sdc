@@ -39,10 +39,11 @@ set_output_delay {*}$tester_outside -min 0.0 [get_ports scan_out*]
 #
 # Under scan_clk the flow also times each synchronizer's D pin from the other domain's register,
 # across two branches of the scan clock tree (1.6 ns apart at the slow corner), and hold repair
-# put up to 1 ns of delay cells on those paths, Gray bits included. No mode uses them: the
-# functional clocks are asynchronous there (func.sdc cuts hold), and in shift mode scan_en
-# selects the scan input. Their hold is cut under scan_clk; shift paths into the same registers
-# enter by the scan input and keep their repair.
+# put up to 1 ns of delay cells on those paths, Gray bits included. Their hold is cut here under
+# scan_clk, on the premise that shift mode uses only the scan input. That premise is wrong for
+# sign-off: its shift mode times these D pins too, and on run wire_model 36 to 38 of them missed
+# hold (-1.03 ns at the slow corner, signoff/pending). The cut stays until the lane trees'
+# scan-clock insertion is balanced to the core tree's, which removes the conflict.
 set sync_inputs {}
 foreach flow_register [get_cells -quiet -hierarchical *] {
   set flow_name [get_full_name $flow_register]

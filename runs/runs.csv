@@ -19,3 +19,4 @@ cts_v4,pipelines register their loop gains,2255 x 1610,global route and repair,,
 channel_mouths,pipelines register their loop gains,2255 x 1610,global route and repair,,,1866630,0.53,-0.19,-1.08,+0.04,0 (10% held back),not routed,placement blockages on the four inner macro corners; core skew 0.389 ns and latest 2.349 ns slow (estimate); 30/20/15% held back overflowed by 163
 channel_mouths (sign-off),pipelines register their loop gains,2255 x 1610,final (sign-off),,,1112720,0.5286,-0.644,-48.8,-0.073,0,2 DRC markers; 77 open nets; 394 antenna nets,post-route repair ran; router 1 violation after eight passes at seven threads; SIGNOFF FAIL with 21 checks passing
 eco_rounds,pipelines register their loop gains,2255 x 1610,final (sign-off),72972,7503,1135909,0.5351,-1.606,-37.1,-0.126,0,0 DRC markers; 0 opens; 0 antenna nets,clean clone through make signoff; two post-route repair rounds and antenna rounds; SIGNOFF OPEN with 25 checks passing (slack; clocks; electrical open)
+wire_model,pipelines register their loop gains,2255 x 1610,final (sign-off),74291,,1161007,0.5422,-0.912,-22.3,-1.031 (shift),0,0 DRC markers; 0 opens; 0 antenna nets,clean clone; wire model correlated to extraction; lane registers in their channels; route fix stage; SIGNOFF FAIL with 25 checks passing (slack failed on shift hold; clocks and electrical open); lane skews and Gray buses pass
