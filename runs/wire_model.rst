@@ -80,7 +80,9 @@ Sign-off
 
 ``SIGNOFF FAIL``, 25 checks passing; failed: slack; open: clocks, electrical. ``signoff/pending``
 was then brought to this run's figures (the three functional hold rows went, shift hold got a
-row); sign-off was not run again after that.
+row). A partial run on the same layout at commit ``fa5b673`` (``signoff run --only
+slack,clocks,electrical``, its own output folder) then read all three OPEN, every miss under its
+row; the full run was not repeated.
 
 * Setup, functional mode, slow corner: -0.912 ns (``u_scheduler.win_lane_q[1]`` to
   ``win_rdata[4]``), 72 endpoints, TNS -22.26 ns; run ``eco_rounds`` had -1.606 ns, 117

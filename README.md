@@ -34,7 +34,10 @@ sign-off run. The design is **not signed off** (SIGNOFF FAIL, 25 checks
 passing; failed: slack, on shift-mode hold, which had no pending row yet, and
 on three functional hold rows that no longer failed; open: clocks,
 electrical). `signoff/pending` was brought to this run's figures afterwards;
-sign-off was not run again.
+a partial sign-off run on the same layout at commit `fa5b673`
+(`signoff run --only slack,clocks,electrical`) reads slack, clocks and
+electrical OPEN against it, with every miss under its row; the full run was
+not repeated.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -125,7 +128,8 @@ Open:
   up to 220 on nets into an SRAM, which the project's script does not yet
   separate.
 * `signoff/pending` carries run `wire_model`'s figures, written after that
-  run; sign-off has not run against it.
+  run; only the partial run of slack, clocks and electrical has read it
+  (all three OPEN).
 * The post-route repair session's exit status 1 under `make`, seen twice on
   the route of run `channel_mouths`, was not traced; it has not come back
   since (`runs/eco_rounds.rst`).
