@@ -191,4 +191,55 @@ Work after the reviews changed the plan where a run showed a failing case.
      - Die derived again from the measured area, 2,255 x 1,610 um; fixed
        again at RTL freeze.
      - first placement run record
+   * - IF-3
+     - The amplitude update of the carrier pipeline runs from ``ka_shift_q``
+       through the 19-bit gain shift, the 20-bit add with its rounding carry
+       and the clamp into ``amp_7``. In run ``wire_model`` it has about 40
+       gate levels and 6.6 ns of logic in the 7.142 ns period, and at
+       sign-off it misses setup at the slow corner by 0.342 ns in pipeline 1.
+       Pipeline 0 misses by 0.084 ns on ``amp_inverted_7``.
+     - high
+     - The change as reviewed, before any RTL, moves the shift by
+       ``ka_shift_q`` into stage 6, which registers the 19-bit step
+       (``amp_step_6``) in place of the 18-bit error. Stage 7 keeps the add,
+       the rounding carry and the clamp, and kp and ki stay in stage 7. No
+       output moves, the notch keeps its timing and the schedule stays at 18
+       cycles a set. A set then uses the ka that the configuration copy held
+       in cycle 5 instead of cycle 6.
+
+       The change is bit-exact with the model and is accepted on these
+       conditions:
+
+       * The unit bench loads ``ka_shift`` in cycle 5 of each set. kp and ki
+         can stay in cycle 6, because no output of a pass-1 context depends
+         on them.
+       * ``kp_shift_q`` and ``ki_shift_q`` are registered once more, so that
+         all three gains of a context come from the copy of one cycle (8
+         flops a pipeline). Otherwise one pass-2 context per gain change
+         takes ka from the old copy and kp and ki from the new one, contrary
+         to the Configuration section of the Faenza-OCR interface.
+       * The error keeps its 18-bit casts when it becomes a combinational
+         term. Written as ``y_i_5 - amp_5`` the sample is zero-extended and
+         every context with a negative y_i gets a wrong error.
+       * Stages 6 and 7 of both pipelines meet setup in a placement run
+         before the change counts as the fix. At sign-off the stage-6
+         amplitude path of pipeline 1 had 0.424 ns of slack. 2.5 ns of its
+         6.16 ns pass before the subtract starts, in ``y_i_5[4]`` (an
+         ``sg13g2_sdfrbpq_1`` driving 0.21 pF) and an inverter driving
+         0.18 pF, and the shift adds about 0.5 ns. Unless the ``y_i_5``
+         nets are repaired the miss can move from stage 7 to stage 6, and
+         the proposal's figure of well under 5 ns a stage does not hold.
+       * The stage table, the gain timing and the stage-6 endpoint in the
+         Carrier datapath chapter change with the RTL.
+     - Checked on a copy of the change with the unit bench and vectors from
+       the model (the 400 committed sets and 1,500 sets of seed 2). It
+       passes with ka loaded in cycle 5 and fails with ka in cycle 6 (1,941
+       and 8,416 mismatches) or without the casts. With kp and ki registered
+       once more it passes with all three gains in cycle 5. The top-level
+       bench changes the gains only while no set is compared with the
+       model, so it needs no change, and neither do ``core_regs`` and
+       ``faenza_ocr``. Synthesis of both versions with ideal wires at the
+       slow corner gives 4.97 to 4.55 ns (45 to 40 cells) in stage 7 and
+       3.62 to 4.15 ns in stage 6. After the RTL change it is covered by the
+       unit bench and the setup check of the next sign-off run.
 
