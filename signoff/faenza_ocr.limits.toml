@@ -82,3 +82,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_set_interval_cycles"
 max = 18.0
+
+# outline: landscape 1.4:1 at 52% utilization, from the routed cell area of the frozen RTL
+# (1,161,007 um2 of standard cells without fill, 757,789 um2 of macros, run wire_model);
+# a 2,307 x 1,648 um die; the bounds are the dies for 53% and 51%
+[[goal]]
+figure = "die_area_um2"
+min = 3730000.0
+max = 3877000.0

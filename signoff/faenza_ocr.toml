@@ -112,10 +112,3 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-
-# outline for 52% utilization at 1.4:1, from the cell area of the routed design of run
-# first_signoff (standard cells without fill plus 757,789 um2 of macros; scripts/utilization.py):
-# a 2,276.20 x 1,625.85 um die
-[[goal]]
-figure = "die_area_um2"
-max = 3700800.0
