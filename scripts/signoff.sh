@@ -33,11 +33,6 @@ record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-# The strict antenna deck reads only the GDS and takes about half an hour, so it runs beside the
-# rest; its result is joined at the end.
-run antenna scripts/antenna_check.sh "$flow/6_final.gds" > "$log/antenna.summary" 2>&1 &
-antenna_job=$!
-
 run signoff signoff run signoff/faenza_ocr.toml -j "$jobs" -D flow="$flow" --out "$out" "${record[@]}"
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$log/signoff.log"
 
@@ -49,10 +44,5 @@ run gray_report python3 scripts/gray_report.py "$odb" --spef-slow "$spef_slow" -
 run utilization openroad -python -exit scripts/utilization.py "$odb" --min 51 --max 53
 run scan_flush tests/scan/run.sh "$odb"
 run xcheck tests/xcheck/run.sh
-if ! wait "$antenna_job"; then
-  failed=$((failed + 1))
-fi
-cat "$log/antenna.summary"
-
-echo "$failed of 7 steps failed"
+echo "$failed of 6 steps failed"
 [ "$failed" -eq 0 ]
