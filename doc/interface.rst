@@ -45,13 +45,13 @@ Ports
      - in
      - 1
      -
-     - west
+     - north
      - 140 MHz core clock
    * - ``core_rst_n``
      - in
      - 1
      - async
-     - west
+     - north
      - core reset, active low
    * - ``aud_data``
      - out

@@ -416,8 +416,11 @@ the two columns. Each pipeline's region is the space between its track
 memories plus the strip of that channel beside it, sized for a placement
 density of at most 0.65 (DR-7). The scheduler, the selection unit and the
 register bank sit in the middle band and the channel, with the output and
-APB pins on the south edge between the two columns. ``core_clk`` enters
-mid-west, between the buffer pairs.
+APB pins on the south edge between the two columns. ``core_clk`` and
+``core_rst_n`` enter on the north edge midway between the two columns, above
+the band that holds most of the core's registers. The plan put them mid-west,
+about 1.1 mm from the middle of the core, which made the clock tree's trunk
+that much longer.
 
 Power
 -----
@@ -486,4 +489,9 @@ Where the design differs from the plan
   east of the buffers, because the inner macro rows otherwise block vertical
   routing across the core (floorplan run record).
 * The netlist holds about 52,000 logic cells against the planned 31,000,
-  so the die is 2,255 x 1,610 um rather than 2,010 x 1,435 um.
+  so the die is 2,307.36 x 1,648.08 um rather than 2,010 x 1,435 um. It is
+  sized for 52% utilization of the routed cell and macro area of run
+  ``wire_model`` (1,918,796 um2), with the width a whole number of sites and
+  the height a whole number of rows.
+* ``core_clk`` and ``core_rst_n`` enter on the north edge rather than
+  mid-west.

@@ -14,9 +14,11 @@ repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 remove_buffers
 
 # Outline
-# Landscape 1.4:1 at 52% utilization, from the cell and macro areas in the floorplan note.
-set die_width 2255.0
-set die_height 1610.0
+# Landscape 1.4:1 at 52% utilization of the routed cell and macro area of run wire_model
+# (1,918,796 um2). The width is a whole number of sites and the height of rows, so the core,
+# inside its margins, holds exactly 4,765 sites by 430 rows.
+set die_width 2307.36
+set die_height 1648.08
 set core_margin_x 10.08
 set core_margin_y 11.34
 initialize_floorplan -site CoreSite \

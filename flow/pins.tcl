@@ -44,9 +44,12 @@ foreach {lower upper first} {u_buffer0.u_macro u_buffer1.u_macro 0 u_buffer2.u_m
   }
 }
 
-# Core clock and reset, west edge, middle
+# Core clock and reset, north edge, midway between the macro columns
+# The core's registers fill the band between the columns, so its clock trunk runs straight south
+# from here to the tree's root in the middle of that band.
 set middle [expr {$die_height / 2}]
-set_io_pin_constraint -region left:[expr {$middle - 10}]-[expr {$middle + 10}] \
+set core_x [expr {([lindex [macro_box u_buffer3.u_macro] 2] + [lindex [macro_box u_track3.u_macro] 0]) / 2}]
+set_io_pin_constraint -region top:[expr {$core_x - 10}]-[expr {$core_x + 10}] \
   -pin_names [port_names core_clk core_rst_n]
 
 # Audio stream and APB3, south edge, between the buffer and track memory columns

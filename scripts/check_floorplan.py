@@ -204,7 +204,7 @@ def check_ports(layout, die):
     groups = [
         (r"lane_(clk|rst_n|data|ctrl)[01](\[\d+\])?$", "west", "u_buffer0.u_macro", "u_buffer1.u_macro"),
         (r"lane_(clk|rst_n|data|ctrl)[23](\[\d+\])?$", "west", "u_buffer2.u_macro", "u_buffer3.u_macro"),
-        (r"core_(clk|rst_n)$", "west", None, None),
+        (r"core_(clk|rst_n)$", "north", None, None),
         (r"(aud_|pclk|presetn|paddr|psel|penable|pwrite|pwdata|prdata|pready|pslverr|irq)", "south", None, None),
         (r"(scan_|test_mode)", "east", None, None),
     ]
@@ -224,7 +224,8 @@ def check_ports(layout, die):
             elif edge == "south" and "u_track0.u_macro" in macros and not (
                     macros["u_buffer0.u_macro"][2] <= box[0] and box[2] <= macros["u_track0.u_macro"][0]):
                 wrong.append(name)
-            elif pattern.startswith("core_") and abs((box[1] + box[3]) / 2 - (die[1] + die[3]) / 2) > (die[3] - die[1]) / 6:
+            elif pattern.startswith("core_") and "u_track3.u_macro" in macros and not (
+                    macros["u_buffer3.u_macro"][2] <= box[0] and box[2] <= macros["u_track3.u_macro"][0]):
                 wrong.append(name)
         where = f" between {below.split('.')[0]} and {above.split('.')[0]}" if below else ""
         check(not wrong, f"ports /{pattern}/ on the {edge} edge{where}{': ' + ', '.join(wrong[:6]) if wrong else ''}")
