@@ -37,22 +37,15 @@ set_output_delay {*}$tester_outside -min 0.0 [get_ports scan_out*]
 # less the fastest bit's clock-to-output. On run eco_rounds the read pointers of lanes 0 and 3
 # spread 1.646 and 1.500 ns at the slow corner. Sign-off reads func.sdc alone.
 #
-# Under scan_clk the flow also times each synchronizer's D pin from the other domain's register,
-# across two branches of the scan clock tree (1.6 ns apart at the slow corner), and hold repair
-# put up to 1 ns of delay cells on those paths, Gray bits included. Their hold is cut here under
-# scan_clk, on the premise that shift mode uses only the scan input. That premise is wrong for
-# sign-off: its shift mode times these D pins too, and on run wire_model 36 to 38 of them missed
-# hold (-1.03 ns at the slow corner, signoff/pending). The cut stays until the lane trees'
-# scan-clock insertion is balanced to the core tree's, which removes the conflict.
-set sync_inputs {}
+# Under scan_clk the same registers launch and capture on the lane and core branches of the scan
+# clock. The flow delays each lane clock mux's scan leg to the core tree's insertion
+# (flow/cts.tcl), so hold repair of these paths needs no long delay chains that would widen the
+# spread.
 foreach flow_register [get_cells -quiet -hierarchical *] {
   set flow_name [get_full_name $flow_register]
   if {[regexp {^u_lane_rx(\d)\.u_wr_ptr\.gray\[\d+\]} $flow_name -> gray_lane]} {
     set_max_delay 1.4 -ignore_clock_latency -from $flow_register -to [get_clocks core_clk]
   } elseif {[regexp {^u_deskew_reader\.g_pointer\[(\d)\]\.u_rd_ptr\.gray\[\d+\]} $flow_name -> gray_lane]} {
     set_max_delay 1.4 -ignore_clock_latency -from $flow_register -to [get_clocks lane_clk$gray_lane]
-  } elseif {[regexp {_sync\.stage_q\[\d+\]} $flow_name]} {
-    lappend sync_inputs {*}[get_pins -of_objects $flow_register -filter "lib_pin_name == D"]
   }
 }
-set_false_path -hold -from [get_clocks scan_clk] -to $sync_inputs

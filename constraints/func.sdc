@@ -101,3 +101,10 @@ foreach {launch capture} {pclk core_clk core_clk pclk} {
   set_max_delay 5.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# Track window read-back
+# win_lane_q is loaded with the window grant, and win_rdata takes track_q[win_lane_q] three edges
+# later, when win_stage[2] is high. No grant can come in between, so the select has three cycles.
+# The testbench asserts that win_lane_q holds for the two cycles before every load.
+set_multicycle_path 3 -setup -from [get_cells u_scheduler.win_lane_q*] -to [get_cells u_scheduler.win_rdata*]
+set_multicycle_path 2 -hold -from [get_cells u_scheduler.win_lane_q*] -to [get_cells u_scheduler.win_rdata*]
