@@ -172,9 +172,9 @@ track memory) is worked on in stage k during cycle t + k.
    * - 5
      - sums to y_i and y_q, normalization shift from the amplitude
    * - 6
-     - phase error, amplitude error, saturated in-phase sample
+     - phase error, amplitude error shifted by ka (``amp_step_6``), saturated in-phase sample
    * - 7
-     - new amplitude, phase and frequency steps, low half of the integrator
+     - new amplitude (add and clamp), phase and frequency steps, low half of the integrator
    * - 8
      - four 16x8 rebuild partial products, high half of the integrator, new phase
    * - 9
@@ -193,7 +193,9 @@ byte) and the partial products are summed in the next stage. The sample (stage
 products and once, inverted, for the sine products, so each copy drives half
 of the multiplier inputs. Synthesis would merge two identical flops. The
 loop's 32-bit integrator is added in two halves in stages 7 and 8, because
-pass 1 needs only the new amplitude by stage 8.
+pass 1 needs only the new amplitude by stage 8. The amplitude error is shifted
+by ka in stage 6, a stage ahead of its add, so stage 7 holds only the add with
+its rounding carry and the clamp on the amplitude path.
 
 Notch and write-back timing
 ---------------------------
@@ -219,11 +221,14 @@ used, so the scheduler may leave them at any value.
 
 The composite is used in stage 3 of pass 1 (cycles 3-10) and in stage 9 of a
 lane's first valid context (cycles 9-16), which the reader's composite, held
-from cycle 3 until cycle 3 of the next set, covers. The gain shifts are used
-only in stage 7, from a copy that each pipeline registers beside its stage-7
-logic. A new gain therefore reaches stage 7 one cycle after the core's
-configuration copy changes, and a set whose first context reaches stage 7 in
-cycle 7 uses the gains that the copy held in cycle 6.
+from cycle 3 until cycle 3 of the next set, covers. Each pipeline registers
+its own copy of the gain shifts from the core's configuration copy.
+``ka_shift`` is used in stage 6, and ``kp_shift`` and ``ki_shift`` are
+registered once more and used in stage 7, so all three gains of a context
+come from the configuration copy of the same cycle. A context in stage 6
+during cycle c uses the gains that the configuration copy held in cycle c - 1.
+The first context of a set reaches stage 6 in cycle 6, so the set uses the
+gains that the copy held in cycle 5.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +274,10 @@ carried from stage 2 to stage 11 (about 650 flops), the partial products of
 stages 4 and 8 take 288, the sine and cosine carried to the rebuild 128, the
 track capture 128, and the notch keeps 256 flops of carriers, 72 of
 cancelled composites and 32 of the own carrier read for pass 2. The second
-copies of the sample and the amplitude take 47.
+copies of the sample and the amplitude take 47. The run predates the move of
+the ka shift into stage 6, which adds 9 flops a pipeline. The second copies
+of ``kp_shift`` and ``ki_shift`` take 8 of them, and the registered amplitude
+step is one bit wider than the error it replaces (19 bits against 18).
 
 We check each stage after ORFS synthesis and global placement with estimated
 parasitics, ideal clocks, a 7.142 ns period, 0.214 ns uncertainty and a 5%
@@ -296,11 +304,11 @@ by about 0.2 ns from the next, so small differences are noise.
      - ``y_i_5``, ``y_q_5``
      - 5.0 ns
    * - 6
-     - ``amp_error_6``
-     - 4.4 ns
+     - ``amp_step_6``
+     - not measured
    * - 7
-     - ``amp_7``, from the gain shift
-     - 6.0 ns
+     - ``amp_7``, from ``amp_step_6``
+     - not measured
    * - 8
      - rebuild partial products
      - 5.8 ns
@@ -314,6 +322,20 @@ worst of the design, because the gain shifts came straight from the core's
 configuration copy across the die. The pipeline now registers its own copy of
 the gains, which moves that wire into a cycle of its own.
 
+The amplitude update still missed setup at the slow corner at sign-off of run
+``wire_model``, by 0.342 ns in pipeline 1 and 0.084 ns in pipeline 0 (on
+``amp_inverted_7``). Its path ran from ``ka_shift_q`` through the 19-bit
+shift, the 20-bit add and the clamp, about 40 gate levels with no long wire.
+We therefore moved the ka shift into stage 6, which now registers the 19-bit
+step in place of the 18-bit error (Design review, Findings of the
+implementation, IF-3). Every output keeps its cycle and its value, and only
+the gain timing above changed with it. Before the move, stage 6 ended at
+``amp_error_6`` in 4.4 ns and stage 7 at ``amp_7``, from the gain shift, in
+6.0 ns. Rows 6 and 7 will be filled in from the next placement run. Note that
+the stage-6 amplitude path had only 0.424 ns of slack at sign-off and the
+shift lengthens it, so the ``y_i_5`` nets that feed the subtract must be
+repaired in layout to keep stage 6 from missing instead.
+
 Verification
 ------------
 
@@ -325,4 +347,8 @@ and each result in its cycle. Channels 0-2 carry real carriers near lock and
 channels 3-5 random words and samples, including full-scale values, with
 random gains, random slot enables and inactive lanes. Invalid contexts carry
 random fields and the track memory returns random data when it is not read.
+The gains change in cycle 5 of every set. With sets back to back, the last
+context of a set (issued in cycle 17) is in stage 6 in cycle 5 of the next
+set, so cycle 5 is the only cycle in which a change gives each set its own
+gains.
 Run it with ``make -C tests/unit/carrier_pipe``.

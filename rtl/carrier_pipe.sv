@@ -196,10 +196,32 @@ module carrier_pipe #(parameter int PIPE = 0) (
     amp_5 <= amp_4;
   end
 
-  // stage 6: amplitude error and normalized phase error
+  // loop gains
+  // The gains come from the core's configuration copy on the far side of the
+  // die, so each pipeline registers its own copy. ka is used in stage 6 and kp
+  // and ki in stage 7, so kp and ki are registered once more to keep all three
+  // gains of a context from the configuration copy of the same cycle.
+  logic [3:0]              kp_shift_q;
+  logic [3:0]              ki_shift_q;
+  logic [3:0]              ka_shift_q;
+  logic [3:0]              kp_shift_6;
+  logic [3:0]              ki_shift_6;
+
+  always_ff @(posedge clk) begin
+    kp_shift_q <= cfg_loop_kp_shift;
+    ki_shift_q <= cfg_loop_ki_shift;
+    ka_shift_q <= cfg_amp_ka_shift;
+    kp_shift_6 <= kp_shift_q;
+    ki_shift_6 <= ki_shift_q;
+  end
+
+  // stage 6: amplitude step and normalized phase error
+  // The ka shift is done here, a stage ahead of its add, to keep it off the
+  // path through the amplitude add and clamp of stage 7.
   logic signed [24:0]      scaled_q;
+  logic signed [17:0]      amp_error;
   logic signed [15:0]      phase_error_6;
-  logic signed [17:0]      amp_error_6;
+  logic signed [18:0]      amp_step_6;
   logic [15:0]             inphase_6;
   logic [15:0]             sine_6;
   logic [15:0]             cosine_6;
@@ -210,9 +232,13 @@ module carrier_pipe #(parameter int PIPE = 0) (
 
   assign scaled_q = 25'(y_q_5) <<< norm_shift_5;
 
+  // Both operands are cast to 18 bits first. Without the casts y_i_5 is
+  // zero-extended and every negative sample gives a wrong error.
+  assign amp_error = 18'(y_i_5) - 18'(amp_5);
+
   always_ff @(posedge clk) begin
     phase_error_6 <= saturate_25(scaled_q);
-    amp_error_6 <= 18'(y_i_5) - 18'(amp_5);
+    amp_step_6 <= signed'({amp_error, 1'b0}) >>> ka_shift_q;
     inphase_6 <= saturate_25(25'(y_i_5));
     sine_6 <= sine_5;
     cosine_6 <= cosine_5;
@@ -227,7 +253,6 @@ module carrier_pipe #(parameter int PIPE = 0) (
   // the shifted value goes in as a carry. {freq, integ} is one 32-bit
   // frequency integrator, added here in its low half and in stage 8 in its
   // high half, and the proportional path goes to the phase in stage 8.
-  logic signed [18:0]      amp_step;
   logic signed [16:0]      phase_step;
   logic signed [28:0]      frequency_step;
   logic signed [19:0]      amp_sum;
@@ -245,25 +270,10 @@ module carrier_pipe #(parameter int PIPE = 0) (
   logic [15:0]             sine_7;
   logic [15:0]             cosine_7;
 
-  // loop gains
-  // The gains come from the core's configuration copy on the far side of the die, so each
-  // pipeline keeps a registered copy beside its stage-7 logic. A new gain takes effect one
-  // cycle after the configuration copy changes.
-  logic [3:0] kp_shift_q;
-  logic [3:0] ki_shift_q;
-  logic [3:0] ka_shift_q;
+  assign phase_step = signed'({phase_error_6, 1'b0}) >>> kp_shift_6;
+  assign frequency_step = signed'({phase_error_6, 13'h0000}) >>> ki_shift_6;
 
-  always_ff @(posedge clk) begin
-    kp_shift_q <= cfg_loop_kp_shift;
-    ki_shift_q <= cfg_loop_ki_shift;
-    ka_shift_q <= cfg_amp_ka_shift;
-  end
-
-  assign amp_step = signed'({amp_error_6, 1'b0}) >>> ka_shift_q;
-  assign phase_step = signed'({phase_error_6, 1'b0}) >>> kp_shift_q;
-  assign frequency_step = signed'({phase_error_6, 13'h0000}) >>> ki_shift_q;
-
-  assign amp_sum = 20'(amp_6) + 20'(signed'(amp_step[18:1])) + 20'(amp_step[0]);
+  assign amp_sum = 20'(amp_6) + 20'(signed'(amp_step_6[18:1])) + 20'(amp_step_6[0]);
   assign integ_sum = 17'(integ_6) + 17'(frequency_step[16:1]) + 17'(frequency_step[0]);
 
   assign amp_next = amp_sum[19] ? 16'd0 : (amp_sum > 20'sd32767) ? 16'd32767 : amp_sum[15:0];

@@ -199,11 +199,11 @@ module carrier_pipe_tb;
       end
     end
 
-    // composite from cycle 3, loop gains from cycle 6 of the set (registered once in the pipeline)
+    // composite from cycle 3, loop gains from cycle 5 of the set (ka is read in stage 6)
     if (current_set >= 0 && next_frame_cycle == 3) begin
       composite <= set_composite[current_set];
     end
-    if (current_set >= 0 && next_frame_cycle == 6) begin
+    if (current_set >= 0 && next_frame_cycle == 5) begin
       kp_shift <= set_control[current_set][21:18];
       ki_shift <= set_control[current_set][17:14];
       ka_shift <= set_control[current_set][13:10];
