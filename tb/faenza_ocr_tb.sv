@@ -173,6 +173,39 @@ module faenza_ocr_tb;
     .delivered_ns (delivered_ns)
   );
 
+  // lane clocks and markers at the design's ports
+  localparam real WORD_NS = 1000.0 / 15.36;
+
+  int  lane_edges [4];
+  real first_edge_ns [4];
+  real last_edge_ns [4];
+  int  first_marker [4] = '{default: -1};
+  real marker_ns [4][256];
+
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int number = 0; number < 256; number++) begin
+        marker_ns[lane][number] = -1.0;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_port_watch
+    always @(posedge lane_clk[lane]) begin
+      if (lane_edges[lane] == 0) begin
+        first_edge_ns[lane] = $realtime;
+      end
+      last_edge_ns[lane] = $realtime;
+      lane_edges[lane]++;
+      if (lane_ctrl[lane] === 1'b1 && lane_data[lane][15:8] === 8'hBC && marker_ns[lane][lane_data[lane][7:0]] < 0.0) begin
+        marker_ns[lane][lane_data[lane][7:0]] = $realtime;
+        if (first_marker[lane] < 0) begin
+          first_marker[lane] = int'(lane_data[lane][7:0]);
+        end
+      end
+    end
+  end
+
   // generated settings and window trial words
   logic [31:0] settings [64];
   logic [63:0] window_trials [4 * WINDOW_FRAMES * CHANNELS * 4];
@@ -190,13 +223,39 @@ module faenza_ocr_tb;
     errors++;
   endtask
 
+  // FAENZA_RTL_PROBES comes only from tests/rtl_probes/run.sh, with tb/rtl_probes.sv bound into the RTL
   function automatic int total_errors();
+`ifdef FAENZA_RTL_PROBES
+    return errors + u_apb.errors + u_sink.errors + u_check.errors + rtl_probe_state::window_violations
+           + rtl_probe_state::underflows.sum();
+`else
     return errors + u_apb.errors + u_sink.errors + u_check.errors;
+`endif
   endfunction
+
+  // Every window read that the bank accepted must give one win_rdata load
+  // that the probe has checked.
+`ifdef FAENZA_RTL_PROBES
+  task automatic check_window_probe();
+    $display("note: window read-back, %0d reads accepted by the bank, %0d win_rdata loads checked",
+             window_reads, rtl_probe_state::window_loads);
+    if (rtl_probe_state::window_checkers != 1) begin
+      fail($sformatf("the window read-back check stands %0d times in the design, expected once", rtl_probe_state::window_checkers));
+    end
+    if (window_reads > 0 && rtl_probe_state::window_loads == 0) begin
+      fail("window reads ran, but the read-back check saw no load");
+    end else if (rtl_probe_state::window_loads != window_reads) begin
+      fail($sformatf("%0d win_rdata loads for %0d window reads", rtl_probe_state::window_loads, window_reads));
+    end
+  endtask
+`endif
 
   task automatic finish_run();
     int count;
 
+`ifdef FAENZA_RTL_PROBES
+    check_window_probe();
+`endif
     count = total_errors();
     $display("note: %0d words, %0d compared with the model, %0d epochs, %0d core cycles",
              u_check.words, u_check.exact_words, u_check.epochs, core_cycles);
@@ -272,8 +331,8 @@ module faenza_ocr_tb;
     end
   endtask
 
-  function automatic int delta(input int start_words, input int after);
-    return (after - start_words + 65536) % 65536;
+  function automatic int delta(input int earlier, input int after);
+    return (after - earlier + 65536) % 65536;
   endfunction
 
   task automatic read_status(output logic [31:0] data);
@@ -507,6 +566,8 @@ module faenza_ocr_tb;
   endtask
 
   // track window
+  int window_reads;
+
   task automatic track_access(input int lane, input int channel, input int slot, input bit write,
                               input logic [63:0] word, output logic [63:0] read_word, output logic error);
     logic [31:0] unused;
@@ -522,6 +583,7 @@ module faenza_ocr_tb;
     u_apb.transfer(1'b1, TRACK_CMD, write ? 32'h2 : 32'h1, unused, error, waits);
     read_word = '0;
     if (!write && error === 1'b0) begin
+      window_reads++;
       reg_read(TRACK_WORD0, high);
       reg_read(TRACK_WORD1, low);
       read_word = {high, low};
@@ -543,6 +605,10 @@ module faenza_ocr_tb;
     logic [31:0] status;
 
     configure_lanes('{0, 96, 40, 72}, '{100.0, 100.0, -100.0, -100.0}, 254);
+    u_check.held_watch = 1'b1;
+`ifdef FAENZA_RTL_PROBES
+    rtl_probe_state::buffer_watch_on = 1'b1;
+`endif
     bring_up(BASE, 4'hF);
     read_counters(counts);
 
@@ -551,7 +617,7 @@ module faenza_ocr_tb;
 
     // a hold of three frames may start only when drained
     wait_index(11 * CHANNELS);
-    wait_status(32'h8, 32'h8, 20.0, "drained start_words hold");
+    wait_status(32'h8, 32'h8, 20.0, "drained before the hold");
     reg_write(CTRL, run_word(4'hF, 1'b1));
     #(3.0 * FRAME_NS);
     reg_write(CTRL, run_word(4'hF));
@@ -596,7 +662,138 @@ module faenza_ocr_tb;
     if (u_check.unlocked_words != 0) begin
       fail($sformatf("%0d words without a locked carrier after warm-up", u_check.unlocked_words));
     end
+    workload_results(interval, delta(counts[CNT_OVERFLOW], final_counts[CNT_OVERFLOW]));
     $display("FIGURE cycles %0d", core_cycles);
+  endtask
+
+  function automatic string signed_text(input real value);
+    if (value < 0.0) begin
+      return $sformatf("%0.3f", value);
+    end
+    return $sformatf("+%0.3f", value);
+  endfunction
+
+  // The workload's figures as one table, each against its bound. Clock
+  // periods, skews, held samples, late sets and CNT_OVERFLOW are seen at the
+  // ports in every build. Buffer fill, and overflows and underflows per lane,
+  // need the RTL probes and show as "-" without them.
+  task automatic workload_results(input real interval, input int overflow_count);
+    real period_ns [4];
+    real ppm [4];
+    real skew_words [4];
+    real latest;
+    real earliest;
+    real fastest;
+    real slowest;
+    real widest;
+    int reference;
+    string fill;
+    string overflows;
+    string underflows;
+
+    // the frame that every lane sent first: the first one of the lane that started last
+    latest = -1.0;
+    reference = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (first_marker[lane] < 0) begin
+        fail($sformatf("no marker seen on lane %0d", lane));
+        return;
+      end
+      if (marker_ns[lane][first_marker[lane]] > latest) begin
+        latest = marker_ns[lane][first_marker[lane]];
+        reference = first_marker[lane];
+      end
+    end
+    earliest = latest;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (marker_ns[lane][reference] < 0.0) begin
+        fail($sformatf("lane %0d never sent marker %0d", lane, reference));
+        return;
+      end
+      if (marker_ns[lane][reference] < earliest) begin
+        earliest = marker_ns[lane][reference];
+      end
+    end
+
+    fastest = -1.0e9;
+    slowest = 1.0e9;
+    widest = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_edges[lane] < 1000) begin
+        fail($sformatf("only %0d edges of lane_clk%0d", lane_edges[lane], lane));
+        return;
+      end
+      period_ns[lane] = (last_edge_ns[lane] - first_edge_ns[lane]) / (lane_edges[lane] - 1);
+      ppm[lane] = (WORD_NS / period_ns[lane] - 1.0) * 1.0e6;
+      skew_words[lane] = (marker_ns[lane][reference] - earliest) / WORD_NS;
+      fastest = ppm[lane] > fastest ? ppm[lane] : fastest;
+      slowest = ppm[lane] < slowest ? ppm[lane] : slowest;
+      widest = skew_words[lane] > widest ? skew_words[lane] : widest;
+    end
+
+    $display("result  skew and ppm run, frame %0d as sent by every lane", reference);
+    $display("result  lane  period_ns  offset_ppm  skew_words  held_ports  late_sets  fill_rtl  overflows  underflows");
+    for (int lane = 0; lane < 4; lane++) begin
+`ifdef FAENZA_RTL_PROBES
+      fill = $sformatf("%0d-%0d", rtl_probe_state::fill_low[lane], rtl_probe_state::fill_high[lane]);
+      overflows = $sformatf("%0d", rtl_probe_state::overflows[lane]);
+      underflows = $sformatf("%0d", rtl_probe_state::underflows[lane]);
+`else
+      fill = "-";
+      overflows = "-";
+      underflows = "-";
+`endif
+      $display("result  %4d  %9.4f  %10s  %10.1f  %10s  %9d  %8s  %9s  %10s", lane, period_ns[lane], signed_text(ppm[lane]), skew_words[lane],
+               $sformatf("%0d-%0d", u_check.held_low[lane], u_check.held_high[lane]), u_check.late_sets[lane], fill, overflows, underflows);
+    end
+    $display("result  all   %0d core cycles, %0d sets checked, %0d of them against the model, set interval %0.2f cycles, CNT_OVERFLOW +%0d",
+             core_cycles, u_check.words, u_check.exact_words, interval, overflow_count);
+`ifndef FAENZA_RTL_PROBES
+    $display("result  fill, overflows and underflows of each buffer are read inside the RTL, by tests/rtl_probes/run.sh");
+`endif
+
+    // bounds of the run
+    if (fastest > 100.01 || slowest < -100.01) begin
+      fail($sformatf("lane clock offsets of %s to %s ppm, outside +/-100 ppm", signed_text(slowest), signed_text(fastest)));
+    end
+    if (fastest < 99.99 || slowest > -99.99) begin
+      fail($sformatf("lane clock offsets of %s to %s ppm do not reach both ends of +/-100 ppm", signed_text(slowest), signed_text(fastest)));
+    end
+    if (widest > 96.5 || widest < 95.5) begin
+      fail($sformatf("largest skew %0.1f words, the run needs 96", widest));
+    end
+    if (core_cycles > 50000) begin
+      fail($sformatf("%0d core cycles, over 50,000", core_cycles));
+    end
+    if (u_check.words == 0 || u_check.exact_words != u_check.words) begin
+      fail($sformatf("%0d of %0d sets compared with the model", u_check.exact_words, u_check.words));
+    end
+    // judged as printed, to two decimals, because an exact 18 comes out of the division a hair over
+    if (interval >= 18.005) begin
+      fail($sformatf("set interval %0.2f core cycles, over 18", interval));
+    end
+    if (overflow_count != 0) begin
+      fail($sformatf("CNT_OVERFLOW moved by %0d", overflow_count));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_check.held_high[lane] < 0 || u_check.held_low[lane] < 0 || u_check.held_high[lane] > 256) begin
+        fail($sformatf("lane %0d held %0d to %0d samples past the newest word, the buffer holds 256",
+                       lane, u_check.held_low[lane], u_check.held_high[lane]));
+      end
+`ifdef FAENZA_RTL_PROBES
+      if (rtl_probe_state::buffer_watchers != 1 || rtl_probe_state::fill_reads[lane] == 0) begin
+        fail($sformatf("buffer probe of lane %0d stands %0d times and saw %0d reads", lane, rtl_probe_state::buffer_watchers,
+                       rtl_probe_state::fill_reads[lane]));
+      end else if (rtl_probe_state::fill_low[lane] < 1 || rtl_probe_state::fill_high[lane] > 256
+                   || rtl_probe_state::fill_high[lane] > u_check.held_high[lane]) begin
+        fail($sformatf("buffer of lane %0d filled %0d to %0d, held at the ports up to %0d", lane, rtl_probe_state::fill_low[lane],
+                       rtl_probe_state::fill_high[lane], u_check.held_high[lane]));
+      end
+      if (rtl_probe_state::overflows[lane] != 0) begin
+        fail($sformatf("%0d overflows of the buffer of lane %0d", rtl_probe_state::overflows[lane], lane));
+      end
+`endif
+    end
   endtask
 
   //--------------------------------------------------------------------
@@ -634,7 +831,7 @@ module faenza_ocr_tb;
     lane_rst_n[lane] = 1'b0;
     #1500;
 
-    // release just start_words a marker, so the first word after the reset is one
+    // release just before a marker, so the first word after the reset is one
     forever begin
       case (lane)
         0: @(negedge lane_clk[0]);
@@ -1242,7 +1439,7 @@ module faenza_ocr_tb;
   // Each trial writes one track word while the sets run, at a pclk offset
   // after the word two channels ahead of its own, and reads it back after
   // the next set of that channel. The read must show the word taken by
-  // that set alone, or by the set start_words it as well when the write landed
+  // that set alone, or by the set before it as well when the write landed
   // ahead of it; a lost or half-used write gives neither.
   typedef struct {
     int channel;

@@ -48,6 +48,44 @@ module stream_checker (
   always @(delivered2) if (delivered2 >= 0 && delivered2 < MAX_FRAMES * CHANNELS) delivered_at[2][delivered2] = delivered_ns[2];
   always @(delivered3) if (delivered3 >= 0 && delivered3 < MAX_FRAMES * CHANNELS) delivered_at[3][delivered3] = delivered_ns[3];
 
+  // Samples a lane has delivered past the newest one seen at aud_data. The
+  // buffer can never hold more than that, so held_high bounds its fill from
+  // the ports. Taken once one model stream is left, which fixes the frame.
+  bit  held_watch;
+  int  held_low [4] = '{default: 1 << 30};
+  int  held_high [4] = '{default: -1};
+  int  newest_index = -1;
+
+  function automatic int delivered_of(input int lane);
+    case (lane)
+      0: return delivered0;
+      1: return delivered1;
+      2: return delivered2;
+      default: return delivered3;
+    endcase
+  endfunction
+
+  task automatic update_held(input bit at_word);
+    int held;
+
+    if (!held_watch || newest_index < 0) begin
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (mask[lane]) begin
+        held = delivered_of(lane) - newest_index;
+        if (held > held_high[lane]) begin
+          held_high[lane] = held;
+        end
+        if (at_word && held < held_low[lane]) begin
+          held_low[lane] = held;
+        end
+      end
+    end
+  endtask
+
+  always @(delivered0, delivered1, delivered2, delivered3) update_held(1'b0);
+
   // controls set by the testbench
   int  errors;
   int  restarts_allowed;
@@ -70,6 +108,7 @@ module stream_checker (
   int  gap_words;
   int  exact_words;
   int  unlocked_words;
+  int  late_sets [4];
   int  candidates [$];
   int  candidate_start;
   int  pair_lane [CHANNELS];
@@ -211,8 +250,11 @@ module stream_checker (
     for (int lane = 0; lane < 4; lane++) begin
       if (mask[lane] && !sample_delivered(lane, frame * CHANNELS + channel, now)) begin
         fail($sformatf("set of frame %0d channel %0d uses a sample that lane %0d had not delivered", frame, channel, lane));
+        late_sets[lane]++;
       end
     end
+    newest_index = candidates.size() == 1 ? frame * CHANNELS + channel : -1;
+    update_held(1'b1);
   endtask
 
   // An equal-level pair must keep its lane within an epoch. Each
