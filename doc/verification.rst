@@ -8,7 +8,12 @@ A checker compares every word with the reference model wherever the model can
 know the track state, and applies property checks everywhere else. The bench
 is written from the specification and the interface description, without the
 unit RTL. It runs under ``signoff`` (Verilator, ``--binary --timing``) as
-twelve runs selected by plusargs.
+twelve runs selected by plusargs, on the RTL and on both netlists.
+
+A second build of the same bench, ``tests/rtl_probes/run.sh``, binds checks
+into the RTL and runs the same twelve runs on the RTL alone. It covers what
+the ports cannot show, which is the timing exception on the track window
+read-back and the fill of the elastic buffers (see Checks inside the RTL).
 
 Bench structure
 ---------------
@@ -40,6 +45,16 @@ Bench structure
    * - ``model/vectors.py``
      - generator
      - lane samples, expected streams, window trial words, register settings
+   * - ``tb/rtl_probes.sv``
+     - ``window_read_check``, ``buffer_watch``, package ``rtl_probe_state``
+     - checks bound into ``scheduler`` and ``faenza_ocr``, only in the RTL
+       probe build
+   * - ``tests/rtl_probes/run.sh``
+     - script
+     - builds the bench with ``tb/rtl_probes.sv`` and
+       ``-DFAENZA_RTL_PROBES`` on the RTL of ``design.json`` and runs every
+       run of it; ``kit_cells.sv`` beside it models the two kit cells that
+       the RTL instantiates
 
 The generated files are in ``tests/cases`` and are rebuilt with
 ``make vectors``. The generator also runs each expected stream against the lane
@@ -190,6 +205,69 @@ which a write lands, so the coverage of all 18 cycles is statistical: the
 pclk steps of 2.8 core cycles and the drifting phase between the clocks spread
 the 64 trials over the frame.
 
+Skew and ppm figures. The workload run ends with a result table, and every
+figure in it is checked against its bound. The bench measures each lane
+clock at its port from the number of rising edges and the time from the
+first to the last, and gives the offset from 15.36 MHz. The offsets must lie
+within +/-100 ppm and the run must reach both ends, both to 0.01 ppm, which
+is the resolution of the measurement. A lane's starting skew is the time
+from the earliest lane's marker to its own marker of the first frame that
+every lane sent, in word times. The largest must be 96 words to the nearest
+word. A marker goes out on the first rising edge after its frame start, so a
+measured skew can be up to one word off the programmed one (96.2 words on
+lane 1). The run must end within 50,000 core cycles, every audio word must be
+compared with the model, ``CNT_OVERFLOW`` must not move, and the set interval
+must be at most 18.00 cycles as printed.
+
+A buffer cannot be seen at the ports, but the samples that a lane has
+delivered past the newest one seen at ``aud_data`` can. The buffer never
+holds more than that, so this held count bounds the fill from the ports, in
+every build. Its highest value must be at most 256, and its lowest must not
+be negative, which is the sample delivery check again. Sets that use a sample
+a lane had not delivered are also counted per lane as late sets.
+
+Checks inside the RTL
+---------------------
+
+The sign-off design check refuses a bench that binds into the design or
+names anything under ``dut``, and a netlist has none of the internal names.
+The checks in ``tb/rtl_probes.sv`` are therefore never in ``design.json``.
+``tests/rtl_probes/run.sh`` compiles them with the bench and defines
+``FAENZA_RTL_PROBES``, which switches on the bench code that reads their
+results. Without the define the preprocessor leaves that code out, so the
+sign-off runs on the RTL, on both netlists and in the mutant builds see the
+port-only bench. A sign-off run cannot tell the bench whether it drives RTL
+or a netlist, because both builds get the same defines (``FUNCTIONAL`` and
+``UNIT_DELAY``) and the netlist's own mark is printed only after the run has
+ended. So the probes are kept out of those builds altogether rather than
+switched off at run time.
+
+Window read-back timing. The constraints declare a multicycle path (setup 3,
+hold 2) from ``u_scheduler.win_lane_q`` to ``u_scheduler.win_rdata``.
+``win_lane_q`` is loaded at a window grant, and ``win_rdata`` loads
+``track_q[win_lane_q]`` in the cycle when ``win_stage[2]`` is high, three
+edges later. ``window_read_check`` is bound into every ``scheduler``. In each
+cycle c with ``win_stage[2]`` high it requires that ``win_lane_q`` had the
+same value in cycles c-2, c-1 and c, all three out of core reset, and prints
+``BENCH FAIL`` otherwise. It counts the loads it checked, and the bench
+counts the window reads that the bank accepted (a ``TRACK_CMD`` read without
+``pslverr``). At the end of every run the bench fails if the check is not
+bound exactly once, if reads ran and no load was checked, or if the two
+counts differ. The core_reset run checks 517 loads and the registers run 64.
+The other runs make no window read.
+
+Buffer fill. ``buffer_watch`` is bound into ``faenza_ocr`` and is switched on
+by the workload. On every ``core_clk`` edge while the reader is aligned, it
+takes each active lane's fill as the receiver's binary write pointer less the
+reader's binary read pointer, modulo 512. The lowest fill is taken at set
+reads and must be at least 1, because a read of an empty buffer is an
+underflow. The highest must be at most 256, and at most the held count seen
+at the ports, which checks that figure too. An overflow is a lane clock edge
+with the receiver's ``overflow_event`` high, and there must be none. Fill,
+overflows and underflows per lane can only be observed in the RTL. A netlist
+shows only the held count, the late sets and ``CNT_OVERFLOW``, which is one
+count for all lanes.
+
 Runs
 ----
 
@@ -204,7 +282,8 @@ Runs
        model streams for every word; a hold of three frames once
        ``STATUS.drained`` is set; mean core cycles per word over 256 words of
        the backlog, printed as ``FIGURE set_interval_cycles``; every error
-       counter and ``IRQ_STATUS`` unchanged; under 50,000 core cycles
+       counter and ``IRQ_STATUS`` unchanged; the result table of the skew and
+       ppm run, each figure against its bound
      - aligned sets at full load with skew and ppm (job-specific
        deliverables), DR-4, DR-5, second review case 6, activity for power
    * - ``+test=lane_reset +lane=N`` (N = 0 to 3)
@@ -391,6 +470,133 @@ cycles after the last report, and the report and snapshot delays. The line
 error dropped the run requests at once, so unlike a stopped clock it brought
 no overflow before the timeout.
 
+Skew and ppm run
+----------------
+
+The specification's own run is the workload. Lanes 0 to 3 run at +100, +100,
+-100 and -100 ppm with skews of 0, 96, 40 and 72 words, all four lanes are
+active at full load, and a hold of three frames builds the backlog on which
+the set interval is measured. Three runs gave the figures below, all of the
+bench at commit 257b69e in a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - RTL with probes
+     - ``tests/rtl_probes/run.sh``
+     - 12 of 12 runs passed, the only source of the fill, overflow and
+       underflow figures
+   * - RTL, sign-off
+     - ``signoff run signoff/faenza_ocr.toml -j 6 --only
+       lock,design,bench,mutants``
+     - bench 21 of 21 items, the same port figures as the probe build
+   * - netlist of run wire_model
+     - ``signoff run signoff/faenza_ocr.toml -j 6 --only
+       lock,design,gatesim -D flow=DIR``, with ``DIR`` the flow build of run
+       wire_model
+     - gatesim 24 of 24 items, the same table from all four starts on both
+       netlists
+
+The netlist run takes the final netlist that sign-off writes from the
+``6_final.odb`` of run wire_model, which was placed and routed from the
+frozen RTL. The release's final netlist has not been run yet, and its figures
+will come from the gatesim check of the sign-off run at the release. Clock
+periods and skews are the bench's own stimulus measured at the ports, so they
+are the same in every build.
+
+.. list-table:: Lanes (fill, overflows and underflows from the RTL probes)
+   :header-rows: 1
+
+   * - Lane
+     - Clock period, offset
+     - Starting skew (words)
+     - Fill, lowest at a read to highest
+     - Overflows, underflows
+     - Held at the ports, RTL
+     - Held at the ports, netlist (run wire_model)
+   * - bound
+     - within +/-100 ppm, both ends reached
+     - largest 96, to the nearest word
+     - at least 1, at most 256 and at most the held count
+     - 0, 0
+     - 0 to 256
+     - 0 to 256
+   * - 0
+     - 65.0977 ns, +100.00 ppm
+     - 0.0
+     - 33 to 230
+     - 0, 0
+     - 34 to 232
+     - 34 to 232
+   * - 1
+     - 65.0977 ns, +100.00 ppm
+     - 96.2
+     - 1 to 192
+     - 0, 0
+     - 0 to 194
+     - 0 to 194
+   * - 2
+     - 65.1107 ns, -100.00 ppm
+     - 40.4
+     - 17 to 216
+     - 0, 0
+     - 19 to 218
+     - 19 to 218
+   * - 3
+     - 65.1107 ns, -100.00 ppm
+     - 71.6
+     - 5 to 204
+     - 0, 0
+     - 6 to 206
+     - 6 to 206
+   * - all lanes
+     - -100.00 to +100.00 ppm
+     - 96.2
+     - 1 to 230
+     - 0, 0
+     - 0 to 232
+     - 0 to 232
+
+.. list-table:: Run totals
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - RTL
+     - Netlist (run wire_model)
+   * - core cycles
+     - at most 50,000
+     - 48,065
+     - 48,065
+   * - sample sets checked
+     - every one against the model
+     - 1,873, all against the model
+     - 1,873, all against the model
+   * - late sets
+     - 0
+     - 0
+     - 0
+   * - ``CNT_OVERFLOW``
+     - unchanged
+     - +0
+     - +0
+   * - set interval (``bench_set_interval_cycles``)
+     - at most 18 core cycles
+     - 18.00
+     - 18.00
+
+Lane 0 leads, and its buffer peaks at 230 entries at the end of the hold,
+under the 240 that the specification allows for. The hold began with about
+38 entries in that buffer (230 less the 192 samples of three frames), fewer
+than the 48 of a full skew, because it starts only once ``STATUS.drained`` is
+set. Lane 1 trails by 96 words and is the lane the reader waits for, so its
+buffer holds a single entry at some set reads. The held count less the fill
+is the number of sets that have been read but whose words have not come out
+yet. At the peak it is two on every lane.
+
 Mutation check
 --------------
 
@@ -436,6 +642,12 @@ The new checks catch two more:
 * lane 0 taking every cycle for a change of its lock state while unlocked
   (line error run). The lane then reports without pause, never times out and
   holds the core in its realignment.
+
+The run at commit 257b69e, with the result table of the workload, gave the
+same figures (28 of 30 and 20 of 20, in 118 s for the mutants) and the same
+two survivors. The new port checks do not catch them, and the RTL probes
+cannot, because the mutant builds never include them and neither survivor
+touches the window read-back or the buffers.
 
 Two survive, and no test at the ports can catch them.
 
@@ -495,6 +707,28 @@ and failed as shown.
      - lane 2 reset synchronizer output without reset (sign-off mutant 12),
        all-ones start
      - lane 2 shows locked before its clock has started, ``STATUS`` 0x40B
+   * - window read-back timing
+     - ``PROBE_RTL`` set to a copy of ``scheduler.sv`` that loads the
+       inverted lane into ``win_lane_q`` at the grant and the right one a
+       cycle later, so ``win_rdata`` still reads the right lane
+     - every load flagged, 517 in core_reset and 64 in registers, for
+       example "win_rdata loads with win_lane_q 1, after 2 and 1 in the two
+       cycles before", while every functional check passed
+   * - window check that cannot run
+     - ``PROBE_FILE`` set to a copy of ``tb/rtl_probes.sv`` without the
+       ``scheduler`` bind
+     - every run fails with "the window read-back check stands 0 times in
+       the design", and core_reset and registers also with "window reads
+       ran, but the read-back check saw no load"
+   * - buffer bounds
+     - a hold of four frames in the workload
+     - one overflow of lane 0 from the probe, ``CNT_OVERFLOW`` +1, up to 476
+       samples held at the ports (the frame is lost after the
+       realignment), set interval 22.92, 719 of 1,440 sets against the model
+   * - clock and skew bounds
+     - lane 0 at +120 ppm and lane 1 at a skew of 100 words in the workload
+     - "lane clock offsets of -100.002 to +120.000 ppm, outside +/-100 ppm"
+       and "largest skew 100.2 words, the run needs 96"
 
 During bring-up the delivery check also fired on a bench fault. Delivery
 times were first taken by the checker when it saw the sample index change, and
@@ -542,3 +776,19 @@ Open points
   the clear used the register state after the first write.
 * ``scan_clk`` is never toggled and ``test_mode`` stays low; scan shift is
   covered by the project's own scan simulation.
+* The RTL probes run only where ``tests/rtl_probes/run.sh`` is run.
+  ``scripts/check.sh`` does not call it yet, so the project's test command
+  and CI do not check the window read-back timing or the buffer fill. The
+  sign-off bench, gatesim and mutants never see the probes.
+* The multicycle check would sit better as an assertion in ``scheduler.sv``.
+  The sign-off rules allow assertions in the RTL, the Verilator build of the
+  sign-off bench evaluates them, and netlists and mutant builds drop them, so
+  every sign-off RTL run would then carry it. The bench could still count the
+  loads against its window reads through the same define.
+* The held count is only an upper bound on the fill, high by the sets in
+  flight (two at the peak of this run). A netlist run cannot show the lowest
+  fill at a read or an overflow of one lane, only ``CNT_OVERFLOW`` for all
+  lanes together.
+* The multicycle check covers the window reads of the core_reset and
+  registers runs, on all four lanes, but only those that the tests happen to
+  make. It is no formal proof.
