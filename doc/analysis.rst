@@ -132,8 +132,11 @@ latest arrival minus its earliest, over all bits and both transitions. Without
 a clock tree the session keeps the clocks ideal and says so.
 
 ``--report`` gets one CSV row per bus and corner, with comment lines that give
-the database, the commit and the parasitics it came from, and the verdict.
-``--bits`` gets every bit with its launch and capture register. The first
+the run (``--run``), the database, the commit and the parasitics it came from,
+and the verdict. ``--bits`` gets every bit with its launch and capture
+register, the wire and cells between them and the branches of their nets.
+``--rst`` writes the tables of the chapter on the Gray pointer buses, which
+also gives the method in full. The first
 rows on the placed database, with estimated parasitics and ideal clocks, read:
 
 .. code-block:: text

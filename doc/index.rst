@@ -6,8 +6,11 @@ Faenza-OCR
 
    specification
    interface
+   integration
    alignment
    datapath
    selection
    verification
    design_review
+   analysis
+   gray_buses
