@@ -18,7 +18,10 @@
 # Steiner length in total, longest where a net passes round an SRAM. The signal model takes 1.3
 # times the platform's capacitance and 1.1 times its resistance (2.07 ohm/um, which already holds
 # the vias of a Steiner micron), scaled per corner as above. The clock model takes the fitted
-# Metal4 and Metal5 capacitance (the trees' layers) and keeps the platform's resistance.
+# Metal4 and Metal5 capacitance and 1.1 times their resistance, since the trees route on those
+# layers alone. The platform's 2.49 ohm/um put 0.18 ns and 0.34 ns of slew on the core_clk
+# trunk's 0.8 mm at placement, and run wire_model's core tree read 3.12 ns of insertion after the
+# tree against 2.80 ns extracted.
 
 set wire_rc_scale(slow) 1.12
 set wire_rc_scale(fast) 0.88
@@ -45,6 +48,6 @@ foreach corner_name $::corners {
   set_layer_rc -corner $corner_name -via TopVia2 -resistance 2.2e-3
   set_wire_rc -corner $corner_name -signal -resistance [expr {2.07259e-3 * 1.1}] \
     -capacitance [expr {1.73072e-4 * 1.3 * $scale}]
-  set_wire_rc -corner $corner_name -clock -resistance 2.48603e-3 \
+  set_wire_rc -corner $corner_name -clock -resistance [expr {0.44e-3 * 1.1}] \
     -capacitance [expr {0.18e-3 * $scale}]
 }
