@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The project's test command: bench and mutants by sign-off, unit benches, the four-state reset
-# check, the flow through placement with its constraint and floorplan checks, and the early
+# The project's test command: bench and mutants by sign-off, unit benches, the bench with its
+# internal RTL checks, the four-state reset check, the flow through placement with its constraint and floorplan checks, and the early
 # sign-off run on the placed database.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,6 +35,9 @@ signoff_step() {
 
 step bench signoff_step $config -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/check_bench
 step unit make -C tests/unit
+# The bench on the RTL with the internal checks bound in: the window read-back multicycle path
+# and the elastic buffers' fill, overflows and underflows.
+step rtl_probes tests/rtl_probes/run.sh
 step xcheck tests/xcheck/run.sh
 # The same check must fail when the core is never reset.
 step xcheck_bad_input bash -c '! vvp -n build/xcheck/xcheck.vvp +skip_reset=core | grep -q "^XCHECK PASS"'
