@@ -5,13 +5,14 @@ proc instance_pin {inst name} {
   return [[sta::find_instance [$inst getName]] find_pin $name]
 }
 
-# Latest arrival in ns at the slow corner of a rising clock edge, scan_clk aside. The arrival
-# procedures read the search as it stands, so the timing is brought up to date first.
-proc clock_arrival {pin} {
+# Latest arrival in ns at the slow corner of a rising clock edge, scan_clk aside, or of the named
+# clock alone. The arrival procedures read the search as it stands, so the timing is brought up to
+# date first.
+proc clock_arrival {pin {only ""}} {
   sta::worst_slack_cmd max
   set latest ""
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-    if {$clock ne "scan_clk" && [dict exists $corners slow]} {
+    if {($only eq "" ? $clock ne "scan_clk" : $clock eq $only) && [dict exists $corners slow]} {
       set time [expr {[dict get $corners slow] * 1e9}]
       if {$latest eq "" || $time > $latest} {
         set latest $time
@@ -119,4 +120,49 @@ proc routed_distance {ax ay bx by} {
 
 proc crosses_macro {ax ay bx by} {
   return [expr {[routed_distance $ax $ay $bx $by] > abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Clock pins of the registers and gates below a tree net, through its buffers
+proc tree_sinks {root} {
+  set sinks {}
+  foreach net [ungated_tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks {only ""}} {
+  set total 0.0
+  set count 0
+  foreach iterm $sinks {
+    set time [clock_arrival [instance_pin [$iterm getInst] [[$iterm getMTerm] getName]] $only]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# A buffer of the given master between a net and one of its loads, next to that load
+proc insert_before {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set input_pin [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  set output_pin [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  $input_pin connect $net
+  $output_pin connect $output
+  $iterm disconnect
+  $iterm connect $output
+  return $buffer
 }

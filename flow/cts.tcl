@@ -22,16 +22,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Top of the core_clk tree
+source flow/clock_procs.tcl
+source flow/clock_spine.tcl
+
 # Clock trees
+# The builder makes the trees below the core_clk taps and pipeline gates, the lane and APB trees
+# behind their muxes, and the scan_clk net into the six muxes, which otherwise has 3.4 ns of slew.
 # Leaf clusters stay at 8 sinks, because Liberty's fanout limit of 8 binds clock nets too. Trunk
-# buffers stand 200 um apart: at 100 um the core tree was 13 to 14 buffers deep and missed the
-# 2.7 ns insertion target, and at 300 um its skew grew. The scan_clk net into the six clock muxes
-# is built as a tree of its own, which removes its 3.4 ns slew. The tree gets no non-default rule,
-# because timing repair after a tree with one can stop with ODB-0445.
+# buffers stand 200 um apart. The tree gets no non-default rule, because timing repair after a
+# tree with one can stop with ODB-0445.
+set tree_nets $tap_nets
+foreach mux {u_pclk_mux u_lane_clock_mux0 u_lane_clock_mux1 u_lane_clock_mux2 u_lane_clock_mux3} {
+  lappend tree_nets [[[$block findInst $mux.u_mux] findITerm X] getNet]
+}
+lappend tree_nets [[$block findBTerm scan_clk] getNet]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none \
+  -clk_nets [lmap net $tree_nets {$net getName}]
 
 # Propagated clocks and port budgets at the mean arrival
 set ::clock_tree_built 1
@@ -39,6 +49,39 @@ read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 
 source flow/clock_procs.tcl
+
+# Tap balance
+# Each tap's subtree is built on its own, so their insertion differs with their depth and, for
+# the pipelines' taps, the clock gate ahead of them. The earlier ones get buffers ahead of their
+# tap, up to the latest one's mean arrival.
+set subtrees {}
+foreach net $tap_nets {
+  set tap [[driver_of $net] getInst]
+  dict set subtrees [$tap getName] [list [$tap findITerm A] [tree_sinks $net]]
+}
+set pads 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means {}
+  dict for {name entry} $subtrees {
+    dict set means $name [mean_arrival [lindex $entry 1]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "tap balance, pass $pass: [join [lmap {name mean} $means {format "%s %.3f" $name $mean}] {, }]"
+  set added 0
+  dict for {name entry} $subtrees {
+    set count [expr {int(([dict get $means $name] - $latest) / -0.12 + 0.25)}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_before [lindex $entry 0] sg13g2_buf_16 clkbuf_spine_pad$pads
+      incr pads
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "tap balance: $pads pad buffers"
 
 # Far buffers
 # The tree builder hangs some leaf buffers on a branch over a millimetre away, and that wire alone
@@ -86,6 +129,9 @@ foreach output [lsort -unique $roots] {
   set mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
   foreach entry [lsort -real -index 0 $buffers] {
     set buffer [lindex $entry 1]
+    if {[string match clkbuf_spine_* [$buffer getName]]} {
+      continue
+    }
     set input [$buffer findITerm A]
     set current [driver_of [$input getNet]]
     lassign [$buffer getLocation] x y
@@ -256,11 +302,14 @@ estimate_parasitics -placement
 
 # SRAM clocks back on the trees
 # Each SRAM clock pin gets a buffer of its own, fed from the ungated net of its old tree whose
-# arrival lies between 0.35 and 0.9 ns ahead of the earliest capture register, nearest first. A
-# port without read data (the write port of an elastic buffer) goes on its tree's root net.
+# arrival lies between 0.05 and 0.3 ns ahead of the earliest capture register, nearest first. A
+# port without read data (the write port of an elastic buffer) goes on its tree's root net. The
+# tree's skew counts the SRAM clock pins, so the advance stays small: at 0.35 to 0.9 ns, run
+# wire_model's earliest SRAM (2.180 ns) set the core tree's skew of 0.617 ns. The read paths then
+# had 0.33 to 1.23 ns to spare at global route.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set advance_min 0.35
-set advance_max 0.9
+set advance_min 0.05
+set advance_max 0.3
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   set macro [$iterm getInst]
@@ -329,6 +378,31 @@ foreach entry $macro_clocks {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $iterm connect $net
+}
+
+# Scan legs of the clock muxes
+# In shift mode scan_clk reaches the lane and APB registers through their small trees about 1.5 ns
+# before the core's, and every crossing between them then needs that much hold delay, Gray bits
+# included. Delay cells on each mux's scan input bring its tree to the core tree's mean arrival.
+# The functional trees do not pass through them.
+set core_scan_mean [mean_arrival [tree_sinks $spine_mux_output] scan_clk]
+foreach mux {u_pclk_mux u_lane_clock_mux0 u_lane_clock_mux1 u_lane_clock_mux2 u_lane_clock_mux3} {
+  set cell [$block findInst $mux.u_mux]
+  set sinks [tree_sinks [[$cell findITerm X] getNet]]
+  set start [mean_arrival $sinks scan_clk]
+  set count 0
+  while {$count < 12} {
+    set gap [expr {$core_scan_mean - [mean_arrival $sinks scan_clk]}]
+    if {$gap < 0.1} {
+      break
+    }
+    insert_before [$cell findITerm A1] [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}] \
+      clkbuf_scan_delay_${mux}_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "%s scan leg: %d cells, mean arrival %.3f to %.3f ns, core %.3f ns" $mux $count $start \
+    [mean_arrival $sinks scan_clk] $core_scan_mean]
 }
 
 global_connect
