@@ -243,3 +243,47 @@ Work after the reviews changed the plan where a run showed a failing case.
        3.62 to 4.15 ns in stage 6. After the RTL change it is covered by the
        unit bench and the setup check of the next sign-off run.
 
+   * - IF-4
+     - The routed design of run ``wire_model`` fills 54.22% of the
+       2,255 x 1,610 um core, over the 53% that the outline allows.
+     - medium
+     - Die 2,307.36 x 1,648.08 um, sized for 52% of that run's routed cell
+       and macro area (1,918,796 um2) at 1.4:1. Macros, pins, grid and the
+       keep-out follow the edges by query.
+     - utilization script at sign-off; floorplan check in CI
+   * - IF-5
+     - ``core_clk`` enters mid-west, about 1.1 mm from the middle of the
+       core, and the stock tree of the core clock reaches 2.796 ns of
+       insertion and 0.617 ns of skew at the slow corner (run
+       ``wire_model``), over the 2.7 ns and 0.6 ns of the specification.
+     - medium
+     - ``core_clk`` and ``core_rst_n`` move to the north edge midway between
+       the macro columns. The top of the tree is built by the flow: a buffer
+       at the pin, the clock mux and a root buffer in the middle of the
+       core's registers, six taps over the ungated registers and four taps
+       below each pipeline's clock gate. The tree builder makes only the
+       trees below the taps, and the earlier taps get buffers up to the
+       latest tap's mean arrival. The SRAM clocks are advanced by 0.05 to
+       0.3 ns instead of 0.35 to 0.9 ns, since the tree's skew counts them.
+     - clock tree script at sign-off; the closure run record
+   * - IF-6
+     - The track window read-back mux (``win_lane_q`` selecting among four
+       pipelines' ``track_q`` into ``win_rdata``) misses setup by 0.912 ns
+       at sign-off of run ``wire_model``. The select fans out across the die.
+     - medium
+     - The select is a three-cycle path: ``win_lane_q`` loads with the
+       window grant, ``win_rdata`` loads three edges later, and no grant can
+       come in between because ``win_issued`` holds off the next one. The
+       functional constraints declare it a multicycle path.
+     - assertion in the bench's RTL checks (``tests/rtl_probes``), at every
+       load of ``win_rdata``
+   * - IF-7
+     - In shift mode the lane and APB trees reach their registers about
+       1.5 ns before the core tree, so every crossing between them, Gray
+       bits included, misses hold (run ``wire_model``: -1.031 ns at the slow
+       corner), and hold repair widens the Gray spread.
+     - medium
+     - Delay cells on each lane and APB clock mux's scan input bring its
+       tree to the core tree's mean arrival under ``scan_clk``. The
+       functional trees do not pass through them.
+     - sign-off's shift-mode hold; Gray-bus report
