@@ -28,6 +28,9 @@ run() {
   tail -n 3 "$log/$name.log"
 }
 
+# RUN names the run in the generated tables of doc/generated.
+run_name="${RUN:-unnamed}"
+
 # RECORD=1 renews runs/signoff.csv, the figures that the record check compares against.
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
@@ -40,9 +43,10 @@ spef_slow=$(ls "$out"/parasitics/*slow*.spef 2>/dev/null | head -n 1)
 spef_fast=$(ls "$out"/parasitics/*fast*.spef 2>/dev/null | head -n 1)
 run clock_report python3 scripts/clock_report.py "$odb" --spef-slow "$spef_slow" --spef-fast "$spef_fast"
 run gray_report python3 scripts/gray_report.py "$odb" --spef-slow "$spef_slow" --spef-fast "$spef_fast" \
-  --report runs/gray_buses.csv --bits runs/gray_bits.csv
+  --report runs/gray_buses.csv --bits runs/gray_bits.csv --rst doc/generated/gray_buses_tables.rst --run "$run_name"
+run pin_table openroad -python -exit scripts/pin_table.py "$odb" --out doc/generated --run "$run_name"
 run utilization openroad -python -exit scripts/utilization.py "$odb" --min 51 --max 53
 run scan_flush tests/scan/run.sh "$odb"
 run xcheck tests/xcheck/run.sh
-echo "$failed of 6 steps failed"
+echo "$failed of 7 steps failed"
 [ "$failed" -eq 0 ]
