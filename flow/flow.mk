@@ -80,7 +80,7 @@ clean_flow:
 .PHONY: cts route final views handoff
 
 cts: $(FLOW_BUILD)/4_4_shift_repair.odb
-route: $(FLOW_BUILD)/5_5_route_fix.odb
+route: $(FLOW_BUILD)/5_6_clock_fanout.odb
 final: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/views/faenza_ocr.lef
 handoff: final views
@@ -152,7 +152,12 @@ $(FLOW_BUILD)/5_5_route_fix.odb: $(FLOW_BUILD)/5_4_eco.odb $(FAENZA_ROOT)/flow/r
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/5_5_route_fix.log flow/route_fix.tcl \
 	  > $(FLOW_BUILD)/5_5_route_fix.out 2>&1
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_route_fix.odb $(FAENZA_ROOT)/flow/finish.tcl $(FAENZA_ROOT)/flow/grid_spacing.tcl
+# Clock nets over the fanout limit, split by cloning their buffer (flow/clock_fanout.tcl)
+$(FLOW_BUILD)/5_6_clock_fanout.odb: private override NUM_CORES = 4
+$(FLOW_BUILD)/5_6_clock_fanout.odb: $(FLOW_BUILD)/5_5_route_fix.odb $(FAENZA_ROOT)/flow/clock_fanout.tcl $(ROUTED)
+	$(call stage,clock_fanout)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_clock_fanout.odb $(FAENZA_ROOT)/flow/finish.tcl $(FAENZA_ROOT)/flow/grid_spacing.tcl
 	$(call stage,finish)
 
 # Slack of each mode on the extracted route, before and after the repair
