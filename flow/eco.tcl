@@ -43,6 +43,11 @@ set clock_nets [macro_clock_feeds {core_clk 0.6 lane_clk0 0.5 lane_clk1 0.5 lane
 # leaves margin for the corner's difference.
 source flow/clock_leaves.tcl
 lappend clock_nets {*}[clock_leaf_buffers 0.160 40]
+# A clock buffer moved to another net leaves both nets' extracted figures without its pin, and
+# repair_design then stopped with EST-0104 (inconsistent parasitics state) on the closure run's
+# second round. The estimates are made again and the extraction read back over them.
+estimate_parasitics -placement
+read_extracted $flow_build/$eco_input
 # A 20% margin on slew and capacitance: the nets that this round changes are judged on estimates,
 # and on run eco_rounds the second round's fanout buffers drove up to 618 fF once routed.
 repair_design -slew_margin 20 -cap_margin 20
