@@ -8,10 +8,9 @@ and TopMetal1 for its supply pins, and leaves TopMetal2 to the SoC apart from
 a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
-The block is being laid out again on the outline below. Tables that come
-from a layout are generated from a build folder by the scripts named in
-them, and show run ``wire_model`` until the release run regenerates them.
-Figures quoted in the text name their run.
+Tables that come from a layout are generated from a build folder by the
+scripts named in them, and show run ``closure``. Figures quoted in the text
+name their run.
 
 Outline
 -------
@@ -19,9 +18,8 @@ Outline
 The die is 2,307.36 x 1,648.08 um (1.4 to 1). The core sits 10.08 um inside
 the west and east edges and 11.34 um inside the south and north edges, so it
 is 2,287.20 x 1,625.40 um, exactly 4,765 sites of 0.48 um by 430 rows of
-3.78 um. The routed cells and macros of run ``wire_model`` (1,918,796 um2)
-fill 51.6% of that core. Run ``wire_model`` itself was laid out on a
-2,255 x 1,610 um die, which is what the generated table shows.
+3.78 um. The routed cells and macros of run ``closure`` fill 51.41% of that
+core by the utilization script's count.
 
 .. include:: generated/outline.rst
 
@@ -62,9 +60,8 @@ apart and at least 10 um from a corner. The groups are:
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 120 um around the middle of the edge, below the keep-out
 
-``core_clk`` and ``core_rst_n`` move from the middle of the west edge, where
-run ``wire_model`` has them, to the north edge over the band that holds most
-of the core's registers, which shortens the clock trunk. The tables below are
+``core_clk`` and ``core_rst_n`` enter on the north edge over the band that
+holds most of the core's registers, which shortens the clock trunk. The tables below are
 generated from the database by ``scripts/pin_table.py``, so they follow
 wherever the flow puts a pin. The LEF abstract has every pin's shape.
 
@@ -88,12 +85,11 @@ of the keep-out. That crossing pitch is what the specification assumes for
 IR drop.
 
 The IR-drop limit is 3% a rail, 36 mV at 1.2 V. Sign-off's static analysis
-of run ``wire_model`` found 0.138% (1.66 mV) on ``VDD`` and 0.138% (1.65 mV) on
-``VSS``, so the block takes about 5% of the budget and leaves 34.3 mV to the
-SoC's grid and package. Note that sign-off holds every TopMetal1 pin shape at
+of run ``closure`` found 0.196% (2.36 mV), so the block takes about 7% of the
+budget and leaves 33.6 mV to the SoC's grid and package. Note that sign-off holds every TopMetal1 pin shape at
 the ideal supply over its whole length, so the drop along our straps between
 two TopMetal2 crossings is on the SoC's side of the budget. It is small. The
-block draws about 100 mA (120.6 mW at 1.2 V, below), about 3.5 mA a strap or
+block draws about 100 mA (122.5 mW at 1.2 V, below), about 3.5 mA a strap or
 2.2 uA per um of strap. With crossings 100 um apart the strap itself drops
 2.2 uA/um x 0.0095 ohm/um x (100 um)^2 / 8 = 0.03 mV at most, and each
 crossing carries about 0.22 mA, 0.48 mV through a single ``TopVia2`` cut of
@@ -146,8 +142,9 @@ glitch-free ones, so ``test_mode`` must change only while the clocks are
 stopped or every domain is held in reset.
 
 The block's trees reach its registers well after the port. Run
-``wire_model`` measured, at the slow corner, an insertion delay of up to
-2.796 ns on ``core_clk`` and at most 1.0 ns on the lane clocks. The mean
+``closure`` measured, at the slow corner, an insertion delay of up to
+3.027 ns on ``core_clk`` and at most 1.282 ns on the lane clocks. The mean
+arrivals below are those of run ``wire_model``. The mean
 arrival at the registers, which the port budgets below are counted from, was
 2.460 ns on ``core_clk``, 1.175 ns on ``pclk`` and 0.85 to 0.92 ns on the lane
 clocks at the slow corner, and 1.073, 0.498 and 0.36 to 0.38 ns at the fast
@@ -351,7 +348,7 @@ it itself.
 Power
 -----
 
-Sign-off of run ``wire_model`` put the block at 120.6 mW at the typical corner
+Sign-off of run ``closure`` put the block at 122.5 mW at the typical corner
 (``typ_1p20V_25C``), in functional mode. The switching activity comes from a
 simulation of the final netlist without cell delays, running the testbench's
 ``+test=workload`` for 343.28 us (48,065 core cycles). In that run all four
@@ -367,15 +364,15 @@ bring-up included.
    * - Part
      - mW
    * - Clock network
-     - 40.7
+     - 44.1
    * - Registers
-     - 44.6
+     - 44.5
    * - Logic
-     - 21.9
+     - 20.5
    * - SRAMs
      - 13.4
-   * - Total (internal 85.4, switching 35.2, leakage 0.02)
-     - 120.6
+   * - Total (internal 88.3, switching 34.2, leakage 0.02)
+     - 122.5
 
 Glitch power is not in the figure, since the simulation has no delays.
 
