@@ -502,8 +502,9 @@ bench at commit 257b69e in a clean clone.
 
 The netlist run takes the final netlist that sign-off writes from the
 ``6_final.odb`` of run wire_model, which was placed and routed from the
-frozen RTL. The release's final netlist has not been run yet, and its figures
-will come from the gatesim check of the sign-off run at the release. Clock
+frozen RTL. The gatesim check of run closure's sign-off, on the netlist of
+the changed carrier pipeline, printed the same table from every start (24 of
+24 items), so the netlist columns hold for both runs. Clock
 periods and skews are the bench's own stimulus measured at the ports, so they
 are the same in every build.
 
@@ -516,7 +517,7 @@ are the same in every build.
      - Fill, lowest at a read to highest
      - Overflows, underflows
      - Held at the ports, RTL
-     - Held at the ports, netlist (run wire_model)
+     - Held at the ports, netlist (runs wire_model and closure)
    * - bound
      - within +/-100 ppm, both ends reached
      - largest 96, to the nearest word
@@ -566,7 +567,7 @@ are the same in every build.
    * - Figure
      - Bound
      - RTL
-     - Netlist (run wire_model)
+     - Netlist (runs wire_model and closure)
    * - core cycles
      - at most 50,000
      - 48,065
