@@ -5,10 +5,10 @@
 # 2.51 ns) that it counted as repaired. A trial that put a buffer among the far half of each such
 # net's loads left the long wire on the old driver: after routing, two buf_1 placement buffers
 # drove 0.42 and 0.49 pF at 2.6 and 3.1 ns of slew on a path that missed setup by 1.42 ns.
-# Here the driver of every net that the timer, on the extracted parasitics, finds over a limit
-# at any corner becomes stronger: the largest size of its own cell that the flow may use. Nets
-# still over a limit after that, and nets of macros, get a buf_8 beside the driver that takes all
-# their loads. Clock nets are left to the tree's own repairs. Returns the nets that changed.
+# Here the driver of every net that the timer, on the extracted parasitics, still finds over a
+# limit at any corner becomes stronger: the largest size of its own cell that the flow may use,
+# or, where there is none or the driver is a macro, a buf_8 beside it that takes all its loads.
+# Clock nets are left to the tree's own repairs. Returns the nets that changed.
 
 source flow/clock_procs.tcl
 
@@ -62,59 +62,48 @@ proc largest_size {master_name} {
 
 proc drive_repair {} {
   set block [ord::get_db_block]
+  sta::worst_slack_cmd max
   set resized 0
   set buffered 0
   set changed {}
-  foreach pass {resize buffer} {
-    sta::worst_slack_cmd max
-    foreach net [violating_nets] {
-      set driver [driver_of $net]
-      if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
-        puts "[$net getName]: driven by a port or by nothing, left as it is"
-        continue
-      }
-      set inst [$driver getInst]
-      if {[sta::is_clock [instance_pin $inst [[$driver getMTerm] getName]]]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {$pass eq "resize"} {
-        set stronger [expr {[[$inst getMaster] isBlock] ? "" : [largest_size $master]}]
-        if {$stronger ne ""} {
-          replace_cell [$inst getName] $stronger
-          incr resized
-          lappend changed $net
-        }
-        continue
-      }
-
-      # Still over a limit at the largest size: a buffer beside the driver takes every load.
-      # A flop's Q allows 300 fF at either size, so a flop on a long net ends here.
-      if {[string match sg13g2_buf_* $master]} {
-        puts "[$net getName]: driven by $master, left as it is"
-        continue
-      }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [instance_pin [$iterm getInst] [[$iterm getMTerm] getName]]
-        }
-      }
-      if {![llength $loads]} {
-        continue
-      }
-      set box [$driver getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [to_um $x] [to_um $y]] \
-        -buffer_name drive_$buffered -net_name drive_${buffered}_net
-      set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-      if {$new_net eq $net} {
-        error "no buffer was put after the driver of [$net getName]"
-      }
-      lappend changed $net $new_net
-      incr buffered
+  foreach net [violating_nets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      puts "[$net getName]: driven by a port or by nothing, left as it is"
+      continue
     }
+    set inst [$driver getInst]
+    if {[sta::is_clock [instance_pin $inst [[$driver getMTerm] getName]]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set stronger [expr {[[$inst getMaster] isBlock] ? "" : [largest_size $master]}]
+    if {$stronger ne ""} {
+      replace_cell [$inst getName] $stronger
+      incr resized
+      lappend changed $net
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [instance_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [to_um $x] [to_um $y]] \
+      -buffer_name drive_$buffered -net_name drive_${buffered}_net
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    if {$new_net eq $net} {
+      error "no buffer was put after the driver of [$net getName]"
+    }
+    lappend changed $net $new_net
+    incr buffered
   }
   puts "Drive repair: $resized drivers resized, $buffered buffers after a driver"
   return $changed

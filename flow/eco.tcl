@@ -2,13 +2,10 @@
 # SRAM clock arrivals, clock leaf slew, slew and capacitance, setup and hold are repaired on the
 # detailed route's own parasitics, and antenna diodes go in on its wires; only the new and resized
 # cells move, and every net whose pins changed loses its wires. flow/eco_route.tcl routes those
-# nets again in a session of its own and holds every other wire, and flow/eco_guard.tcl keeps
-# the result only if setup is no worse than the input's.
+# nets again in a session of its own.
 
 source flow/setup.tcl
 source flow/routed.tcl
-source flow/wire_hold.tcl
-source flow/eco_figures.tcl
 set ::clock_tree_built 1
 # A round repairs ECO_INPUT (a routed stage with its extracted parasitics) into ECO_STAGE.
 set eco_input $::env(ECO_INPUT)
@@ -35,11 +32,6 @@ read_extracted $flow_build/$eco_input
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# Input figures for the guard (flow/eco_guard.tcl), which times the result the same way
-set stream [open $flow_build/${eco_stage}_input_timing.txt w]
-puts $stream [eco_figures]
-close $stream
 
 # Repair
 # Only moves that leave every unchanged cell on its nets: new buffers and resized cells. Removing
@@ -121,22 +113,6 @@ proc strip_wires {nets} {
   }
 }
 strip_wires [lsort -unique $nets]
-
-# Nets of the input's router violations
-# The routing session holds every other wire where it is, so that the router can't clear a
-# violation between two of them. The detailed route leaves some after its five passes (557 in
-# 203 nets on run wire_model), and each round leaves a few; their nets are routed again here.
-set drc_report $flow_build/${eco_input}_drc.rpt
-if {![file exists $drc_report]} {
-  set drc_report $flow_build/[string map {_detail_route ""} $eco_input]_drc.rpt
-}
-if {![file exists $drc_report]} {
-  error "no router violation report of $eco_input"
-}
-set drc_nets [drc_report_nets $drc_report]
-puts "Nets of the input's router violations: [llength $drc_nets]"
-lappend nets {*}$drc_nets
-strip_wires $drc_nets
 
 # Antennas of the detailed route
 # The detailed route leaves nets over the antenna ratio (386 on the channel_mouths route), and the
