@@ -125,9 +125,14 @@ Open (each under its row in `signoff/pending`, with its figure):
 * The placement-ordered scan stitch (commit `5144cd6`) landed after this
   run's placement and was held back (commit `bb0668a`), so the release
   commit rebuilds this layout; it goes into the next full run.
-* Post-route repair: the guard that refuses a round which leaves timing
-  worse, and routing that holds every unchanged wire, are not in the flow
-  yet.
+* Post-route repair: a round that holds every unchanged wire and a guard
+  that refuses a round which leaves timing worse were written (commit
+  `5d5e451`) and held back (commit `9eae336`). On run `wire_model`'s
+  detailed route every such round still came out worse than its input
+  (-0.398 to -0.755 ns), because the nets it changes route 1.2 to 1.56 times
+  longer than the estimates that it judges them by, so the guard refused it
+  and `make` would stop there. Rerouting changed nets along their old wires
+  is the next step.
 * Two mutants survive that no test at the ports can catch
   (`doc/verification.rst`).
 * The cell count is 52,040 logic cells against the plan's 31,000, so the
