@@ -4,7 +4,6 @@ source flow/setup.tcl
 load_stage 3_1_global_place.odb
 set block [ord::get_db_block]
 set chain_count 8
-set band_height [um 60.0]
 
 proc pin_of {inst name} {
   return [$inst findITerm $name]
@@ -123,38 +122,132 @@ foreach start [concat $heads $flops] {
 
 puts "units: [llength $units] for $flop_count flops"
 
-# Order by domain, each in a serpentine of horizontal bands over the die. The core units are cut
-# into runs that alternate with the other domains, so that every change of domain along a chain
-# is a crossing with core_clk, which the functional constraints already bound.
-proc serpentine {units} {
-  set keyed {}
-  foreach unit $units {
-    lassign [location [lindex $unit 0]] x y
-    set band [expr {$y / $::band_height}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $unit]
+# Order by placement
+# Each chain hop is a wire from one unit's last Q to the next unit's scan input. On run
+# wire_model the chains followed a serpentine of 60 um bands over the whole die, so a band crossed
+# the SRAM rows and the channels between flop groups: 3,171 of 5,871 hops were over 200 um and
+# the longest 2,751 um, and sign-off found a scan input at 2.978 ns of slew. Now each run of a
+# domain is a walk from unit to nearest unit: from the last unit's tail, the next unit is the
+# nearest head among those left, found in bins of 50 um.
+# The core units are cut into runs that alternate with the other domains, so that every change
+# of domain along a chain is a crossing with core_clk, which the functional constraints already
+# bound. A run starts at the unit nearest to the end of the run before it.
+set bin_size [um 50.0]
+
+# Head and tail locations of a unit
+proc unit_ends {unit} {
+  set head [lindex $unit 0]
+  if {![info exists ::unit_ends($head)]} {
+    set ::unit_ends($head) [concat [location $head] [location [lindex $unit end]]]
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+  return $::unit_ends($head)
 }
 
+proc bin_add {binsVar unit} {
+  upvar $binsVar bins
+  lassign [unit_ends $unit] x y
+  dict lappend bins "[expr {$x / $::bin_size}] [expr {$y / $::bin_size}]" $unit
+}
+
+# Removes and returns the unit whose head is nearest to (x, y), searching rings of bins outward
+# until no bin further out can hold a nearer one
+proc bin_take_nearest {binsVar x y} {
+  upvar $binsVar bins
+  set bx [expr {$x / $::bin_size}]
+  set by [expr {$y / $::bin_size}]
+  set best ""
+  for {set ring 0} {$ring <= $::bin_rings} {incr ring} {
+    if {$best ne "" && ($ring - 1) * $::bin_size > $best_distance} {
+      break
+    }
+    for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+      if {abs($i - $bx) == $ring} {
+        set rows {}
+        for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+          lappend rows $j
+        }
+      } else {
+        set rows [list [expr {$by - $ring}] [expr {$by + $ring}]]
+      }
+      foreach j $rows {
+        if {![dict exists $bins "$i $j"]} {
+          continue
+        }
+        foreach unit [dict get $bins "$i $j"] {
+          lassign [unit_ends $unit] hx hy
+          set distance [expr {abs($hx - $x) + abs($hy - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $unit
+            set best_distance $distance
+            set best_key "$i $j"
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no unit left near ([to_um $x], [to_um $y]) um"
+  }
+  set rest [lsearch -all -inline -not -exact [dict get $bins $best_key] $best]
+  if {[llength $rest]} {
+    dict set bins $best_key $rest
+  } else {
+    dict unset bins $best_key
+  }
+  return $best
+}
+
+# A walk of count units (all when count is -1) from (x, y)
+proc walk {binsVar x y count} {
+  upvar $binsVar bins
+  set ordered {}
+  while {[dict size $bins] && ($count < 0 || [llength $ordered] < $count)} {
+    set unit [bin_take_nearest bins $x $y]
+    lappend ordered $unit
+    lassign [unit_ends $unit] - - x y
+  }
+  return $ordered
+}
+
+set die [$block getDieArea]
+set bin_rings [expr {max([$die dx], [$die dy]) / $bin_size + 1}]
 set core_clock core_clk
 foreach unit $units {
   lappend by_domain($domain([lindex $unit 0])) $unit
 }
 set others [lsort [lsearch -all -inline -not [array names by_domain] $core_clock]]
-set core_units [serpentine $by_domain($core_clock)]
+set core_bins [dict create]
+foreach unit $by_domain($core_clock) {
+  bin_add core_bins $unit
+}
 set core_runs [expr {max(1, [llength $others] - 1)}]
+set core_left [llength $by_domain($core_clock)]
+
+# The walk begins at the lower left corner of the die.
+set x [$die xMin]
+set y [$die yMin]
 set ordered {}
 for {set run 0} {$run < [llength $others]} {incr run} {
-  lappend ordered {*}[serpentine $by_domain([lindex $others $run])]
+  set bins [dict create]
+  foreach unit $by_domain([lindex $others $run]) {
+    bin_add bins $unit
+  }
+  set part [walk bins $x $y -1]
+  lappend ordered {*}$part
+  lassign [unit_ends [lindex $part end]] - - x y
   if {$run < $core_runs} {
-    set first [expr {$run * [llength $core_units] / $core_runs}]
-    set last [expr {($run + 1) * [llength $core_units] / $core_runs - 1}]
-    lappend ordered {*}[lrange $core_units $first $last]
+    set count [expr {$run == $core_runs - 1 ? -1 : $core_left / ($core_runs - $run)}]
+    set part [walk core_bins $x $y $count]
+    incr core_left -[llength $part]
+    lappend ordered {*}$part
+    lassign [unit_ends [lindex $part end]] - - x y
   }
 }
 if {![llength $others]} {
-  set ordered $core_units
+  set ordered [walk core_bins $x $y -1]
+}
+if {[llength $ordered] != [llength $units]} {
+  error "[llength $ordered] units ordered of [llength $units]"
 }
 
 # Balanced chains: each closes once it reaches its share of the flops.
@@ -183,6 +276,9 @@ if {$scan_enable eq "NULL"} {
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set lockup_count 0
+set hop_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set hop_limit [um 300.0]
+set hop_buffer_count 0
 
 set index -1
 foreach chain $chains {
@@ -218,6 +314,31 @@ foreach chain $chains {
       incr lockup_count
     }
 
+    # Hop buffers
+    # A hop that can't be short, such as a change of domain or the end of a walk across a
+    # channel, gets a buffer every 300 um along it, so that no scan input waits on a long wire
+    # from a flop's Q or a lockup latch.
+    if {$previous ne "" && [net_of $inst D] ne $previous_net} {
+      lassign [location $previous] px py
+      lassign [location $inst] x y
+      set length [expr {abs($x - $px) + abs($y - $py)}]
+      set pieces [expr {int(ceil(double($length) / $hop_limit))}]
+      for {set piece 1} {$piece < $pieces} {incr piece} {
+        set along [expr {$length * $piece / $pieces}]
+        set step [expr {min($along, abs($x - $px))}]
+        set bx [expr {$px + ($x > $px ? $step : -$step)}]
+        set by [expr {$py + ($y > $py ? 1 : -1) * ($along - $step)}]
+        set name "scan_hop_buffer_$hop_buffer_count"
+        set buffer [odb::dbInst_create $block $hop_buffer_master $name]
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        [pin_of $buffer A] connect $previous_net
+        set previous_net [odb::dbNet_create $block "${name}_x"]
+        [pin_of $buffer X] connect $previous_net
+        incr hop_buffer_count
+      }
+    }
+
     [pin_of $inst SCD] connect $previous_net
     set previous_net [net_of $inst Q]
     if {$previous_net eq "NULL"} {
@@ -245,6 +366,33 @@ foreach chain $chains {
   $scan_output connect $previous_net
   puts "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
-puts "lockup latches: $lockup_count"
+puts "lockup latches: $lockup_count, hop buffers: $hop_buffer_count"
+
+# Hops
+# A hop whose driver also feeds the flop's D pin rides on a functional net and adds no wire.
+set hops {}
+foreach inst $flops {
+  set net [net_of $inst SCD]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [net_of $inst D] eq $net} {
+    continue
+  }
+  lassign [location [$driver getInst]] dx dy
+  lassign [location $inst] x y
+  lappend hops [list [to_um [expr {abs($dx - $x) + abs($dy - $y)}]] [[$driver getInst] getName] [$inst getName]]
+}
+set hops [lsort -real -decreasing -index 0 $hops]
+set total 0.0
+set long 0
+foreach hop $hops {
+  set total [expr {$total + [lindex $hop 0]}]
+  if {[lindex $hop 0] > 200} {
+    incr long
+  }
+}
+puts [format "scan hops: %d, %.0f um in all, %d over 200 um" [llength $hops] $total $long]
+foreach hop [lrange $hops 0 4] {
+  puts [format "  %.1f um: %s to %s" {*}$hop]
+}
 
 save_stage 3_2_scan_stitch.odb
