@@ -1,10 +1,6 @@
 # Clock nets over Liberty's fanout limit, split on the routed database
-# Liberty's fanout limit of 8 binds clock nets too, but the tree builder keeps it only at the
-# leaves. On the closure run it built the trees of lanes 0 and 2 as one root buffer driving 32
-# leaf buffers, since the clock wire model at Metal4 and Metal5 resistance made the branch wires
-# look free. Each clock buffer that drives more than 8 loads gets clones on its own input net,
-# and its loads are shared among them in groups along x (the lane channels run east and west).
-# The clones stand at their groups' centroids; only they move in legalization, and only the
+# Liberty's fanout limit of 8 binds clock nets too. Each clock buffer over it gets clones
+# (split_clock_fanout, flow/clock_procs.tcl); only the clones move in legalization, and only the
 # split nets are routed again.
 
 source flow/setup.tcl
@@ -17,81 +13,11 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer 0.10
 }
 
-# Split
-set fanout_limit 8
-set changed {}
-set clones {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {[llength $loads] <= $fanout_limit} {
-    continue
-  }
-  set buffer [expr {$driver eq "" ? "NULL" : [$driver getInst]}]
-  if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    error "clock net [$net getName] drives [llength $loads] loads from a cell that is not a buffer"
-  }
-  set input_net [[$buffer findITerm A] getNet]
-  set loads [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
-  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set chunks {}
-  set kept ""
-  set kept_distance ""
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set chunk [lrange $loads $first [expr {$first + $size - 1}]]
-    set sx 0
-    set sy 0
-    foreach iterm $chunk {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sx $x
-      incr sy $y
-    }
-    set center [list [expr {$sx / [llength $chunk]}] [expr {$sy / [llength $chunk]}]]
-    set distance [expr {abs([lindex $center 0] - $buffer_x) + abs([lindex $center 1] - $buffer_y)}]
-    if {$kept_distance eq "" || $distance < $kept_distance} {
-      set kept_distance $distance
-      set kept [llength $chunks]
-    }
-    lappend chunks [list $center $chunk]
-  }
-  set index 0
-  foreach entry $chunks {
-    if {$index != $kept} {
-      lassign $entry center chunk
-      set name "[$buffer getName]_split$index"
-      set clone [odb::dbInst_create $block [$buffer getMaster] $name]
-      $clone setLocation {*}$center
-      $clone setPlacementStatus PLACED
-      [$clone findITerm A] connect $input_net
-      set clone_net [odb::dbNet_create $block ${name}_net]
-      $clone_net setSigType CLOCK
-      [$clone findITerm X] connect $clone_net
-      foreach iterm $chunk {
-        $iterm disconnect
-        $iterm connect $clone_net
-      }
-      lappend clones $clone
-      lappend changed $clone_net
-    }
-    incr index
-  }
-  lappend changed $net $input_net
-  puts "[$net getName]: [llength $loads] loads split over [llength $chunks] buffers"
-}
-puts "clock buffers added: [llength $clones]"
+# Split (flow/clock_procs.tcl). Since run closure the clock tree stage splits these nets before
+# hold repair, so on a database from that stage this finds none; a post-route repair round that
+# adds clock buffers could still make one.
+source flow/clock_procs.tcl
+lassign [split_clock_fanout 8] clones changed
 
 # Only the clones move
 set held {}

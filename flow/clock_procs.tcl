@@ -166,3 +166,99 @@ proc insert_before {iterm master name} {
   $iterm connect $output
   return $buffer
 }
+
+# Clock nets over Liberty's fanout limit of 8, split by cloning their buffer
+# The tree builder keeps the limit only at the leaves: with the clock wire model at Metal4 and
+# Metal5 resistance the branch wires look free, and on run closure it built the trees of lanes 0
+# and 2 as one root buffer driving 32 leaf buffers. Each buffer that drives more than 8 loads gets
+# clones on its own input net, and its loads are shared among them in groups along x (the lane
+# channels run east and west); the group nearest the buffer stays with it. The clones stand at
+# their groups' centroids, placed but not legal. A clone can push its input net over the limit in
+# turn, so the passes repeat. Returns the clones and every net whose pins changed.
+proc split_clock_fanout {{limit 8}} {
+  set block [ord::get_db_block]
+  set clones {}
+  set changed {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads {}
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        } elseif {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      set buffer [expr {$driver eq "" ? "NULL" : [$driver getInst]}]
+      if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        error "clock net [$net getName] drives [llength $loads] loads from a cell that is not a buffer"
+      }
+      set input_net [[$buffer findITerm A] getNet]
+      set loads [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+      set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+      set size [expr {([llength $loads] + $groups - 1) / $groups}]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set chunks {}
+      set kept ""
+      set kept_distance ""
+      for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set chunk [lrange $loads $first [expr {$first + $size - 1}]]
+        set sx 0
+        set sy 0
+        foreach iterm $chunk {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sx $x
+          incr sy $y
+        }
+        set center [list [expr {$sx / [llength $chunk]}] [expr {$sy / [llength $chunk]}]]
+        set distance [expr {abs([lindex $center 0] - $buffer_x) + abs([lindex $center 1] - $buffer_y)}]
+        if {$kept_distance eq "" || $distance < $kept_distance} {
+          set kept_distance $distance
+          set kept [llength $chunks]
+        }
+        lappend chunks [list $center $chunk]
+      }
+      set index 0
+      foreach entry $chunks {
+        if {$index != $kept} {
+          lassign $entry center chunk
+          set name "[$buffer getName]_split$index"
+          while {[$block findInst $name] ne "NULL"} {
+            append name _
+          }
+          set clone [odb::dbInst_create $block [$buffer getMaster] $name]
+          $clone setLocation {*}$center
+          $clone setPlacementStatus PLACED
+          [$clone findITerm A] connect $input_net
+          set clone_net [odb::dbNet_create $block ${name}_net]
+          $clone_net setSigType CLOCK
+          [$clone findITerm X] connect $clone_net
+          foreach iterm $chunk {
+            $iterm disconnect
+            $iterm connect $clone_net
+          }
+          lappend clones $clone
+          lappend changed $clone_net
+        }
+        incr index
+      }
+      lappend changed $net $input_net
+      puts "clock fanout: [$net getName] drove [llength $loads] loads, now split over [llength $chunks] buffers"
+      incr split
+    }
+    if {!$split} {
+      break
+    }
+  }
+  puts "clock fanout: [llength $clones] buffers added"
+  return [list $clones [lsort -unique $changed]]
+}

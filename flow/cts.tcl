@@ -43,6 +43,12 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none \
   -clk_nets [lmap net $tree_nets {$net getName}]
 
+# Fanout above the leaves
+# The builder keeps Liberty's fanout limit of 8 only at the leaves (run closure: lanes 0 and 2
+# each had a root driving 32 leaf buffers). Split here, before the tap balance and hold repair;
+# on run closure the same split after routing left hold misses into EB2 of up to 0.134 ns.
+lassign [split_clock_fanout 8] fanout_clones -
+
 # Propagated clocks and port budgets at the mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc

@@ -154,7 +154,7 @@ $(FLOW_BUILD)/5_5_route_fix.odb: $(FLOW_BUILD)/5_4_eco.odb $(FAENZA_ROOT)/flow/r
 
 # Clock nets over the fanout limit, split by cloning their buffer (flow/clock_fanout.tcl)
 $(FLOW_BUILD)/5_6_clock_fanout.odb: private override NUM_CORES = 4
-$(FLOW_BUILD)/5_6_clock_fanout.odb: $(FLOW_BUILD)/5_5_route_fix.odb $(FAENZA_ROOT)/flow/clock_fanout.tcl $(ROUTED)
+$(FLOW_BUILD)/5_6_clock_fanout.odb: $(FLOW_BUILD)/5_5_route_fix.odb $(FAENZA_ROOT)/flow/clock_fanout.tcl $(CLOCK_PROCS) $(ROUTED)
 	$(call stage,clock_fanout)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_clock_fanout.odb $(FAENZA_ROOT)/flow/finish.tcl $(FAENZA_ROOT)/flow/grid_spacing.tcl
