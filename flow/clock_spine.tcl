@@ -192,3 +192,87 @@ foreach gate $spine_gates {
   lappend tap_nets {*}[make_taps $gate_net $sinks $labels $centers gate${gate_index}_tap]
   incr gate_index
 }
+
+# Repeaters
+# On run closure the placement estimates put every tap within 0.11 ns of the latest, but on the
+# extracted route the taps arrived from 2.129 to 2.828 ns: the unbuffered spine wires (the gate
+# buffers' wires to their taps, up to 700 um, and the trunk from the pin) came out slower than
+# their estimates, and an error on one long wire moves all of a tap's registers. Every spine load
+# further than 300 um from its driver, by the router's measure, gets a chain of repeaters along
+# an L (east or west first, since only Metal5 crosses a macro, then north or south), so that no
+# spine wire is longer than about 300 um. A repeater that would fall on a macro moves north or
+# south off it.
+proc off_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 - [um 5] && $x < $x2 + [um 5] && $y > $y1 - [um 5] && $y < $y2 + [um 5]} {
+      set y [expr {$y - $y1 < $y2 - $y ? $y1 - [um 8] : $y2 + [um 8]}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc repeat_spine_loads {net limit} {
+  set block [ord::get_db_block]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [inst_center [$driver getInst]] dx dy
+  }
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] lx ly
+    set length [routed_distance $dx $dy $lx $ly]
+    set count [expr {int(ceil(double($length) / $limit)) - 1}]
+    if {$count < 1} {
+      continue
+    }
+    set run_x [expr {abs($lx - $dx)}]
+    set run_y [expr {abs($ly - $dy)}]
+    set feed $net
+    for {set k 1} {$k <= $count} {incr k} {
+      set along [expr {double($k) / ($count + 1) * ($run_x + $run_y)}]
+      if {$along <= $run_x} {
+        set x [expr {round($dx + ($lx > $dx ? 1 : -1) * $along)}]
+        set y $dy
+      } else {
+        set x $lx
+        set y [expr {round($dy + ($ly > $dy ? 1 : -1) * ($along - $run_x))}]
+      }
+      lassign [off_macros $x $y] x y
+      set name "clkbuf_spine_rep${::spine_repeaters}"
+      incr ::spine_repeaters
+      set repeater [odb::dbInst_create $block $::repeater_master $name]
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $feed
+      set feed [odb::dbNet_create $block ${name}_net]
+      $feed setSigType CLOCK
+      [$repeater findITerm X] connect $feed
+      incr added
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    puts [format "core_clk spine: %s/%s at %.0f um from %s, %d repeaters" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [to_um $length] [$net getName] $count]
+  }
+  return $added
+}
+
+set ::repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::spine_repeaters 0
+set spine_limit [um 300]
+foreach net [list $pin_net $trunk $spine_net] {
+  repeat_spine_loads $net $spine_limit
+}
+for {set index 0} {$index < [llength $spine_gates]} {incr index} {
+  repeat_spine_loads [$block findNet core_clock_gate$index] $spine_limit
+}
+puts "core_clk spine: $::spine_repeaters repeaters"
