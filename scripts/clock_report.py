@@ -135,6 +135,24 @@ def main():
               f"{number(row['min_ns'] if row['sinks'] != '0' else None):>8} "
               f"{number(row['max_ns'] if row['sinks'] != '0' else None):>7} {number(row['offset_ns']):>7}")
 
+    # Insertion split of the earliest and latest sink
+    paths = [row for row in rows if row["kind"] == "path"]
+    print()
+    print(f"{'insertion split':<16} {'corner':<6} {'sink':<8} {'cells':>5} {'wire':>7} {'cell':>7} "
+          f"{'port':>7} {'total':>7}  pin")
+    for mode, clock in MEASURED:
+        for corner in CORNERS:
+            for which in ("earliest", "latest"):
+                found = [row for row in paths
+                         if (row["mode"], row["corner"], row["clock"], row["note"]) == (mode, corner, clock, which)]
+                if len(found) != 1:
+                    failures.append(f"{clock} {corner}: {which} sink's insertion split not measured")
+                    continue
+                row = found[0]
+                print(f"{clock:<16} {corner:<6} {which:<8} {row['sinks']:>5} {float(row['min_ns']):>7.3f} "
+                      f"{float(row['max_ns']):>7.3f} {float(row['offset_ns']):>7.3f} "
+                      f"{float(row['skew_ns']):>7.3f}  {row['name']}")
+
     print()
     notes = sorted({row["note"].split(", widest leaf ")[0] for row in clocks.values()})
     print(f"parasitics: {'; '.join(notes) or 'none read'}")

@@ -130,6 +130,9 @@ foreach pin $sinks {
 # Macro clock against its capture registers
 # The registers that take a macro's read data are the endpoints of the paths that start at its
 # clock pin. Positive offset means the macro is clocked after the earliest of them.
+# Rows: clock (one a clock), macro (one an SRAM clock pin) and path (the insertion split of the
+# earliest and latest sink: sinks holds the cell count, min_ns the wire delay, max_ns the cell
+# delay, skew_ns the arrival and offset_ns the port's share).
 set stream [open $results w]
 puts $stream [join {kind mode corner clock name sinks macros min_ns max_ns skew_ns register_skew_ns offset_ns fanout note} \t]
 set offsets {}
@@ -184,6 +187,83 @@ foreach clock [dict keys $all] {
   puts $stream [join [list clock $mode $corner $clock $clock [llength $times] $macro_count \
     [format %.4f $low] [format %.4f $high] [format %.4f [expr {$high - $low}]] $register_skew $offset \
     $fanout "$parasitics, widest leaf $net"] \t]
+}
+
+# Insertion split into wire and cell delay
+# The clock path to the earliest and the latest sink of each clock, walked back from the sink:
+# each net's share (driver output to load pin) counts as wire, each cell's (clock input to
+# output) as cell. What lies ahead of the first cell (the port's driving cell and its wire)
+# counts as port.
+proc clock_input {inst before} {
+  set best ""
+  set best_time ""
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || abs($time) > 1e6 || $time > $before + 1e-6} {
+      continue
+    }
+    if {$best_time eq "" || $time > $best_time} {
+      set best $pin
+      set best_time $time
+    }
+  }
+  if {$best eq ""} {
+    error "no clock input with an arrival on [get_full_name $inst]"
+  }
+  return $best
+}
+
+proc insertion_split {pin} {
+  set wire 0.0
+  set cell 0.0
+  set levels 0
+  set current $pin
+  set time [latency $pin]
+  while {1} {
+    set net [get_nets -of_objects $current]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      if {![llength [get_ports -quiet -of_objects $net]]} {
+        error "clock net [get_full_name $net] has no driver"
+      }
+      return [list $wire $cell $time $levels]
+    }
+    set driver_time [get_property $driver arrival_max_rise]
+    set wire [expr {$wire + $time - $driver_time}]
+    set input [clock_input [get_cells -of_objects $driver] $driver_time]
+    set input_time [get_property $input arrival_max_rise]
+    set cell [expr {$cell + $driver_time - $input_time}]
+    incr levels
+    set current $input
+    set time $input_time
+    if {$levels > 64} {
+      error "clock path to [get_full_name $pin] is over 64 cells deep"
+    }
+  }
+}
+
+foreach clock [dict keys $all] {
+  set earliest ""
+  set latest ""
+  foreach pin $sinks {
+    if {$clock_of($pin) ne $clock} {
+      continue
+    }
+    if {$earliest eq "" || $arrival($pin) < $arrival($earliest)} {
+      set earliest $pin
+    }
+    if {$latest eq "" || $arrival($pin) > $arrival($latest)} {
+      set latest $pin
+    }
+  }
+  foreach {which pin} [list earliest $earliest latest $latest] {
+    lassign [insertion_split $pin] wire cell port levels
+    puts $stream [join [list path $mode $corner $clock [get_full_name $pin] $levels - \
+      [format %.4f $wire] [format %.4f $cell] [format %.4f $arrival($pin)] - [format %.4f $port] - $which] \t]
+  }
 }
 close $stream
 puts "results in $results"
