@@ -187,11 +187,16 @@ $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 
 # The SRAM layouts hold empty placeholder cells of their bit kit. The layer map puts every pin shape
 # on its metal's pin datatype (2) as well as on the metal, with its label on datatype 25.
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+# NWell between the SRAMs and the first row beside their pin edge is bridged (flow/nwell_bridge.py).
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt $(FAENZA_ROOT)/flow/nwell_bridge.py
 	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=faenza_ocr -rd in_def=6_final.def -rd in_files="$(LAYOUT_GDS)" \
-	    -rd seal_file="" -rd out_file=$@ -rd tech_file=klayout.lyt \
+	    -rd seal_file="" -rd out_file=$(FLOW_BUILD)/6_final_unbridged.gds -rd tech_file=klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > 6_gds.log 2>&1
+	cp $(FLOW_BUILD)/6_final_unbridged.gds $(FLOW_BUILD)/6_final_bridging.gds
+	cd $(FLOW_BUILD) && klayout -zz -rd gds=6_final_bridging.gds -rd top=faenza_ocr -r $(FAENZA_ROOT)/flow/nwell_bridge.py \
+	  > 6_nwell_bridge.log 2>&1 || { cat 6_nwell_bridge.log; exit 1; }
+	mv $(FLOW_BUILD)/6_final_bridging.gds $@
 
 # Views: each corner in a session of its own, then the shift SDC
 VIEW_SESSION = cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME)
