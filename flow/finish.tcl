@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_6_clock_fanout.odb
+load_stage 5_8_route_fix.odb
 set block [ord::get_db_block]
 
 # Plain fill only: the kit's decap cells break M1.b.

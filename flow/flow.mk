@@ -80,7 +80,7 @@ clean_flow:
 .PHONY: cts route final views handoff
 
 cts: $(FLOW_BUILD)/4_4_shift_repair.odb
-route: $(FLOW_BUILD)/5_6_clock_fanout.odb
+route: $(FLOW_BUILD)/5_8_route_fix.odb
 final: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/views/faenza_ocr.lef
 handoff: final views
@@ -157,7 +157,21 @@ $(FLOW_BUILD)/5_6_clock_fanout.odb: private override NUM_CORES = 4
 $(FLOW_BUILD)/5_6_clock_fanout.odb: $(FLOW_BUILD)/5_5_route_fix.odb $(FAENZA_ROOT)/flow/clock_fanout.tcl $(CLOCK_PROCS) $(ROUTED)
 	$(call stage,clock_fanout)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_clock_fanout.odb $(FAENZA_ROOT)/flow/finish.tcl $(FAENZA_ROOT)/flow/grid_spacing.tcl
+# A last repair round on the routed, split database, then its router violations rerouted. On run
+# release the second round's changes and antenna diodes left the write data of the track memories
+# at -0.364 ns on sign-off's parasitics (weak drivers on long nets), where the round had judged
+# +0.03 ns; the flow's own extraction of 5_6 read the same -0.364 ns.
+$(FLOW_BUILD)/5_7_eco.odb: private override NUM_CORES = 7
+$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_clock_fanout.odb $(FLOW_BUILD)/5_6_clock_fanout_slow.spef $(ECO_SCRIPTS)
+	$(call eco_round,5_6_clock_fanout,5_7_eco,2)
+
+$(FLOW_BUILD)/5_8_route_fix.odb: private override NUM_CORES = 4
+$(FLOW_BUILD)/5_8_route_fix.odb: $(FLOW_BUILD)/5_7_eco.odb $(FAENZA_ROOT)/flow/route_fix.tcl $(ROUTED)
+	cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) FIX_INPUT=5_7_eco FIX_STAGE=5_8_route_fix \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/5_8_route_fix.log flow/route_fix.tcl \
+	  > $(FLOW_BUILD)/5_8_route_fix.out 2>&1
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_8_route_fix.odb $(FAENZA_ROOT)/flow/finish.tcl $(FAENZA_ROOT)/flow/grid_spacing.tcl
 	$(call stage,finish)
 
 # Slack of each mode on the extracted route, before and after the repair
