@@ -157,13 +157,16 @@ $(FLOW_BUILD)/5_6_clock_fanout.odb: private override NUM_CORES = 4
 $(FLOW_BUILD)/5_6_clock_fanout.odb: $(FLOW_BUILD)/5_5_route_fix.odb $(FAENZA_ROOT)/flow/clock_fanout.tcl $(CLOCK_PROCS) $(ROUTED)
 	$(call stage,clock_fanout)
 
-# A last repair round on the routed, split database, then its router violations rerouted. On run
-# release the second round's changes and antenna diodes left the write data of the track memories
-# at -0.364 ns on sign-off's parasitics (weak drivers on long nets), where the round had judged
+# A last setup repair on the routed, split database (flow/eco_size.tcl), then its router violations
+# rerouted. On run release the second round's changes left the write data of the track memories at
+# -0.364 ns on sign-off's parasitics (weak drivers on long nets), where the round had judged
 # +0.03 ns; the flow's own extraction of 5_6 read the same -0.364 ns.
-$(FLOW_BUILD)/5_7_eco.odb: private override NUM_CORES = 7
-$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_clock_fanout.odb $(FLOW_BUILD)/5_6_clock_fanout_slow.spef $(ECO_SCRIPTS)
-	$(call eco_round,5_6_clock_fanout,5_7_eco,2)
+$(FLOW_BUILD)/5_7_eco.odb: private override NUM_CORES = 4
+$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_clock_fanout.odb $(FLOW_BUILD)/5_6_clock_fanout_slow.spef \
+    $(FAENZA_ROOT)/flow/eco_size.tcl $(ROUTED)
+	cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) SIZE_INPUT=5_6_clock_fanout SIZE_STAGE=5_7_eco \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/5_7_eco.log flow/eco_size.tcl \
+	  > $(FLOW_BUILD)/5_7_eco.out 2>&1
 
 $(FLOW_BUILD)/5_8_route_fix.odb: private override NUM_CORES = 4
 $(FLOW_BUILD)/5_8_route_fix.odb: $(FLOW_BUILD)/5_7_eco.odb $(FAENZA_ROOT)/flow/route_fix.tcl $(ROUTED)
