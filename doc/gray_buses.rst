@@ -30,20 +30,21 @@ this report is the check of both limits.
 Results
 -------
 
-On run ``wire_model`` every bus passes at both corners. The widest spread is
-0.646 ns (write pointer of lane 3, slow corner), and the longest bit takes
-0.980 ns. The tables below are generated, and they will be regenerated from
-the release run.
+On run ``release`` every bus passes at both corners. The widest spread is
+0.659 ns (write pointer of lane 0, slow corner), and the longest bit takes
+1.020 ns (write pointer of lane 2, slow corner). The tables below are
+generated from that run's sign-off parasitics. The analysis of what sets the
+spread, further down, was made on run ``wire_model`` (widest spread
+0.646 ns) and names it.
 
 .. include:: generated/gray_buses_tables.rst
 
 Where the figures come from
 ---------------------------
 
-Run ``wire_model`` is a clean clone of commit ``dc8d821`` routed with
-``make route``, with the route fix stage of commit ``30641e7`` on top. Its
-sign-off, also at ``30641e7``, extracted the parasitics that these tables
-read (``build/signoff/full/parasitics``, 1.12 times the kit's nominal
+Run ``release`` is a clean clone whose layout was built at commit
+``a7a09d7`` (``runs/release.rst``). Its sign-off at commit ``9f63aa0``
+extracted the parasitics that these tables read (``build/signoff/full/parasitics``, 1.12 times the kit's nominal
 capacitance at the slow corner and 0.88 times at the fast one). The include
 names the commit of the scripts that wrote it. To regenerate it from a build
 folder::

@@ -9,7 +9,7 @@ a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
 Tables that come from a layout are generated from a build folder by the
-scripts named in them, and show run ``closure``. Figures quoted in the text
+scripts named in them, and show run ``release``. Figures quoted in the text
 name their run.
 
 Outline
@@ -18,8 +18,9 @@ Outline
 The die is 2,307.36 x 1,648.08 um (1.4 to 1). The core sits 10.08 um inside
 the west and east edges and 11.34 um inside the south and north edges, so it
 is 2,287.20 x 1,625.40 um, exactly 4,765 sites of 0.48 um by 430 rows of
-3.78 um. The routed cells and macros of run ``closure`` fill 51.41% of that
-core by the utilization script's count.
+3.78 um. The routed cells and macros of run ``release`` fill 50.56% of that
+core by the utilization script's count, under the project's bound of 51%
+(see Open items).
 
 .. include:: generated/outline.rst
 
@@ -85,12 +86,12 @@ of the keep-out. That crossing pitch is what the specification assumes for
 IR drop.
 
 The IR-drop limit is 3% a rail, 36 mV at 1.2 V. Sign-off's static analysis
-of run ``closure`` found 0.196% (2.36 mV), so the block takes about 7% of the
-budget and leaves 33.6 mV to the SoC's grid and package. Note that sign-off holds every TopMetal1 pin shape at
+of run ``release`` found 0.162% (1.94 mV), so the block takes about 5% of the
+budget and leaves 34 mV to the SoC's grid and package. Note that sign-off holds every TopMetal1 pin shape at
 the ideal supply over its whole length, so the drop along our straps between
 two TopMetal2 crossings is on the SoC's side of the budget. It is small. The
-block draws about 100 mA (122.5 mW at 1.2 V, below), about 3.5 mA a strap or
-2.2 uA per um of strap. With crossings 100 um apart the strap itself drops
+block draws about 94 mA (112.6 mW at 1.2 V, below), about 3.3 mA a strap or
+2.1 uA per um of strap. With crossings 100 um apart the strap itself drops
 2.2 uA/um x 0.0095 ohm/um x (100 um)^2 / 8 = 0.03 mV at most, and each
 crossing carries about 0.22 mA, 0.48 mV through a single ``TopVia2`` cut of
 2.2 ohm. A column of four cuts, which needs a TopMetal2 strap at least
@@ -142,13 +143,13 @@ glitch-free ones, so ``test_mode`` must change only while the clocks are
 stopped or every domain is held in reset.
 
 The block's trees reach its registers well after the port. Run
-``closure`` measured, at the slow corner, an insertion delay of up to
-3.027 ns on ``core_clk`` and at most 1.282 ns on the lane clocks. The mean
-arrivals below are those of run ``wire_model``. The mean
-arrival at the registers, which the port budgets below are counted from, was
-2.460 ns on ``core_clk``, 1.175 ns on ``pclk`` and 0.85 to 0.92 ns on the lane
-clocks at the slow corner, and 1.073, 0.498 and 0.36 to 0.38 ns at the fast
-corner.
+``release`` measured, at the slow corner, an insertion delay of up to
+2.493 ns on ``core_clk`` and at most 1.105 ns on the lane clocks
+(``scripts/clock_report.py``). The mean arrival at the registers, which the
+port budgets below are counted from, was 2.162 ns on ``core_clk``, 1.050 ns
+on ``pclk`` and 0.862 to 1.020 ns on the lane clocks at the slow corner, and
+0.963, 0.446 and 0.366 to 0.410 ns at the fast corner (sign-off's clock
+arrival figures).
 
 Resets
 ------
@@ -275,12 +276,13 @@ description.
 Scan
 ----
 
-The block has eight scan chains, stitched by place after global placement.
-Each domain's flops form runs that the chains take in bands across the die,
-and where a chain passes from one domain's tree to another a lockup latch
+The block has eight scan chains, stitched by place after global placement
+(``flow/scan_stitch.tcl``). Each chain walks from one unit's flops to the
+nearest unit's, with a buffer every 300 um on a hop that stays long, and
+where a chain passes from one domain's tree to another a lockup latch
 (``sg13g2_dllrq_1``, named ``scan_lockup_*``) opens on the low phase of the
 launching clock and hands the bit on in the same cycle. The shift latency of
-a chain is therefore its flop count. On run ``wire_model``
+a chain is therefore its flop count. On run ``release``
 (``tests/scan/run.sh`` on the final database):
 
 .. list-table::
@@ -296,26 +298,26 @@ a chain is therefore its flop count. On run ``wire_model``
      - 6
      - 7
    * - Flops
-     - 937
+     - 940
+     - 940
+     - 941
+     - 942
      - 938
-     - 939
-     - 938
-     - 937
-     - 939
-     - 937
-     - 938
+     - 940
+     - 940
+     - 940
    * - Lockup latches
      - 1
-     - 0
      - 2
+     - 0
      - 2
      - 0
      - 2
      - 0
      - 1
 
-That is 7,503 scan flops and 8 lockup latches. No chain inverts. At 25 MHz a
-full load of the longest chain takes 939 cycles, 37.6 us.
+That is 7,521 scan flops and 8 lockup latches. No chain inverts. At 25 MHz a
+full load of the longest chain takes 942 cycles, 37.7 us.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +350,7 @@ it itself.
 Power
 -----
 
-Sign-off of run ``closure`` put the block at 122.5 mW at the typical corner
+Sign-off of run ``release`` put the block at 112.6 mW at the typical corner
 (``typ_1p20V_25C``), in functional mode. The switching activity comes from a
 simulation of the final netlist without cell delays, running the testbench's
 ``+test=workload`` for 343.28 us (48,065 core cycles). In that run all four
@@ -364,15 +366,15 @@ bring-up included.
    * - Part
      - mW
    * - Clock network
-     - 44.1
+     - 42.5
    * - Registers
-     - 44.5
+     - 40.7
    * - Logic
-     - 20.5
+     - 16.0
    * - SRAMs
      - 13.4
-   * - Total (internal 88.3, switching 34.2, leakage 0.02)
-     - 122.5
+   * - Total (internal 87.0, switching 25.6, leakage 0.02)
+     - 112.6
 
 Glitch power is not in the figure, since the simulation has no delays.
 
@@ -429,9 +431,8 @@ keep-out on every layer and nothing else on TopMetal2.
 Open items
 ----------
 
-Run ``wire_model`` is not signed off. The items that touch integration are
-setup at the slow corner (-0.912 ns on ``core_clk``), hold in shift mode on
-the Gray synchronizers (-1.031 ns at the slow corner), the ``core_clk``
-tree's insertion of 2.796 ns against 2.7 ns, and 19 slew and 19 capacitance
-pins over their limits. The run records and the README give the state of
-each.
+Run ``release`` is signed off (``SIGNOFF PASS``). The one open item is the
+project's own utilization bound: the routed cells and macros fill 50.56% of
+the core against 51% to 53%, so the next outline is slightly smaller (about
+2,297 x 1,641 um), which would change the outline and pin positions in the
+tables above. The README gives the state of each item.

@@ -502,9 +502,10 @@ bench at commit 257b69e in a clean clone.
 
 The netlist run takes the final netlist that sign-off writes from the
 ``6_final.odb`` of run wire_model, which was placed and routed from the
-frozen RTL. The gatesim check of run closure's sign-off, on the netlist of
-the changed carrier pipeline, printed the same table from every start (24 of
-24 items), so the netlist columns hold for both runs. Clock
+frozen RTL. The gatesim checks of the sign-off of runs closure and release,
+on the netlists of the changed carrier pipeline, printed the same table from
+every start (24 of 24 items each; for run release, both of its sign-off
+runs), so the netlist columns hold for all three runs. Clock
 periods and skews are the bench's own stimulus measured at the ports, so they
 are the same in every build.
 
@@ -517,7 +518,7 @@ are the same in every build.
      - Fill, lowest at a read to highest
      - Overflows, underflows
      - Held at the ports, RTL
-     - Held at the ports, netlist (runs wire_model and closure)
+     - Held at the ports, netlist (runs wire_model, closure and release)
    * - bound
      - within +/-100 ppm, both ends reached
      - largest 96, to the nearest word
@@ -567,7 +568,7 @@ are the same in every build.
    * - Figure
      - Bound
      - RTL
-     - Netlist (runs wire_model and closure)
+     - Netlist (runs wire_model, closure and release)
    * - core cycles
      - at most 50,000
      - 48,065

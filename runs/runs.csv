@@ -22,3 +22,4 @@ eco_rounds,pipelines register their loop gains,2255 x 1610,final (sign-off),7297
 wire_model,pipelines register their loop gains,2255 x 1610,final (sign-off),74291,,1161007,0.5422,-0.912,-22.3,-1.031 (shift),0,0 DRC markers; 0 opens; 0 antenna nets,clean clone; wire model correlated to extraction; lane registers in their channels; route fix stage; SIGNOFF FAIL with 25 checks passing (slack failed on shift hold; clocks and electrical open); lane skews and Gray buses pass
 closure,carrier ka shift in stage 6 (1424772),2307.36 x 1648.08,final (sign-off),73566,7521,1153372,0.5141,-0.080,-0.08,-0.134,0,2 DRC markers; 0 router violations; 0 antenna nets,clean clone; 52% outline; core_clk tree top by the flow; scan legs balanced; window read-back multicycle; clock fanout stage; SIGNOFF FAIL with 24 checks passing (drc; slack; clocks failed against the old pending list; electrical open); partial re-run reads slack and electrical OPEN and clocks PASS
 tree_repeaters,carrier ka shift in stage 6 (1424772),2307.36 x 1648.08,global route (after repair),,,1879266,0.51,-0.01,-0.01,-0.05,0,not routed,core_clk tree attempt 3 (e3dad5c; reverted in f91e910): repeaters on spine wires over 300 um; core_clk 3.282 ns insertion and 0.608 ns skew at global route against 2.714 and 0.432 ns for run release on the same placement; stopped at global route
+release,carrier ka shift in stage 6 (1424772),2307.36 x 1648.08,final (sign-off),71739,7521,1121903,0.5056,0.135,0.00,0.027 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone (layout at a7a09d7; sign-off again at 9f63aa0 in a second clone); scan stitch by placement; fanout split in the tree stage; NWell bridges; setup repair by sizing; SIGNOFF PASS with 28 checks; core_clk tree 2.493/0.454 ns passes; utilization 50.56% misses the project bound of 51%

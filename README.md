@@ -10,12 +10,21 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![routed GDS](runs/closure.png)
+![routed GDS](runs/release.png)
 
-The picture is the GDS of run `closure` (2,307.36 x 1,648.08 um die, elastic
+The picture is the GDS of run `release` (2,307.36 x 1,648.08 um die, elastic
 buffers on the west edge, track memories against the east edge, keep-out at
 the northeast corner, `core_clk` on the north edge), drawn by
 `scripts/gds_picture.py`.
+
+**Release 1.0** is commit `9f63aa0`. Its figures come from run
+`release` (`runs/release.rst`): a clean clone built the layout with
+`RUN=release RECORD=1 JOBS=12 make signoff`, whose flow is that of commit
+`a7a09d7` (the later commits change only the pending list, the records and
+the documents), and a second clean clone at commit `9f63aa0`, with the same
+build folder, ran `RUN=release RECORD=1 JOBS=8 make signoff` again once the
+pending list had been brought to the run; make found every stage up to date
+and ran the sign-off alone. The design is **signed off**: `SIGNOFF PASS`, 28 checks passing. Of the project's own seven sign-off steps six pass; the utilization script fails (50.56% against its bound of 51% to 53%), which is the one open item (see Status).
 
 **RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
 their own loop gains). Later RTL changes need a reason from a report, a review
@@ -25,51 +34,33 @@ Its reason is the sign-off report of run `wire_model`, where the amplitude
 update missed setup at the slow corner by 0.342 ns in pipeline 1, and the
 change was accepted as review entry IF-3 before it was written.
 
-**Release.** Release 1.0 is not cut yet. The design is not signed off, and
-three of its misses (hold, the DRC markers, the core_clk tree) have had fewer
-than three recorded attempts.
-
 ## Targets and results
 
-Figures are from run `closure` (`runs/closure.rst`). A clean clone of the
-repository built it with `make place`, `make route` and
-`RUN=closure RECORD=1 JOBS=12 make signoff`; its flow code for the stages
-from the second post-route repair round on is that of commit `bb0668a`,
-which also holds every stage before them unchanged. The first repair round
-ran with `flow/eco.tcl` as it stood before commit `2dc73ef`, which added one
-re-read of the parasitics after the clock changes (the second round had
-stopped without it), and the second round's repair session ran on the run's
-inputs in a scratch folder with the same script and thread count. A rebuild
-from a clean checkout at `bb0668a` was not made. Bench, coverage, mutant and
-gate-level figures are from the same sign-off run. The design is **not
-signed off**: SIGNOFF FAIL, 24 checks passing; failed: drc (2 markers, no
-pending row yet), slack (hold rows not yet listed, and the old setup and
-shift rows' figures), clocks (the clock slew row no longer failed); open:
-electrical. `signoff/pending` was brought to this run's figures afterwards,
-and a partial sign-off run of slack, clocks and electrical on the same layout
-read them against it (see Status).
+Figures are from run `release` at commit `9f63aa0` (sign-off) on the layout
+built at commit `a7a09d7`; bench, coverage, mutant and gate-level figures are
+from the same sign-off run.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk setup, functional mode | 7.142 ns, 5% OCV | -0.080 ns slow on 1 endpoint (`u_carrier_select.u_detector.difference[17]`); was -0.912 ns on 72 (**miss**) | sign-off `slack` |
-| Hold, functional mode | no negative slack | -0.134 ns slow, -0.041 ns typical, -0.064 ns fast, on 13, 2 and 16 endpoints into EB2's write port (**miss**) | sign-off `slack` |
-| Scan shift | 25 MHz, both corners | setup passes (+0.695 ns slow); hold passes at slow and typical, -0.021 ns fast on 4 lane 0 Gray bits (**miss**; was -1.031 ns slow on 38) | sign-off `slack` |
+| core_clk setup, functional mode | 7.142 ns, 5% OCV | +0.135 ns at the slow corner (was -0.080 ns on run `closure`) | sign-off `slack` |
+| Hold, functional mode | no negative slack | +0.082 ns slow, +0.073 ns typical, +0.034 ns fast (was -0.134 ns slow on run `closure`) | sign-off `slack` |
+| Scan shift | 25 MHz, both corners | setup +0.782 ns slow; hold +0.191 ns slow, +0.096 ns typical, +0.027 ns fast (was -0.021 ns fast on run `closure`) | sign-off `slack` |
 | Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
 | Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (two survivors, `doc/verification.rst`) | sign-off `mutants` |
 | Equivalence, crossings, structure | final netlist | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
 | Constraints | every port budget and exception per the limits | pass | sign-off `sdc`, `constrained`, `exceptions` |
-| core_clk tree | skew 0.6 ns, insertion 2.7 ns | insertion 3.027 ns, skew 0.770 ns at the slow corner (**miss**; was 2.796 and 0.617 ns) | `scripts/clock_report.py` on sign-off's parasitics |
-| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | pass: skews 0.054 to 0.182 ns, insertion at most 1.282 ns at the slow corner | same |
-| Gray buses | spread 1.5 ns, delay 5 ns, both corners | pass: worst spread 0.643 ns (lane 1 write pointer, slow), longest bit 1.026 ns | `scripts/gray_report.py`, `doc/gray_buses.rst` |
-| Outline | landscape 1.4:1, 52% utilization; die area 3,730,000 to 3,877,000 um2 | 2,307.36 x 1,648.08 um, 3,802,714 um2, 51.41% routed | `scripts/utilization.py`, sign-off `goals` |
-| Scan chains | eight chains, every bit shifts | flush passes on the final netlist | `tests/scan/run.sh` |
+| core_clk tree | skew 0.6 ns, insertion 2.7 ns | pass: insertion 2.493 ns, skew 0.454 ns at the slow corner (was 3.027 and 0.770 ns on run `closure`) | `scripts/clock_report.py` on sign-off's parasitics |
+| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | pass: skews 0.030 to 0.109 ns, insertion at most 1.105 ns at the slow corner | same |
+| Gray buses | spread 1.5 ns, delay 5 ns, both corners | pass: worst spread 0.659 ns (lane 0 write pointer, slow), longest bit 1.020 ns | `scripts/gray_report.py`, `doc/gray_buses.rst` |
+| Outline | landscape 1.4:1, 52% utilization; die area 3,730,000 to 3,877,000 um2 | 2,307.36 x 1,648.08 um, 3,802,714 um2 (the die-area goal passes); 50.56% routed, under the project's bound of 51% to 53% (**miss**) | `scripts/utilization.py`, sign-off `goals` |
+| Scan chains | eight chains, every bit shifts | flush passes on the final netlist (938 to 942 flops a chain) | `tests/scan/run.sh` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
-| Power and static IR drop | 3% per rail | 122.5 mW; static IR drop 0.196% (2.36 mV) | sign-off `power`, `ir` |
+| Power and static IR drop | 3% per rail | 112.6 mW; static IR drop 0.162% (1.94 mV) | sign-off `power`, `ir` |
 | Routing, LVS, antennas | clean | pass: 0 router violations, LVS clean, antenna check passes, grid connected | sign-off `routing`, `lvs`, `antenna`, `parasitics`, `grid` |
-| DRC | no marker | 2 markers: Metal2 notch (M2.b) at (963.84, 1304.77), PWell width (NW.b1) at (1735.20, 1215.99) (**miss**) | sign-off `drc` |
-| Electrical | Liberty and SDC limits | 3 slew pins (worst 2.532 ns) and 12 capacitance pins (worst 395.9 fF) over at the slow corner (**miss**; was 19 and 19) | sign-off `electrical` |
+| DRC | no marker | pass, 0 markers (run `closure` had 2) | sign-off `drc` |
+| Electrical | Liberty and SDC limits | pass (run `closure` had 3 slew and 12 capacitance pins) | sign-off `electrical` |
 | Clock slew | 150 ps typical | pass | sign-off `clocks` |
 
 ## Status
@@ -86,57 +77,61 @@ Closed:
   reset check, coverage and mutants in CI.
 * Constraints for the functional and scan-shift modes, with every exception
   explained.
-* The outline for 52% utilization (51.41% routed, die area within the
-  specification's goal), `core_clk` on the north edge, macros, pins, grid and
-  keep-out following the edges by query; the floorplan check passes.
-* Synthesis, floorplan, scan insertion and stitching, clock trees with the
-  flow's own top level for `core_clk`, scan legs of the clock muxes delayed
-  to the core tree, timing repair in both modes, global routing with no
-  overflow, detailed routing, two rounds of post-route repair, route fix,
-  clock fanout split, fill, GDS and the hand-off views (`make handoff`: GDS,
-  LEF abstract with the keep-out on every layer, Liberty and SPEF for the
-  slow and fast corners, netlist, SDC for both modes, each corner in a
-  session of its own).
-* Shift-mode hold: from -1.031 ns on 38 Gray bits to -0.021 ns on 4 at the
-  fast corner only, and every Gray bus passes.
-* Clock slew passes; electrical misses fell from 19 and 19 pins to 3 and 12.
-* Setup: from -0.912 ns on 72 endpoints to -0.080 ns on one.
-* The project's own scripts for clock trees, Gray buses, utilization, region
-  density, scan flush, the pin and outline tables and the GDS picture; all
-  but the picture seen to fail on a bad input.
-* The strict antenna script, a home-made check with a rewritten copy of the
-  kit's deck, is removed; sign-off's antenna check passes.
+* The outline, `core_clk` on the north edge, macros, pins, grid and keep-out
+  following the edges by query; the floorplan check passes.
+* Synthesis, floorplan, scan insertion and stitching by placement, clock
+  trees with the flow's own top level for `core_clk` and the fanout split
+  ahead of hold repair, scan legs of the clock muxes delayed to the core
+  tree, timing repair in both modes, global routing with no overflow,
+  detailed routing, two rounds of post-route repair, route fix, a last
+  setup repair by sizing (`flow/eco_size.tcl`), fill, GDS with NWell bridges
+  at the SRAMs' pin edges, and the hand-off views (`make handoff`: GDS, LEF
+  abstract with the keep-out on every layer, Liberty and SPEF for the slow
+  and fast corners, netlist, SDC for both modes, each corner in a session of
+  its own).
+* Setup, functional hold and shift-mode hold at every corner.
+* The core_clk tree: 2.493 ns insertion and 0.454 ns skew at the slow corner, within 2.7 and
+  0.6 ns, with its insertion split into wire and cell delay in the clock
+  report. Three attempts are recorded: the stock tree (run `wire_model`),
+  the flow's tree top (runs `closure` and `release`) and repeaters on the
+  spine (`runs/tree_repeaters.rst`, reverted).
+* DRC, electrical rules and clock slew.
+* The project's own scripts for clock trees, Gray buses, region density,
+  scan flush, the pin and outline tables and the GDS picture; all but the
+  picture seen to fail on a bad input.
 
-Open (each under its row in `signoff/pending`, with its figure):
+Open (under its row in `signoff/pending`):
 
-* Setup -0.080 ns on one endpoint at the slow corner. The first post-route
-  round lost ground on a scan hop across the die (`runs/closure.rst`).
-* Functional hold -0.134 ns slow, -0.041 ns typical, -0.064 ns fast, into
-  EB2's write port, and shift-mode hold -0.021 ns fast on four lane 0 Gray
-  bits. Both follow the clock fanout stage, which split the lane 0 and lane 2
-  roots after the last hold repair. A hold ECO after that stage is the next
-  step.
-* The core_clk tree: insertion 3.027 ns and skew 0.770 ns at the slow
-  corner. The flow's own tree top read 2.604 and 0.393 ns on placement
-  estimates, but its long tap wires came out longer once routed. Two
-  attempts are recorded (the stock tree of run `wire_model` and this one).
-* Two DRC markers (M2.b, NW.b1), not yet traced.
-* Electrical: 3 slew and 12 capacitance pins.
-* The placement-ordered scan stitch (commit `5144cd6`) landed after this
-  run's placement and was held back (commit `bb0668a`), so the release
-  commit rebuilds this layout; it goes into the next full run.
-* Post-route repair: a round that holds every unchanged wire and a guard
-  that refuses a round which leaves timing worse were written (commit
-  `5d5e451`) and held back (commit `9eae336`). On run `wire_model`'s
-  detailed route every such round still came out worse than its input
-  (-0.398 to -0.755 ns), because the nets it changes route 1.2 to 1.56 times
-  longer than the estimates that it judges them by, so the guard refused it
-  and `make` would stop there. Rerouting changed nets along their old wires
-  is the next step.
+* Utilization 50.56% against the project's bound of 51% to 53%. The outline
+  was sized for 52% on run `wire_model`'s routed area, and the
+  placement-ordered scan stitch and the fewer repair cells took the area
+  down. 51% needs a die of about 3,770,000 um2, inside the specification's
+  die-area goal of 3,730,000 to 3,877,000 um2, while 52% would need
+  3,713,000 um2, below it. The next outline is about 2,297 x 1,641 um, which
+  is a full run from the floorplan.
+
+Known weaknesses, not targets:
+
+* The post-route repair round of `flow/eco.tcl` crashed (segmentation fault
+  in the global router's callback during a resize) on the database after the
+  clock fanout stage; `flow/eco_size.tcl` stands in for that last round and
+  only sizes buffers and inverters.
+* The NWell bridges are drawn into the GDS after streaming, so the database
+  and the DEF don't hold them. The floorplan could instead keep the first row
+  away from an SRAM's pin edge; that needs a new placement.
+* The core_clk tree passes with 0.207 ns of insertion and 0.146 ns of skew to
+  spare at the slow corner on this run only; run `closure`'s tree of the same
+  design missed by 0.327 and 0.170 ns, and the difference between the two
+  runs (the scan stitch, the fanout split ahead of hold repair, a different
+  placement) was not taken apart.
+* The post-route repair with held wires and a guard (commit `5d5e451`) stays
+  held back (commit `9eae336`).
 * Two mutants survive that no test at the ports can catch
   (`doc/verification.rst`).
 * The cell count is 52,040 logic cells against the plan's 31,000, so the
   die grew from the plan's 2,010 x 1,435 um (`runs/first_placement.rst`).
+* The M2.b marker of run `closure` was not traced; its layout is gone and
+  runs since have not shown it.
 
 ## Building and testing
 
@@ -151,9 +146,9 @@ early run on the placed database. It ends with a line `N passed, N failed`.
 
 Other targets: `make bench`, `make place`, `make cts`,
 `make route` (detailed route, extraction, two rounds of post-route
-repair, the second ending with antenna rounds, the route fix stage and the
-clock fanout stage), `make route_timing`,
-`make final` (GDS), `make handoff` (GDS and views), `make early`,
+repair, the second ending with antenna rounds, the route fix stage, the
+clock fanout stage, the last setup repair by sizing and its route fix),
+`make route_timing`, `make final` (GDS, with the NWell bridges), `make handoff` (GDS and views), `make early`,
 `make vectors` (regenerates `tests/cases` from the model), `make unit`, and
 `make signoff` (the sign-off command and the project's own scripts on the
 routed design; `scripts/signoff.sh` takes `FLOW` for another build folder,
