@@ -23,8 +23,12 @@ the northeast corner, `core_clk` on the north edge), drawn by
 `a7a09d7` (the later commits change only the pending list, the records and
 the documents), and a second clean clone at commit `9f63aa0`, with the same
 build folder, ran `RUN=release RECORD=1 JOBS=8 make signoff` again once the
-pending list had been brought to the run; make found every stage up to date
-and ran the sign-off alone. The design is **signed off**: `SIGNOFF PASS`, 28 checks passing. Of the project's own seven sign-off steps six pass; the utilization script fails (50.56% against its bound of 51% to 53%), which is the one open item (see Status).
+pending list had been brought to the run; its built files were touched in
+build order, contents unchanged, so make found every stage up to date and
+ran the sign-off alone. The first clone's stages were built as the flow
+changed during the run, each with the flow files that `a7a09d7` holds
+(`runs/release.rst`); a rebuild from nothing at one commit was not made.
+The design is **signed off**: `SIGNOFF PASS`, 28 checks passing. Of the project's own seven sign-off steps six pass; the utilization script fails (50.56% against its bound of 51% to 53%), which is the one open item (see Status).
 
 **RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
 their own loop gains). Later RTL changes need a reason from a report, a review
