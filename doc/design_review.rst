@@ -287,3 +287,13 @@ Work after the reviews changed the plan where a run showed a failing case.
        tree to the core tree's mean arrival under ``scan_clk``. The
        functional trees do not pass through them.
      - sign-off's shift-mode hold; Gray-bus report
+   * - IF-8
+     - Run ``release`` routed 1,879,692 um2 of cells and macros, 2% less
+       than run ``wire_model``, so the IF-4 die left it at 50.56%, under the
+       project's bound of 51% to 53%.
+     - medium
+     - Die 2,286.24 x 1,632.96 um (3,733,338 um2, 1.4001:1): the die nearest
+       1.4:1 in whole sites and rows just inside the low end of the
+       specification's die-area goal, 51.51% of run ``release``'s area. The
+       rest of the floorplan follows the edges by query, as for IF-4.
+     - utilization script at sign-off; floorplan check in CI

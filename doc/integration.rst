@@ -15,12 +15,11 @@ name their run.
 Outline
 -------
 
-The die is 2,307.36 x 1,648.08 um (1.4 to 1). The core sits 10.08 um inside
+The die is 2,286.24 x 1,632.96 um (1.4 to 1). The core sits 10.08 um inside
 the west and east edges and 11.34 um inside the south and north edges, so it
-is 2,287.20 x 1,625.40 um, exactly 4,765 sites of 0.48 um by 430 rows of
-3.78 um. The routed cells and macros of run ``release`` fill 50.56% of that
-core by the utilization script's count, under the project's bound of 51%
-(see Open items).
+is 2,266.08 x 1,610.28 um, exactly 4,721 sites of 0.48 um by 426 rows of
+3.78 um. Run ``release``'s routed cells and macros (1,879,692 um2) would fill
+51.51% of it by the utilization script's count.
 
 .. include:: generated/outline.rst
 

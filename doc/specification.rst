@@ -489,9 +489,12 @@ Where the design differs from the plan
   east of the buffers, because the inner macro rows otherwise block vertical
   routing across the core (floorplan run record).
 * The netlist holds about 52,000 logic cells against the planned 31,000,
-  so the die is 2,307.36 x 1,648.08 um rather than 2,010 x 1,435 um. It is
-  sized for 52% utilization of the routed cell and macro area of run
-  ``wire_model`` (1,918,796 um2), with the width a whole number of sites and
-  the height a whole number of rows.
+  so the die is 2,286.24 x 1,632.96 um rather than 2,010 x 1,435 um. It is
+  the die nearest 1.4:1, with the width a whole number of sites and the
+  height a whole number of rows, just inside the low end of the die-area
+  goal (3,730,000 um2): 3,733,338 um2, which run ``release``'s routed cell
+  and macro area (1,879,692 um2) fills to 51.51%. The earlier die of
+  2,307.36 x 1,648.08 um, sized for 52% of run ``wire_model``'s area, left
+  run ``release`` at 50.56%.
 * ``core_clk`` and ``core_rst_n`` enter on the north edge rather than
   mid-west.

@@ -14,11 +14,13 @@ repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 remove_buffers
 
 # Outline
-# Landscape 1.4:1 at 52% utilization of the routed cell and macro area of run wire_model
-# (1,918,796 um2). The width is a whole number of sites and the height of rows, so the core,
-# inside its margins, holds exactly 4,765 sites by 430 rows.
-set die_width 2307.36
-set die_height 1648.08
+# Landscape 1.4:1. The outline of run wire_model (2,307.36 x 1,648.08 um, 52% of that run's
+# routed area) left run release's routed cells and macros (1,879,692 um2) at 50.56%, under the
+# project's 51%. This die, 3,733,338 um2 (1.4001:1), is the one nearest 1.4:1 with whole sites and
+# rows just inside the low end of the specification's die-area goal (3,730,000 to 3,877,000 um2):
+# 51.51% of run release's area. The core, inside its margins, holds exactly 4,721 sites by 426 rows.
+set die_width 2286.24
+set die_height 1632.96
 set core_margin_x 10.08
 set core_margin_y 11.34
 initialize_floorplan -site CoreSite \
