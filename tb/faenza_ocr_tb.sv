@@ -66,14 +66,43 @@ module faenza_ocr_tb;
   always @(posedge core_clk) core_cycles++;
 
   // resets
-  logic core_rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic [3:0] lane_rst_n = 4'hF;
 
-  // The simulator applies an asynchronous reset only at an edge, so the
-  // lane resets start high and fall at 1 ns. A lane whose clock has not
-  // started yet is then cleared as the reset level would clear it in silicon.
-  initial #1 lane_rst_n = 4'h0;
+  // The simulator applies an asynchronous reset only at an edge, so every
+  // reset starts high and falls at 1 ns, ahead of the first clock edge. A
+  // domain that gets no clock edge in reset, such as a lane whose clock has
+  // not started or the whole design in test mode, is then cleared as the
+  // reset level would clear it in silicon.
+  initial begin
+    #1;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    lane_rst_n = 4'h0;
+  end
+
+  // test mode
+  logic test_mode = 1'b0;
+  logic scan_clk = 1'b0;
+  bit scan_clock_on = 1'b0;
+  int scan_cycles = 0;
+
+  // 25 MHz, and every cycle ends low, so the clock always stops low
+  always begin
+    wait (scan_clock_on);
+    #20.0;
+    scan_clk = 1'b1;
+    #20.0;
+    scan_clk = 1'b0;
+  end
+
+  always @(posedge scan_clk) scan_cycles++;
+
+  // the APB master follows the clock that the bank runs on
+  logic bank_clk;
+
+  assign bank_clk = test_mode ? scan_clk : pclk;
 
   // design ports
   logic [3:0] lane_clk;
@@ -128,8 +157,8 @@ module faenza_ocr_tb;
     .pready      (pready),
     .pslverr     (pslverr),
     .irq         (irq),
-    .scan_clk    (1'b0),
-    .test_mode   (1'b0),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
@@ -142,7 +171,7 @@ module faenza_ocr_tb;
   lane_driver u_lane3 (.lane_rst_n(lane_rst_n[3]), .lane_clk(lane_clk[3]), .lane_data(lane_data[3]), .lane_ctrl(lane_ctrl[3]), .delivered(delivered[3]), .delivered_ns(delivered_ns[3]));
 
   apb_master u_apb (
-    .pclk    (pclk),
+    .pclk    (bank_clk),
     .paddr   (paddr),
     .psel    (psel),
     .penable (penable),
@@ -1358,6 +1387,95 @@ module faenza_ocr_tb;
   endtask
 
   //--------------------------------------------------------------------
+  // A reset in test mode, from the power-up state. The reset ports then
+  // drive the flops directly and every domain runs on scan_clk, so a
+  // synchronizer or handshake flop that the reset misses keeps its power-up
+  // value into the first scan_clk edge. The core and the lanes are released
+  // first and clocked with the bank still in reset. The core has no
+  // configuration copy then, so it must stay idle, and its track clear can
+  // start only once the bank has sent the copy after its own release.
+  localparam int CORE_ALONE_CYCLES = 320;
+  localparam int TRACK_CLEAR_CYCLES = 256;
+
+  task automatic test_mode_reset();
+    logic [31:0] data;
+    logic error;
+    int waits;
+    int released;
+    int cleared;
+
+    // resets fall at 1 ns with no clock edge
+    test_mode = 1'b1;
+    #100;
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+    #50;
+
+    // core and lanes alone
+    scan_clock_on = 1'b1;
+    while (scan_cycles < CORE_ALONE_CYCLES) begin
+      @(negedge scan_clk);
+      if (aud_valid !== 1'b0) begin
+        fail($sformatf("test mode: aud_valid is %b before the core has a configuration", aud_valid));
+        break;
+      end
+      if ({irq, pready, pslverr, prdata} !== '0) begin
+        fail($sformatf("test mode: irq %b pready %b pslverr %b prdata %h during presetn", irq, pready, pslverr, prdata));
+        break;
+      end
+    end
+
+    // bank release, then STATUS until the core is cleared and idle
+    @(negedge scan_clk);
+    presetn = 1'b1;
+    released = scan_cycles;
+    cleared = -1;
+    forever begin
+      u_apb.transfer(1'b0, STATUS, '0, data, error, waits);
+      if (error !== 1'b0 || (data & 32'hFFFF_FF04) !== 32'h0) begin
+        fail($sformatf("test mode: STATUS reads %h (pslverr %b) after the reset", data, error));
+        break;
+      end
+      if (cleared < 0 && data[1] === 1'b1) begin
+        cleared = scan_cycles - released;
+      end
+      if (data === 32'h0000_000B) begin
+        break;
+      end
+      if (scan_cycles - released > 4 * TRACK_CLEAR_CYCLES) begin
+        fail($sformatf("test mode: STATUS %h after %0d scan_clk cycles, never cleared and idle", data, scan_cycles - released));
+        break;
+      end
+    end
+    $display("note: test mode, STATUS shows the track clear done %0d scan_clk cycles after presetn", cleared);
+    if (cleared >= 0 && cleared < TRACK_CLEAR_CYCLES) begin
+      fail($sformatf("test mode: track clear done %0d scan_clk cycles after presetn, before a configuration copy and a clear could finish",
+                     cleared));
+    end
+
+    // Every register at its reset value and no event. The core waited for
+    // its copy longer than the 64-cycle stop window, so the copy's lane
+    // enables, from none to all four, count as one realignment.
+    check_reset_values("test-mode reset");
+    expect_register(IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after the test-mode reset");
+    for (int i = 0; i < 6; i++) begin
+      expect_register(CNT_SETS + 12'(4 * i), 32'hFFFF, i == CNT_REALIGN ? 32'h1 : 32'h0, "counter after the test-mode reset");
+    end
+    if (irq !== 1'b0 || aud_valid !== 1'b0) begin
+      fail($sformatf("test mode: irq %b aud_valid %b after the reset", irq, aud_valid));
+    end
+
+    // back to functional mode, through a reset
+    scan_clock_on = 1'b0;
+    #100;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    lane_rst_n = 4'h0;
+    #10;
+    test_mode = 1'b0;
+  endtask
+
+  //--------------------------------------------------------------------
   // register map, then track window writes at every offset of a set
   task automatic test_registers();
     logic [31:0] data;
@@ -1365,6 +1483,7 @@ module faenza_ocr_tb;
     int waits;
     logic [11:0] unmapped [10] = '{12'h034, 12'h038, 12'h03C, 12'h050, 12'h07C, 12'h098, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
 
+    test_mode_reset();
     configure_lanes('{0, 96, 40, 72}, '{100.0, -100.0, 100.0, -100.0}, 180);
     release_resets();
     check_reset_values("reset");

@@ -65,7 +65,8 @@ module lane_driver (
     period_ns = WORD_NS / (1.0 + ppm * 1.0e-6);
     skew_ns = skew_words * WORD_NS;
     first_number = number;
-    clock_phase_ns = phase_ns;
+    origin_ns = $realtime + 400.0;
+    clock_phase_ns = $realtime + phase_ns;
     random_state = 32'h9E37_79B9 * (index + 1);
     configured = 1'b1;
   endtask

@@ -2,8 +2,9 @@
 # The top-level bench on the RTL with tb/rtl_probes.sv bound in, every run of design.json.
 #   tests/rtl_probes/run.sh                 build and run all
 #   tests/rtl_probes/run.sh +test=registers one run, with these plusargs
-# PROBE_OUT sets the build folder (default build/rtl_probes). PROBE_RTL replaces rtl/scheduler.sv
-# and PROBE_FILE tb/rtl_probes.sv, which is how the checks are shown to fail.
+# PROBE_OUT sets the build folder (default build/rtl_probes). PROBE_RTL replaces the file of the
+# same name in rtl/ (a copy of scheduler.sv replaces rtl/scheduler.sv) and PROBE_FILE
+# tb/rtl_probes.sv, which is how the checks are shown to fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=${PROBE_OUT:-build/rtl_probes}
@@ -19,7 +20,12 @@ mapfile -t runs < <(read_design 'd["bench"]["plusargs"]')
 period=$(read_design '[str(d["clocks"][0]["period_ns"])]')
 top=$(read_design '[d["bench"]["top"]]')
 if [ -n "${PROBE_RTL:-}" ]; then
-  rtl=("${rtl[@]/rtl\/scheduler.sv/$PROBE_RTL}")
+  replaced="rtl/$(basename "$PROBE_RTL")"
+  if [[ " ${rtl[*]} " != *" $replaced "* ]]; then
+    echo "PROBES FAIL: $PROBE_RTL names no file of design.json"
+    exit 1
+  fi
+  rtl=("${rtl[@]/$replaced/$PROBE_RTL}")
 fi
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 macros=(
