@@ -54,7 +54,8 @@ Bench structure
      - builds the bench with ``tb/rtl_probes.sv`` and
        ``-DFAENZA_RTL_PROBES`` on the RTL of ``design.json`` and runs every
        run of it; ``kit_cells.sv`` beside it models the two kit cells that
-       the RTL instantiates
+       the RTL instantiates; ``PROBE_RTL`` replaces the RTL file of its own
+       name with a copy, to show a check failing
 
 The generated files are in ``tests/cases`` and are rebuilt with
 ``make vectors``. The generator also runs each expected stream against the lane
@@ -64,13 +65,15 @@ Stimulus
 --------
 
 Every lane sends frame n at ``400 ns + n x 10.4167 us`` plus its own skew of 0
-to 96 word times, so the lanes are tied to one time base while each clock runs
-at its own rate (+100 or -100 ppm, two lanes each in the workload). A frame is
-placed on the first rising edge after its start time. Idles are inserted at
-random (15% while the frame still has room) and, in the lane reset runs, two
-idles also stand between the I and Q word of every lane 0 sample. The first
-frame number is chosen per run, so that the numbers wrap from 255 to 0 near an
-alignment in several runs.
+to 96 word times, counted from the moment the run sets up its lanes (time 0,
+except in the registers run, which first runs its test-mode reset). The lanes
+are thus tied to one time base while each clock runs at its own rate (+100 or
+-100 ppm, two lanes each in the workload). A frame is placed on the first
+rising edge after its start time. Idles are inserted at random (15% while the
+frame still has room) and, in the lane reset runs, two idles also stand
+between the I and Q word of every lane 0 sample. The first frame number is
+chosen per run, so that the numbers wrap from 255 to 0 near an alignment in
+several runs.
 
 The samples are synthetic AM stations, generated for 96 frames, which is
 longer than any run. With the earlier 48 frames the stimulus wrapped inside
@@ -171,8 +174,8 @@ Late lane clock. In the lane reset runs the clock of the reset lane starts one
 frame after the core is up. Its reset has cleared the receiver without a
 clock edge, so the lane has nothing to report, and ``STATUS`` read every
 200 ns over that frame must show it unlocked. The simulator applies an
-asynchronous reset only at an edge, so the bench starts the lane resets high
-and lowers them at 1 ns.
+asynchronous reset only at an edge, so the bench starts every reset high and
+lowers it at 1 ns, before the first clock edge.
 
 Overflow bound. A buffer holds 256 entries, so a lane must report an overflow
 when a sample arrives with 256 entries unread. In the long hold of the
@@ -190,6 +193,34 @@ still in flight, must be followed by a clear that uses the register values.
 Sixteen words of every lane (channels 0, 1, 62 and 63, every slot) are read
 after ``clear_done`` and must hold phase 0, frequency fraction 0, amplitude 0
 and exactly the slot's ``SLOT_FREQn``.
+
+Test-mode reset. The registers run starts in test mode with ``scan_en`` low,
+from the power-up state. In test mode the reset ports drive the flops directly
+and every domain runs on ``scan_clk``, so a synchronizer or handshake flop that
+the reset does not clear keeps its power-up value into the first ``scan_clk``
+edge. The resets fall at 1 ns with no clock edge. The core and the lanes are
+released first and run alone for 320 ``scan_clk`` cycles of 40 ns, while
+``presetn`` is still low. The core holds no configuration copy then, so
+``aud_valid`` must stay low, and ``irq``, ``pready``, ``pslverr`` and
+``prdata`` must stay low with the bank in reset. After ``presetn`` is
+released, ``STATUS`` is read back to back until it reads 0x0000000B. It must
+never show the core aligned or a lane locked or timed out, and
+``STATUS.clear_done`` must not be set within 256 ``scan_clk`` cycles of the
+release, because the clear waits for the bank's first copy and then takes 256
+cycles. Every register must then hold its reset value, with ``IRQ_STATUS``
+and ``irq`` at 0 and every counter at 0 except ``CNT_REALIGN``, which must
+read 1. The core has waited longer than its 64-cycle stop window when the copy
+arrives, and the copy's lane enables, from none to all four, are a change of
+the lane enables. The bench then stops ``scan_clk``, lowers ``test_mode``
+while every domain is held in reset, and goes on with the run.
+
+On the RTL ``STATUS.clear_done`` rose 270 cycles after the release. A core
+that takes a copy before the bank has sent one, such as one whose
+configuration request synchronizer kept a 1, has its clear done before the
+bank is released, and ``CNT_REALIGN`` then stays at 0 from the all-ones start.
+On the synthesis netlist of the RTL at commit 3ceae46, sign-off's gatesim
+passed the registers run and the eleven others from all four starts, with the
+clear done after the same 270 cycles.
 
 Track window trials (DR-3 and second review, case 4). In the first epoch of
 the registers run, 64 trials each write a distinct word to one track word,
@@ -333,9 +364,13 @@ Runs
        realignment
      - output back-pressure, buffer overflow
    * - ``+test=registers``
-     - reset values, read-write fields, read-only and write-one-to-clear
-       registers, ten unmapped addresses, then the 64 window trials
-     - register map, DR-3, second review case 4
+     - a reset in test mode from the power-up state, the core released ahead
+       of the bank, ``STATUS``, reset values and counters after it; then, in
+       functional mode, reset values, read-write fields, read-only and
+       write-one-to-clear registers, ten unmapped addresses, then the 64
+       window trials
+     - register map, DR-3, second review case 4, reset with the reset
+       synchronizers bypassed
    * - ``+test=lane_down``
      - lane 2 disabled (model streams), then enabled; lane 1 clock stopped in
        mid-frame: timeout, ``STATUS.lane_timed_out``, ``irq``, audio on the
@@ -358,7 +393,10 @@ the build), with ``bench_set_interval_cycles = 18`` and ``bench_cycles =
 48065``. The simulation of all twelve runs took 9.2 s. Times are wall-clock
 seconds of each run, three at a time on a shared machine. The epoch count
 includes channel-0 words that the checker took as a restart while a
-realignment was armed.
+realignment was armed. The registers row is from the same command at commit
+3ceae46, with the test-mode reset at the start of the run (bench 21 of 21
+items, 32 s). The other eleven runs gave the same words, epochs and core
+cycles there as in the table.
 
 .. list-table::
    :header-rows: 1
@@ -435,12 +473,13 @@ realignment was armed.
      - 38,992
      - pass, 8 words queued, 31 dropped and counted, overflow at 260 samples
    * - registers
-     - 0.34
+     - 0.62
      - 1408
      - 814
      - 1
-     - 37,429
-     - pass, 64 window trials
+     - 41,145
+     - pass, clear done 270 ``scan_clk`` cycles after ``presetn`` in test
+       mode, 64 window trials
    * - lane_down
      - 0.57
      - 2358
@@ -602,24 +641,30 @@ yet. At the peak it is two on every lane.
 Mutation check
 --------------
 
-``signoff run signoff/faenza_ocr.toml -j 3 --only lock,design,bench,mutants``
-(251 s for the mutants) gave the figures below. The draw is the one of the
-earlier rounds. Before is the bench without the lost-marker and late-clock
-checks.
+The draw is the one of the earlier rounds. The table gives the mutants that
+three versions of the bench caught. The second column is the bench with the
+lost-marker and late-clock checks, from ``signoff run
+signoff/faenza_ocr.toml -j 3 --only lock,design,bench,mutants`` (251 s for the
+mutants). The third is the bench with the test-mode reset, from ``signoff run
+signoff/faenza_ocr.toml -j 4 --only lock,design,bench,mutants`` at commit
+3ceae46 (285 s for the mutants).
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Before
-     - After
+     - Without the lost-marker and late-clock checks
+     - With them
+     - With the test-mode reset
      - Needed
    * - all modules
      - 27 of 30
      - 28 of 30
+     - 29 of 30
      - 26
    * - control logic
      - 19 of 20
+     - 20 of 20
      - 20 of 20
      - 14
 
@@ -635,7 +680,7 @@ Checks of earlier rounds catch these mutants:
   only at 292 samples),
 * an inverted report acknowledge of lane 2 (lane reset run of lane 2).
 
-The new checks catch two more:
+The lost-marker and late-clock checks caught two more:
 
 * the lane 2 reset synchronizer whose output flop has no reset (lane reset run
   of lane 2 from the all-ones start). With the lane clock not yet running,
@@ -647,28 +692,40 @@ The new checks catch two more:
 
 The run at commit 257b69e, with the result table of the workload, gave the
 same figures (28 of 30 and 20 of 20, in 118 s for the mutants) and the same
-two survivors. The new port checks do not catch them, and the RTL probes
-cannot, because the mutant builds never include them and neither survivor
-touches the window read-back or the buffers.
+two survivors, and so did the same command with ``-j 4`` at commit 3b93bb8
+(288 s for the mutants). Those port checks did not catch them, and the RTL
+probes cannot, because the mutant builds never include them and neither
+survivor touches the window read-back or the buffers.
 
-Two survive, and no test at the ports can catch them.
+The test-mode reset catches the first of the two:
 
-* The second flop of the core-side synchronizer of the configuration request
-  has no reset. The first flop still has one, and the core reset synchronizer
-  keeps the core in reset for two ``core_clk`` edges after any release. At
-  each of them the second flop loads the first one's zero, so both are zero
-  whenever the core leaves reset, as in the design. Only ``test_mode``, which
-  bypasses the reset synchronizers, could expose it. The twelve runs from zero
-  and all-ones starts gave the same audio words, APB responses and ``irq``
-  edges with and without this mutant. So did 1,880 core resets in scratch
-  copies of the bench, from 2 ns to six core cycles long and placed in steps
-  of 0.1 to 0.7 ns across configuration transfers.
+* the second flop of the core-side synchronizer of the configuration request
+  without its reset (sign-off mutant 15, registers run from the all-ones
+  start). The first flop still has one, and in functional mode the core reset
+  synchronizer keeps the core in reset for two ``core_clk`` edges after any
+  release. At each of them the second flop loads the first one's zero, so
+  both are zero whenever the core leaves reset. The twelve runs from zero and
+  all-ones starts without the test-mode reset gave the same audio words, APB
+  responses and ``irq`` edges with and without this mutant. So did 1,880 core
+  resets in scratch copies of the bench, from 2 ns to six core cycles long
+  and placed in steps of 0.1 to 0.7 ns across configuration transfers. In
+  test mode no clock edge comes before the release, so the flop still holds
+  its 1 at the first ``scan_clk`` edge. The core then takes its unreset
+  payload register as a configuration copy while the bank is in reset, and
+  its track clear runs. ``STATUS`` showed the clear done 18 cycles after
+  ``presetn`` was released, and ``CNT_REALIGN`` read 0 because the all-ones
+  copy had enabled every lane long before.
+
+One survives, and no test at the ports can catch it.
+
 * The pipeline 1 clock-gate enable stuck at 1 only clocks pipeline 1 while it
   has no work. Its contexts and results carry valid bits, which are clear
   before the gate closes, and a window read keeps the gate open by itself,
   so no output changes. The twelve runs gave the same port traces with and
   without it. Counting edges of the gated clock would need a probe inside
-  the design, which the sign-off design check refuses for the bench.
+  the design, which the sign-off design check refuses for the bench. In test
+  mode both gates are held open by their test enable, so the test-mode reset
+  cannot tell the two apart either.
 
 Checks seen to fail
 -------------------
@@ -727,6 +784,13 @@ and failed as shown.
      - one overflow of lane 0 from the probe, ``CNT_OVERFLOW`` +1, up to 476
        samples held at the ports (the frame is lost after the
        realignment), set interval 22.92, 719 of 1,440 sets against the model
+   * - test-mode reset
+     - ``PROBE_RTL`` set to a copy of ``core_regs.sv`` whose configuration
+       request synchronizer has a second flop without reset, registers run
+       from the all-ones start (``+verilator+rand+reset+1``)
+     - "test mode: track clear done 18 scan_clk cycles after presetn, before
+       a configuration copy and a clear could finish", and ``CNT_REALIGN`` 0
+       where 1 is expected. From the zero start the same copy passes.
    * - clock and skew bounds
      - lane 0 at +120 ppm and lane 1 at a skew of 100 words in the workload
      - "lane clock offsets of -100.002 to +120.000 ppm, outside +/-100 ppm"
@@ -776,8 +840,20 @@ Open points
   checked against the clear, because the clear may then take a copy sent
   before the bank saw the reset. In a trial with writes spanning the reset,
   the clear used the register state after the first write.
-* ``scan_clk`` is never toggled and ``test_mode`` stays low; scan shift is
-  covered by the project's own scan simulation.
+* Only the registers run raises ``test_mode``, for the reset at its start,
+  and only with ``scan_en`` low. Scan shift is covered by the project's own
+  scan simulation.
+* The test-mode reset shows a flop that the reset misses only if the flop
+  starts at the other value. The sign-off bench runs on the RTL from zeros,
+  so there it passes whatever a flop that resets to 0 does. The mutant runs
+  start from all ones, and gatesim from all ones and three random starts.
+* The final netlists of runs wire_model, closure and release, with their
+  scan chains, were simulated with the bench before it had the test-mode
+  reset. That reset has run on the synthesis netlist only.
+* The test-mode reset checks the configuration request synchronizer through
+  the time its clear takes. A flop of another crossing that the reset misses
+  is caught only if it changes ``STATUS``, a register, a counter, ``irq`` or
+  ``aud_valid`` in that sequence.
 * The RTL probes run only where ``tests/rtl_probes/run.sh`` is run.
   ``scripts/check.sh`` does not call it yet, so the project's test command
   and CI do not check the window read-back timing or the buffer fill. The
