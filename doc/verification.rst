@@ -218,7 +218,7 @@ On the RTL ``STATUS.clear_done`` rose 270 cycles after the release. A core
 that takes a copy before the bank has sent one, such as one whose
 configuration request synchronizer kept a 1, has its clear done before the
 bank is released, and ``CNT_REALIGN`` then stays at 0 from the all-ones start.
-On the synthesis netlist of the RTL at commit 3ceae46, sign-off's gatesim
+On the synthesis netlist of the RTL at commit bf8fff3, sign-off's gatesim
 passed the registers run and the eleven others from all four starts, with the
 clear done after the same 270 cycles.
 
@@ -394,7 +394,7 @@ the build), with ``bench_set_interval_cycles = 18`` and ``bench_cycles =
 seconds of each run, three at a time on a shared machine. The epoch count
 includes channel-0 words that the checker took as a restart while a
 realignment was armed. The registers row is from the same command at commit
-3ceae46, with the test-mode reset at the start of the run (bench 21 of 21
+bf8fff3, with the test-mode reset at the start of the run (bench 21 of 21
 items, 32 s). The other eleven runs gave the same words, epochs and core
 cycles there as in the table.
 
@@ -647,7 +647,7 @@ lost-marker and late-clock checks, from ``signoff run
 signoff/faenza_ocr.toml -j 3 --only lock,design,bench,mutants`` (251 s for the
 mutants). The third is the bench with the test-mode reset, from ``signoff run
 signoff/faenza_ocr.toml -j 4 --only lock,design,bench,mutants`` at commit
-3ceae46 (285 s for the mutants).
+bf8fff3 (285 s for the mutants).
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ from the same sign-off run.
 | Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
 | Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% (one survivor; Faenza-OCR verification, Mutation check); run `release` had 93.3% and 100%, before the test-mode reset | sign-off `mutants` at commit `3ceae46` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% (one survivor; Faenza-OCR verification, Mutation check); run `release` had 93.3% and 100%, before the test-mode reset | sign-off `mutants` at commit `bf8fff3` |
 | Equivalence, crossings, structure | final netlist | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
 | Constraints | every port budget and exception per the limits | pass | sign-off `sdc`, `constrained`, `exceptions` |
 | core_clk tree | skew 0.6 ns, insertion 2.7 ns | pass: insertion 2.493 ns, skew 0.454 ns at the slow corner (was 3.027 and 0.770 ns on run `closure`) | `scripts/clock_report.py` on sign-off's parasitics |
