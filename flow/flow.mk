@@ -157,10 +157,11 @@ $(FLOW_BUILD)/5_6_clock_fanout.odb: private override NUM_CORES = 4
 $(FLOW_BUILD)/5_6_clock_fanout.odb: $(FLOW_BUILD)/5_5_route_fix.odb $(FAENZA_ROOT)/flow/clock_fanout.tcl $(CLOCK_PROCS) $(ROUTED)
 	$(call stage,clock_fanout)
 
-# A last setup repair on the routed, split database (flow/eco_size.tcl), then its router violations
-# rerouted. On run release the second round's changes left the write data of the track memories at
-# -0.364 ns on sign-off's parasitics (weak drivers on long nets), where the round had judged
-# +0.03 ns; the flow's own extraction of 5_6 read the same -0.364 ns.
+# A last setup and hold repair on the routed, split database (flow/eco_size.tcl), then its router
+# violations rerouted. On run release the second round's changes left the write data of the track
+# memories at -0.364 ns on sign-off's parasitics (weak drivers on long nets), where the round had
+# judged +0.03 ns; the flow's own extraction of 5_6 read the same -0.364 ns. On run release2 the
+# extraction of 5_6 read -0.022 ns of hold into elastic buffer 1's write data at the fast corner.
 $(FLOW_BUILD)/5_7_eco.odb: private override NUM_CORES = 4
 $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_clock_fanout.odb $(FLOW_BUILD)/5_6_clock_fanout_slow.spef \
     $(FAENZA_ROOT)/flow/eco_size.tcl $(ROUTED)
