@@ -9,7 +9,7 @@ a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
 Tables that come from a layout are generated from a build folder by the
-scripts named in them, and show run ``release``. Figures quoted in the text
+scripts named in them, and show run ``release2``. Figures quoted in the text
 name their run.
 
 Outline
@@ -18,8 +18,9 @@ Outline
 The die is 2,286.24 x 1,632.96 um (1.4 to 1). The core sits 10.08 um inside
 the west and east edges and 11.34 um inside the south and north edges, so it
 is 2,266.08 x 1,610.28 um, exactly 4,721 sites of 0.48 um by 426 rows of
-3.78 um. Run ``release``'s routed cells and macros (1,879,692 um2) would fill
-51.51% of it by the utilization script's count.
+3.78 um. The routed cells and macros of run ``release2`` (1,882,360 um2)
+fill 51.59% of it by the utilization script's count, inside the project's
+bound of 51% to 53%.
 
 .. include:: generated/outline.rst
 
@@ -85,11 +86,11 @@ of the keep-out. That crossing pitch is what the specification assumes for
 IR drop.
 
 The IR-drop limit is 3% a rail, 36 mV at 1.2 V. Sign-off's static analysis
-of run ``release`` found 0.162% (1.94 mV), so the block takes about 5% of the
+of run ``release2`` found 0.167% (2.00 mV), so the block takes about 6% of the
 budget and leaves 34 mV to the SoC's grid and package. Note that sign-off holds every TopMetal1 pin shape at
 the ideal supply over its whole length, so the drop along our straps between
 two TopMetal2 crossings is on the SoC's side of the budget. It is small. The
-block draws about 94 mA (112.6 mW at 1.2 V, below), about 3.3 mA a strap or
+block draws about 94 mA (112.7 mW at 1.2 V, below), about 3.3 mA a strap or
 2.1 uA per um of strap. With crossings 100 um apart the strap itself drops
 2.2 uA/um x 0.0095 ohm/um x (100 um)^2 / 8 = 0.03 mV at most, and each
 crossing carries about 0.22 mA, 0.48 mV through a single ``TopVia2`` cut of
@@ -142,12 +143,12 @@ glitch-free ones, so ``test_mode`` must change only while the clocks are
 stopped or every domain is held in reset.
 
 The block's trees reach its registers well after the port. Run
-``release`` measured, at the slow corner, an insertion delay of up to
-2.493 ns on ``core_clk`` and at most 1.105 ns on the lane clocks
+``release2`` measured, at the slow corner, an insertion delay of up to
+2.445 ns on ``core_clk`` and at most 1.098 ns on the lane clocks
 (``scripts/clock_report.py``). The mean arrival at the registers, which the
-port budgets below are counted from, was 2.162 ns on ``core_clk``, 1.050 ns
-on ``pclk`` and 0.862 to 1.020 ns on the lane clocks at the slow corner, and
-0.963, 0.446 and 0.366 to 0.410 ns at the fast corner (sign-off's clock
+port budgets below are counted from, was 2.136 ns on ``core_clk``, 1.036 ns
+on ``pclk`` and 0.864 to 1.031 ns on the lane clocks at the slow corner, and
+0.968, 0.443 and 0.365 to 0.415 ns at the fast corner (sign-off's clock
 arrival figures).
 
 Resets
@@ -281,7 +282,7 @@ nearest unit's, with a buffer every 300 um on a hop that stays long, and
 where a chain passes from one domain's tree to another a lockup latch
 (``sg13g2_dllrq_1``, named ``scan_lockup_*``) opens on the low phase of the
 launching clock and hands the bit on in the same cycle. The shift latency of
-a chain is therefore its flop count. On run ``release``
+a chain is therefore its flop count. On run ``release2``
 (``tests/scan/run.sh`` on the final database):
 
 .. list-table::
@@ -299,12 +300,12 @@ a chain is therefore its flop count. On run ``release``
    * - Flops
      - 940
      - 940
-     - 941
+     - 939
+     - 942
+     - 940
+     - 940
      - 942
      - 938
-     - 940
-     - 940
-     - 940
    * - Lockup latches
      - 1
      - 2
@@ -349,7 +350,7 @@ it itself.
 Power
 -----
 
-Sign-off of run ``release`` put the block at 112.6 mW at the typical corner
+Sign-off of run ``release2`` put the block at 112.7 mW at the typical corner
 (``typ_1p20V_25C``), in functional mode. The switching activity comes from a
 simulation of the final netlist without cell delays, running the testbench's
 ``+test=workload`` for 343.28 us (48,065 core cycles). In that run all four
@@ -430,8 +431,6 @@ keep-out on every layer and nothing else on TopMetal2.
 Open items
 ----------
 
-Run ``release`` is signed off (``SIGNOFF PASS``). The one open item is the
-project's own utilization bound: the routed cells and macros fill 50.56% of
-the core against 51% to 53%, so the next outline is slightly smaller (about
-2,297 x 1,641 um), which would change the outline and pin positions in the
-tables above. The README gives the state of each item.
+Run ``release2`` is signed off (``SIGNOFF PASS``), and the project's own
+sign-off scripts pass, utilization included (51.59%). No item is open. The
+README lists the known weaknesses.

@@ -544,7 +544,9 @@ The netlist run takes the final netlist that sign-off writes from the
 frozen RTL. The gatesim checks of the sign-off of runs closure and release,
 on the netlists of the changed carrier pipeline, printed the same table from
 every start (24 of 24 items each; for run release, both of its sign-off
-runs), so the netlist columns hold for all three runs. Clock
+runs), so the netlist columns hold for all three runs. The gatesim check of
+run release2, with the test-mode reset, passed 24 of 24 items on its
+synthesis and final netlists; its tables were not compared with these. Clock
 periods and skews are the bench's own stimulus measured at the ports, so they
 are the same in every build.
 
@@ -849,7 +851,8 @@ Open points
   start from all ones, and gatesim from all ones and three random starts.
 * The final netlists of runs wire_model, closure and release, with their
   scan chains, were simulated with the bench before it had the test-mode
-  reset. That reset has run on the synthesis netlist only.
+  reset. Run release2's sign-off ran it on its synthesis and final netlists
+  from all four starts.
 * The test-mode reset checks the configuration request synchronizer through
   the time its clear takes. A flop of another crossing that the reset misses
   is caught only if it changes ``STATUS``, a register, a counter, ``irq`` or

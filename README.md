@@ -10,25 +10,26 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![routed GDS](runs/release.png)
+![routed GDS](runs/release2.png)
 
-The picture is the GDS of run `release` (2,307.36 x 1,648.08 um die, elastic
+The picture is the GDS of run `release2` (2,286.24 x 1,632.96 um die, elastic
 buffers on the west edge, track memories against the east edge, keep-out at
 the northeast corner, `core_clk` on the north edge), drawn by
 `scripts/gds_picture.py`.
 
-**Release 1.0** is commit `9f63aa0`. Its figures come from run
-`release` (`runs/release.rst`): a clean clone built the layout with
-`RUN=release RECORD=1 JOBS=12 make signoff`, whose flow is that of commit
-`a7a09d7` (the later commits change only the pending list, the records and
-the documents), and a second clean clone at commit `9f63aa0`, with the same
-build folder, ran `RUN=release RECORD=1 JOBS=8 make signoff` again once the
-pending list had been brought to the run; its built files were touched in
-build order, contents unchanged, so make found every stage up to date and
-ran the sign-off alone. The first clone's stages were built as the flow
-changed during the run, each with the flow files that `a7a09d7` holds
-(`runs/release.rst`); a rebuild from nothing at one commit was not made.
-The design is **signed off**: `SIGNOFF PASS`, 28 checks passing. Of the project's own seven sign-off steps six pass; the utilization script fails (50.56% against its bound of 51% to 53%), which is the one open item (see Status).
+**Release 1.1** is the commit that brings the documents to run `release2`
+(`runs/release2.rst`); its flow, RTL, bench and constraints are those of
+commit `0d700ef`. A clean clone at commit `3b93bb8` built the design from
+nothing with `RUN=release2 RECORD=1 JOBS=8 make signoff`. That make stopped
+at the last repair stage (`5_7_eco`), which ended on a top-level `return`
+when it had nothing to size; commit `0d700ef` fixed that and added hold
+repair to the stage, and make, started again in the same clone at
+`0d700ef`, ran `5_7_eco` onward and the sign-off, since no input of the
+earlier stages had changed. A second build from nothing at `0d700ef` was not
+made. The design is **signed off**: `SIGNOFF PASS`, 28 checks passing, and
+all seven of the project's own sign-off steps pass, utilization included.
+Release 1.0 (commit `9f63aa0`, run `release`, `runs/release.rst`) missed the
+project's utilization bound at 50.56%.
 
 **RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
 their own loop gains). Later RTL changes need a reason from a report, a review
@@ -40,32 +41,33 @@ change was accepted as review entry IF-3 before it was written.
 
 ## Targets and results
 
-Figures are from run `release` at commit `9f63aa0` (sign-off) on the layout
-built at commit `a7a09d7`; bench, coverage, mutant and gate-level figures are
+Figures are from run `release2`: layout and sign-off at commit `0d700ef`
+(the layout's first stages, to `5_6`, built at `3b93bb8`, whose flow files
+for them are the same). Bench, coverage, mutant and gate-level figures are
 from the same sign-off run.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk setup, functional mode | 7.142 ns, 5% OCV | +0.135 ns at the slow corner (was -0.080 ns on run `closure`) | sign-off `slack` |
-| Hold, functional mode | no negative slack | +0.082 ns slow, +0.073 ns typical, +0.034 ns fast (was -0.134 ns slow on run `closure`) | sign-off `slack` |
-| Scan shift | 25 MHz, both corners | setup +0.782 ns slow; hold +0.191 ns slow, +0.096 ns typical, +0.027 ns fast (was -0.021 ns fast on run `closure`) | sign-off `slack` |
+| core_clk setup, functional mode | 7.142 ns, 5% OCV | +0.170 ns at the slow corner (run `release`: +0.135 ns) | sign-off `slack` |
+| Hold, functional mode | no negative slack | +0.079 ns slow, +0.080 ns typical, +0.003 ns fast | sign-off `slack` |
+| Scan shift | 25 MHz, both corners | setup +1.475 ns slow; hold +0.251 ns slow, +0.119 ns typical, +0.031 ns fast | sign-off `slack` |
 | Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
-| Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass | sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% (one survivor; Faenza-OCR verification, Mutation check); run `release` had 93.3% and 100%, before the test-mode reset | sign-off `mutants` at commit `bf8fff3` |
+| Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass on the synthesis and final netlists | sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% (one survivor; Faenza-OCR verification, Mutation check); run `release` had 93.3% and 100%, before the test-mode reset | sign-off `mutants` |
 | Equivalence, crossings, structure | final netlist | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
 | Constraints | every port budget and exception per the limits | pass | sign-off `sdc`, `constrained`, `exceptions` |
-| core_clk tree | skew 0.6 ns, insertion 2.7 ns | pass: insertion 2.493 ns, skew 0.454 ns at the slow corner (was 3.027 and 0.770 ns on run `closure`) | `scripts/clock_report.py` on sign-off's parasitics |
-| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | pass: skews 0.030 to 0.109 ns, insertion at most 1.105 ns at the slow corner | same |
-| Gray buses | spread 1.5 ns, delay 5 ns, both corners | pass: worst spread 0.659 ns (lane 0 write pointer, slow), longest bit 1.020 ns | `scripts/gray_report.py`, `doc/gray_buses.rst` |
-| Outline | landscape 1.4:1, 52% utilization; die area 3,730,000 to 3,877,000 um2 | 2,307.36 x 1,648.08 um, 3,802,714 um2 (the die-area goal passes); 50.56% routed, under the project's bound of 51% to 53% (**miss**) | `scripts/utilization.py`, sign-off `goals` |
+| core_clk tree | skew 0.6 ns, insertion 2.7 ns | pass: insertion 2.445 ns, skew 0.438 ns at the slow corner | `scripts/clock_report.py` on sign-off's parasitics |
+| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | pass: skews 0.021 to 0.095 ns, insertion at most 1.098 ns at the slow corner | same |
+| Gray buses | spread 1.5 ns, delay 5 ns, both corners | pass: worst spread 0.638 ns (lane 3 write pointer, slow), longest bit 1.006 ns | `scripts/gray_report.py`, `doc/gray_buses.rst` |
+| Outline | landscape 1.4:1, 52% utilization; die area 3,730,000 to 3,877,000 um2 | 2,286.24 x 1,632.96 um, 3,733,338 um2 (the die-area goal passes); 51.59% routed, inside the project's bound of 51% to 53% | `scripts/utilization.py`, sign-off `goals` |
 | Scan chains | eight chains, every bit shifts | flush passes on the final netlist (938 to 942 flops a chain) | `tests/scan/run.sh` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
-| Power and static IR drop | 3% per rail | 112.6 mW; static IR drop 0.162% (1.94 mV) | sign-off `power`, `ir` |
+| Power and static IR drop | 3% per rail | 112.7 mW; static IR drop 0.167% (2.00 mV) | sign-off `power`, `ir` |
 | Routing, LVS, antennas | clean | pass: 0 router violations, LVS clean, antenna check passes, grid connected | sign-off `routing`, `lvs`, `antenna`, `parasitics`, `grid` |
-| DRC | no marker | pass, 0 markers (run `closure` had 2) | sign-off `drc` |
-| Electrical | Liberty and SDC limits | pass (run `closure` had 3 slew and 12 capacitance pins) | sign-off `electrical` |
-| Clock slew | 150 ps typical | pass | sign-off `clocks` |
+| DRC | no marker | pass, 0 markers | sign-off `drc` |
+| Electrical | Liberty and SDC limits | pass | sign-off `electrical` |
+| Clock slew | 150 ps typical | pass, 105 ps | sign-off `clocks` |
 
 ## Status
 
@@ -88,44 +90,50 @@ Closed:
   ahead of hold repair, scan legs of the clock muxes delayed to the core
   tree, timing repair in both modes, global routing with no overflow,
   detailed routing, two rounds of post-route repair, route fix, a last
-  setup repair by sizing (`flow/eco_size.tcl`), fill, GDS with NWell bridges
+  setup and hold repair on the routed database (`flow/eco_size.tcl`), fill, GDS with NWell bridges
   at the SRAMs' pin edges, and the hand-off views (`make handoff`: GDS, LEF
   abstract with the keep-out on every layer, Liberty and SPEF for the slow
   and fast corners, netlist, SDC for both modes, each corner in a session of
   its own).
 * Setup, functional hold and shift-mode hold at every corner.
-* The core_clk tree: 2.493 ns insertion and 0.454 ns skew at the slow corner, within 2.7 and
+* The core_clk tree: 2.445 ns insertion and 0.438 ns skew at the slow corner, within 2.7 and
   0.6 ns, with its insertion split into wire and cell delay in the clock
   report. Three attempts are recorded: the stock tree (run `wire_model`),
-  the flow's tree top (runs `closure` and `release`) and repeaters on the
+  the flow's tree top (runs `closure`, `release` and `release2`) and repeaters on the
   spine (`runs/tree_repeaters.rst`, reverted).
 * DRC, electrical rules and clock slew.
 * The project's own scripts for clock trees, Gray buses, region density,
   scan flush, the pin and outline tables and the GDS picture; all but the
   picture seen to fail on a bad input.
+* The outline of 2,286.24 x 1,632.96 um, at 51.59% utilization (review
+  entry IF-8).
 
-Open (under its row in `signoff/pending`):
-
-* Utilization 50.56% against the project's bound of 51% to 53%. The outline
-  was sized for 52% on run `wire_model`'s routed area, and the
-  placement-ordered scan stitch and the fewer repair cells took the area
-  down. 51% needs a die of about 3,770,000 um2, inside the specification's
-  die-area goal of 3,730,000 to 3,877,000 um2, while 52% would need
-  3,713,000 um2, below it. The next outline is about 2,297 x 1,641 um, which
-  is a full run from the floorplan.
+Open: nothing; `signoff/pending` is empty.
 
 Known weaknesses, not targets:
 
 * The post-route repair round of `flow/eco.tcl` crashed (segmentation fault
   in the global router's callback during a resize) on the database after the
-  clock fanout stage; `flow/eco_size.tcl` stands in for that last round and
-  only sizes buffers and inverters.
+  clock fanout stage; `flow/eco_size.tcl` stands in for that last round. It
+  only sizes buffers and inverters and puts a delay cell ahead of a hold
+  endpoint.
+* Functional hold passes at the fast corner by 0.003 ns, on the delay cell
+  ahead of `u_buffer1.u_macro/A_DIN[12]`; the stage's estimate had put it at
+  +0.02 ns. The stage's 0.03 ns margin on estimates buys less than it says on
+  a branch to an SRAM pin.
+* Run `release2` was not rebuilt from nothing at one commit: its stages to
+  `5_6` were built at `3b93bb8` and the rest at `0d700ef` (`runs/release2.rst`).
+* When the core is released ahead of the register bank, as the bench's
+  test-mode reset does, `CNT_REALIGN` counts one realignment although no
+  lane has run, because the core waits for its first configuration longer
+  than its stop window. This was seen in the bench and left as it is.
 * The NWell bridges are drawn into the GDS after streaming, so the database
   and the DEF don't hold them. The floorplan could instead keep the first row
   away from an SRAM's pin edge; that needs a new placement.
-* The core_clk tree passes with 0.207 ns of insertion and 0.146 ns of skew to
-  spare at the slow corner on this run only; run `closure`'s tree of the same
-  design missed by 0.327 and 0.170 ns, and the difference between the two
+* The core_clk tree passes with 0.255 ns of insertion and 0.162 ns of skew to
+  spare at the slow corner on run `release2` (0.207 and 0.146 ns on run
+  `release`); run `closure`'s tree of the same design missed by 0.327 and
+  0.170 ns, and the difference between the two
   runs (the scan stitch, the fanout split ahead of hold repair, a different
   placement) was not taken apart.
 * The post-route repair with held wires and a guard (commit `5d5e451`) stays
@@ -133,7 +141,8 @@ Known weaknesses, not targets:
 * One mutant survives that no test at the ports can catch, the pipeline 1
   clock-gate enable stuck at 1 (Faenza-OCR verification, Mutation check).
   The test-mode reset at the start of the registers run catches the second
-  one of run `release`.
+  one of run `release`. It shows a flop that the reset misses only from a
+  start where that flop holds the other value.
 * The cell count is 52,040 logic cells against the plan's 31,000, so the
   die grew from the plan's 2,010 x 1,435 um (`runs/first_placement.rst`).
 * The M2.b marker of run `closure` was not traced; its layout is gone and
@@ -153,7 +162,7 @@ early run on the placed database. It ends with a line `N passed, N failed`.
 Other targets: `make bench`, `make place`, `make cts`,
 `make route` (detailed route, extraction, two rounds of post-route
 repair, the second ending with antenna rounds, the route fix stage, the
-clock fanout stage, the last setup repair by sizing and its route fix),
+clock fanout stage, the last setup and hold repair and its route fix),
 `make route_timing`, `make final` (GDS, with the NWell bridges), `make handoff` (GDS and views), `make early`,
 `make vectors` (regenerates `tests/cases` from the model), `make unit`, and
 `make signoff` (the sign-off command and the project's own scripts on the
