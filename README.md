@@ -17,9 +17,9 @@ buffers on the west edge, track memories against the east edge, keep-out at
 the northeast corner, `core_clk` on the north edge), drawn by
 `scripts/gds_picture.py`.
 
-**Release 1.1** is the commit that brings the documents to run `release2`
-(`runs/release2.rst`); its flow, RTL, bench and constraints are those of
-commit `0d700ef`. A clean clone at commit `3b93bb8` built the design from
+**Release 1.1** is commit `16faca0`, which brings the documents to run
+`release2` (`runs/release2.rst`); its flow, RTL, bench and constraints are
+those of commit `0d700ef`. A clean clone at commit `3b93bb8` built the design from
 nothing with `RUN=release2 RECORD=1 JOBS=8 make signoff`. That make stopped
 at the last repair stage (`5_7_eco`), which ended on a top-level `return`
 when it had nothing to size; commit `0d700ef` fixed that and added hold
