@@ -38,7 +38,7 @@ global_connect
 # As in the route fix stage: the split nets lose their wires, the global router runs in full, and
 # the detailed router routes them while every other wire stays.
 if {[llength $changed]} {
-  foreach net [lsort -unique $changed] {
+  foreach net [by_name $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -22,7 +22,7 @@ proc clock_leaf_buffers {threshold max_radius} {
   }
   set changed {}
   set count 0
-  foreach net [lsort -unique $slow_nets] {
+  foreach net [by_name $slow_nets] {
     # Loads in groups: a load joins a group when it lies within max_radius um of one of its
     # members. A buffer among loads that are far apart would only move the long wires behind it
     # (a core_clk leaf of 7 loads spread over 700 um went from 0.18 to 0.31 ns).

@@ -49,7 +49,7 @@ proc capture_clock_nets {macro port} {
     }
     set nets $next
   }
-  return [lsort -unique $clock_nets]
+  return [by_name $clock_nets]
 }
 
 # Nets of a tree from its root down through buffers, so never behind a clock gate or mux
@@ -260,5 +260,5 @@ proc split_clock_fanout {{limit 8}} {
     }
   }
   puts "clock fanout: [llength $clones] buffers added"
-  return [list $clones [lsort -unique $changed]]
+  return [list $clones [by_name $changed]]
 }

@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
     lappend roots [$driver getNet]
   }
 }
-foreach output [lsort -unique $roots] {
+foreach output [by_name $roots] {
   set branches {}
   set buffers {}
   set leaf_arrivals {}
@@ -216,7 +216,7 @@ set channel_master [[ord::get_db] findMaster sg13g2_buf_16]
 set channel_count 0
 set channel_leaves 0
 set core [$block getCoreArea]
-foreach output [lsort -unique $roots] {
+foreach output [by_name $roots] {
   set tree [ungated_tree_nets $output]
   set groups {}
   foreach net $tree {

@@ -37,7 +37,7 @@ proc violating_nets {} {
       lappend nets $net
     }
   }
-  return [lsort -unique $nets]
+  return [by_name $nets]
 }
 
 # The largest usable size of a cell's own family (NAME_N), or "" if it is the largest already

@@ -112,7 +112,7 @@ proc strip_wires {nets} {
     }
   }
 }
-strip_wires [lsort -unique $nets]
+strip_wires [by_name $nets]
 
 # Antennas of the detailed route
 # The detailed route leaves nets over the antenna ratio (386 on the channel_mouths route), and the
@@ -138,7 +138,7 @@ foreach inst [$block getInsts] {
 global_connect
 check_placement -verbose
 puts "Antenna diodes: $diodes"
-set nets [lsort -unique $nets]
+set nets [by_name $nets]
 strip_wires $nets
 
 set stream [open $flow_build/${eco_stage}_nets.txt w]

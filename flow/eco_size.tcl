@@ -76,7 +76,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   read_extracted $flow_build/$input
   report_worst_slack -max
 }
-set sized [lsort -unique $sized]
+set sized [by_name $sized]
 puts "cells sized: [llength $sized]"
 report_worst_slack -max
 report_worst_slack -min
@@ -152,13 +152,13 @@ if {![llength $moved]} {
       }
     }
   }
-  foreach net [lsort -unique $nets] {
+  foreach net [by_name $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "Nets rerouted: [llength [lsort -unique $nets]]"
+  puts "Nets rerouted: [llength [by_name $nets]]"
   pin_access
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $flow_build/${stage}_congestion.rpt

@@ -178,5 +178,5 @@ proc macro_clock_feeds {skew_limits} {
     [$buffer findITerm A] connect $net
     lappend changed $feed $net
   }
-  return [lsort -unique $changed]
+  return [by_name $changed]
 }

@@ -42,3 +42,19 @@ proc um {value} {
 proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# Database objects once each, in the order of their names. A plain lsort on the objects sorts
+# their handles, which hold addresses that change from one session to the next, so two builds
+# of the same inputs named new cells in different orders (run release3's two channel buffers of
+# the clock tree stage swapped names, and its detailed route then differed from run release2's).
+proc by_name {objects} {
+  set found [dict create]
+  foreach object $objects {
+    dict set found [$object getName] $object
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $found]] {
+    lappend sorted [dict get $found $name]
+  }
+  return $sorted
+}
