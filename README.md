@@ -31,6 +31,16 @@ all seven of the project's own sign-off steps pass, utilization included.
 Release 1.0 (commit `9f63aa0`, run `release`, `runs/release.rst`) missed the
 project's utilization bound at 50.56%.
 
+**Rebuild at one commit.** Run `release3` (`runs/release3.rst`) built
+release 1.1's inputs from nothing in one make on a clean clone at commit
+`b42f13c`: `SIGNOFF PASS` with 28 checks, all seven project steps passing,
+setup +0.206 ns, worst hold +0.032 ns (shift, fast), utilization 51.58%.
+It did not repeat run `release2`'s layout: the clock tree stage named two of
+its buffers in the order of their database handles, which change between
+sessions, and the detailed route then took another course. Commit `8567f5c`
+orders such lists by name in every stage; a build from nothing at that
+commit is the next run. The figures below remain run `release2`'s.
+
 **RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
 their own loop gains). Later RTL changes need a reason from a report, a review
 finding or a failing test. Commit `1424772` changed the carrier pipeline after
@@ -121,8 +131,12 @@ Known weaknesses, not targets:
   ahead of `u_buffer1.u_macro/A_DIN[12]`; the stage's estimate had put it at
   +0.02 ns. The stage's 0.03 ns margin on estimates buys less than it says on
   a branch to an SRAM pin.
-* Run `release2` was not rebuilt from nothing at one commit: its stages to
+* Run `release2` was not built from nothing at one commit: its stages to
   `5_6` were built at `3b93bb8` and the rest at `0d700ef` (`runs/release2.rst`).
+  Run `release3` built the same inputs from nothing at `b42f13c` and passed,
+  with a different routing (`runs/release3.rst`). The flow at `8567f5c`,
+  which orders database objects by name, has not yet been built from
+  nothing.
 * When the core is released ahead of the register bank, as the bench's
   test-mode reset does, `CNT_REALIGN` counts one realignment although no
   lane has run, because the core waits for its first configuration longer
