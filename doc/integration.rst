@@ -9,7 +9,7 @@ a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
 Tables that come from a layout are generated from a build folder by the
-scripts named in them, and show run ``release2``. Figures quoted in the text
+scripts named in them, and show run ``release4``. Figures quoted in the text
 name their run.
 
 Outline
@@ -18,8 +18,8 @@ Outline
 The die is 2,286.24 x 1,632.96 um (1.4 to 1). The core sits 10.08 um inside
 the west and east edges and 11.34 um inside the south and north edges, so it
 is 2,266.08 x 1,610.28 um, exactly 4,721 sites of 0.48 um by 426 rows of
-3.78 um. The routed cells and macros of run ``release2`` (1,882,360 um2)
-fill 51.59% of it by the utilization script's count, inside the project's
+3.78 um. The routed cells and macros of run ``release4`` (1,882,017 um2)
+fill 51.58% of it by the utilization script's count, inside the project's
 bound of 51% to 53%.
 
 .. include:: generated/outline.rst
@@ -86,7 +86,7 @@ of the keep-out. That crossing pitch is what the specification assumes for
 IR drop.
 
 The IR-drop limit is 3% a rail, 36 mV at 1.2 V. Sign-off's static analysis
-of run ``release2`` found 0.167% (2.00 mV), so the block takes about 6% of the
+of run ``release4`` found 0.167% (2.00 mV), so the block takes about 6% of the
 budget and leaves 34 mV to the SoC's grid and package. Note that sign-off holds every TopMetal1 pin shape at
 the ideal supply over its whole length, so the drop along our straps between
 two TopMetal2 crossings is on the SoC's side of the budget. It is small. The
@@ -143,12 +143,12 @@ glitch-free ones, so ``test_mode`` must change only while the clocks are
 stopped or every domain is held in reset.
 
 The block's trees reach its registers well after the port. Run
-``release2`` measured, at the slow corner, an insertion delay of up to
-2.445 ns on ``core_clk`` and at most 1.098 ns on the lane clocks
+``release4`` measured, at the slow corner, an insertion delay of up to
+2.439 ns on ``core_clk`` and at most 1.105 ns on the lane clocks
 (``scripts/clock_report.py``). The mean arrival at the registers, which the
-port budgets below are counted from, was 2.136 ns on ``core_clk``, 1.036 ns
-on ``pclk`` and 0.864 to 1.031 ns on the lane clocks at the slow corner, and
-0.968, 0.443 and 0.365 to 0.415 ns at the fast corner (sign-off's clock
+port budgets below are counted from, was 2.130 ns on ``core_clk``, 1.041 ns
+on ``pclk`` and 0.864 to 1.042 ns on the lane clocks at the slow corner, and
+0.966, 0.444 and 0.365 to 0.416 ns at the fast corner (sign-off's clock
 arrival figures).
 
 Resets
@@ -282,7 +282,7 @@ nearest unit's, with a buffer every 300 um on a hop that stays long, and
 where a chain passes from one domain's tree to another a lockup latch
 (``sg13g2_dllrq_1``, named ``scan_lockup_*``) opens on the low phase of the
 launching clock and hands the bit on in the same cycle. The shift latency of
-a chain is therefore its flop count. On run ``release2``
+a chain is therefore its flop count. On run ``release4``
 (``tests/scan/run.sh`` on the final database):
 
 .. list-table::
@@ -350,7 +350,7 @@ it itself.
 Power
 -----
 
-Sign-off of run ``release2`` put the block at 112.7 mW at the typical corner
+Sign-off of run ``release4`` put the block at 112.7 mW at the typical corner
 (``typ_1p20V_25C``), in functional mode. The switching activity comes from a
 simulation of the final netlist without cell delays, running the testbench's
 ``+test=workload`` for 343.28 us (48,065 core cycles). In that run all four
@@ -431,6 +431,6 @@ keep-out on every layer and nothing else on TopMetal2.
 Open items
 ----------
 
-Run ``release2`` is signed off (``SIGNOFF PASS``), and the project's own
-sign-off scripts pass, utilization included (51.59%). No item is open. The
+Run ``release4`` is signed off (``SIGNOFF PASS``), and the project's own
+sign-off scripts pass, utilization included (51.58%). No item is open. The
 README lists the known weaknesses.

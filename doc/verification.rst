@@ -545,8 +545,8 @@ frozen RTL. The gatesim checks of the sign-off of runs closure and release,
 on the netlists of the changed carrier pipeline, printed the same table from
 every start (24 of 24 items each; for run release, both of its sign-off
 runs), so the netlist columns hold for all three runs. The gatesim check of
-run release2, with the test-mode reset, passed 24 of 24 items on its
-synthesis and final netlists; its tables were not compared with these. Clock
+runs release2, release3 and release4, with the test-mode reset, passed 24 of
+24 items each on their synthesis and final netlists; its tables were not compared with these. Clock
 periods and skews are the bench's own stimulus measured at the ports, so they
 are the same in every build.
 
@@ -851,8 +851,8 @@ Open points
   start from all ones, and gatesim from all ones and three random starts.
 * The final netlists of runs wire_model, closure and release, with their
   scan chains, were simulated with the bench before it had the test-mode
-  reset. Run release2's sign-off ran it on its synthesis and final netlists
-  from all four starts.
+  reset. The sign-off of runs release2, release3 and release4 ran it on their
+  synthesis and final netlists from all four starts.
 * The test-mode reset checks the configuration request synchronizer through
   the time its clear takes. A flop of another crossing that the reset misses
   is caught only if it changes ``STATUS``, a register, a counter, ``irq`` or

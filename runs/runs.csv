@@ -25,3 +25,4 @@ tree_repeaters,carrier ka shift in stage 6 (1424772),2307.36 x 1648.08,global ro
 release,carrier ka shift in stage 6 (1424772),2307.36 x 1648.08,final (sign-off),71739,7521,1121903,0.5056,0.135,0.00,0.027 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone (layout at a7a09d7; sign-off again at 9f63aa0 in a second clone); scan stitch by placement; fanout split in the tree stage; NWell bridges; setup repair by sizing; SIGNOFF PASS with 28 checks; core_clk tree 2.493/0.454 ns passes; utilization 50.56% misses the project bound of 51%
 release2,carrier ka shift in stage 6 (1424772),2286.24 x 1632.96,final (sign-off),71810,7521,1124571,0.5159,0.170,0.00,0.003 (func fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone built from nothing (3b93bb8; from 5_7 at 0d700ef after the stage stopped on a top-level return); final outline 3733338 um2; 11 hold delay cells in 5_7; test-mode reset in the bench; SIGNOFF PASS with 28 checks and all seven project steps pass; utilization 51.59%
 release3,carrier ka shift in stage 6 (1424772),2286.24 x 1632.96,final (sign-off),71776,7521,1124349,0.5158,0.206,0.00,0.032 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone built from nothing in one make at b42f13c (the inputs of release2); clock tree channel buffers named in a different order from release2 (handle order; fixed in 8567f5c) so routing differs from release2; 7 hold delay cells in 5_7; SIGNOFF PASS with 28 checks and all seven project steps pass; utilization 51.58%
+release4,carrier ka shift in stage 6 (1424772),2286.24 x 1632.96,final (sign-off),71765,7521,1124228,0.5158,0.196,0.00,0.010 (func fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone built from nothing in one make at 8567f5c; database objects ordered by name in every stage; 8 hold delay cells in 5_7; SIGNOFF PASS with 28 checks and all seven project steps pass; utilization 51.58%

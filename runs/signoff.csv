@@ -1,17 +1,17 @@
 name,figure,value
 faenza_ocr,bench_cycles,48065
 faenza_ocr,bench_set_interval_cycles,18
-faenza_ocr,cell_area_um2,1.12457e+06
+faenza_ocr,cell_area_um2,1.12423e+06
 faenza_ocr,core_area_um2,3.64902e+06
 faenza_ocr,die_area_um2,3.73334e+06
 faenza_ocr,excepted_endpoints,5762
 faenza_ocr,exceptions,19
-faenza_ocr,hold_slack_ns,0.003216
+faenza_ocr,hold_slack_ns,0.009848
 faenza_ocr,max_delays_ns,5
 faenza_ocr,multicycles,5
 faenza_ocr,period_ns,7.142
-faenza_ocr,power_mw,112.723
-faenza_ocr,setup_slack_ns,0.170232
+faenza_ocr,power_mw,112.717
+faenza_ocr,setup_slack_ns,0.196317
 faenza_ocr,synth_cells,107818
 faenza_ocr,timed_endpoints,35191
-faenza_ocr,wire_length_um,3.13495e+06
+faenza_ocr,wire_length_um,3.13137e+06

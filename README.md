@@ -10,36 +10,30 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![routed GDS](runs/release2.png)
+![routed GDS](runs/release4.png)
 
-The picture is the GDS of run `release2` (2,286.24 x 1,632.96 um die, elastic
+The picture is the GDS of run `release4` (2,286.24 x 1,632.96 um die, elastic
 buffers on the west edge, track memories against the east edge, keep-out at
 the northeast corner, `core_clk` on the north edge), drawn by
 `scripts/gds_picture.py`.
 
-**Release 1.1** is commit `16faca0`, which brings the documents to run
-`release2` (`runs/release2.rst`); its flow, RTL, bench and constraints are
-those of commit `0d700ef`. A clean clone at commit `3b93bb8` built the design from
-nothing with `RUN=release2 RECORD=1 JOBS=8 make signoff`. That make stopped
-at the last repair stage (`5_7_eco`), which ended on a top-level `return`
-when it had nothing to size; commit `0d700ef` fixed that and added hold
-repair to the stage, and make, started again in the same clone at
-`0d700ef`, ran `5_7_eco` onward and the sign-off, since no input of the
-earlier stages had changed. A second build from nothing at `0d700ef` was not
-made. The design is **signed off**: `SIGNOFF PASS`, 28 checks passing, and
-all seven of the project's own sign-off steps pass, utilization included.
-Release 1.0 (commit `9f63aa0`, run `release`, `runs/release.rst`) missed the
-project's utilization bound at 50.56%.
+**Release 1.2** is the commit that brings the documents to run `release4`
+(`runs/release4.rst`); its flow, RTL, bench and constraints are those of
+commit `8567f5c`. A clean clone at `8567f5c` built the design from nothing
+in one make with `RUN=release4 RECORD=1 JOBS=8 make signoff`. The design is
+**signed off**: `SIGNOFF PASS`, 28 checks passing, and all seven of the
+project's own sign-off steps pass, utilization included.
 
-**Rebuild at one commit.** Run `release3` (`runs/release3.rst`) built
-release 1.1's inputs from nothing in one make on a clean clone at commit
-`b42f13c`: `SIGNOFF PASS` with 28 checks, all seven project steps passing,
-setup +0.206 ns, worst hold +0.032 ns (shift, fast), utilization 51.58%.
-It did not repeat run `release2`'s layout: the clock tree stage named two of
-its buffers in the order of their database handles, which change between
+Earlier releases: release 1.1 (commit `16faca0`, run `release2`,
+`runs/release2.rst`) was built in two parts, its stages to `5_6` at
+`3b93bb8` and the rest at `0d700ef`. Run `release3` (`runs/release3.rst`)
+built those inputs from nothing at `b42f13c` and also passed sign-off, but
+did not repeat run `release2`'s layout: the clock tree stage had named two
+of its buffers in the order of their database handles, which change between
 sessions, and the detailed route then took another course. Commit `8567f5c`
-orders such lists by name in every stage; a build from nothing at that
-commit is the next run. The figures below remain run `release2`'s.
+orders such lists by name in every stage. Release 1.0 (commit `9f63aa0`,
+run `release`, `runs/release.rst`) missed the project's utilization bound
+at 50.56%.
 
 **RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
 their own loop gains). Later RTL changes need a reason from a report, a review
@@ -51,33 +45,32 @@ change was accepted as review entry IF-3 before it was written.
 
 ## Targets and results
 
-Figures are from run `release2`: layout and sign-off at commit `0d700ef`
-(the layout's first stages, to `5_6`, built at `3b93bb8`, whose flow files
-for them are the same). Bench, coverage, mutant and gate-level figures are
+Figures are from run `release4`: layout and sign-off built from nothing at
+commit `8567f5c`. Bench, coverage, mutant and gate-level figures are
 from the same sign-off run.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk setup, functional mode | 7.142 ns, 5% OCV | +0.170 ns at the slow corner (run `release`: +0.135 ns) | sign-off `slack` |
-| Hold, functional mode | no negative slack | +0.079 ns slow, +0.080 ns typical, +0.003 ns fast | sign-off `slack` |
-| Scan shift | 25 MHz, both corners | setup +1.475 ns slow; hold +0.251 ns slow, +0.119 ns typical, +0.031 ns fast | sign-off `slack` |
+| core_clk setup, functional mode | 7.142 ns, 5% OCV | +0.196 ns at the slow corner (run `release2`: +0.170 ns) | sign-off `slack` |
+| Hold, functional mode | no negative slack | +0.062 ns slow, +0.079 ns typical, +0.010 ns fast | sign-off `slack` |
+| Scan shift | 25 MHz, both corners | setup +1.528 ns slow (sign-off's shift setup figure, set by the recovery check on `core_rst_n`); hold +0.248 ns slow, +0.120 ns typical, +0.033 ns fast | sign-off `slack` |
 | Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
 | Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass on the synthesis and final netlists | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% (one survivor; Faenza-OCR verification, Mutation check); run `release` had 93.3% and 100%, before the test-mode reset | sign-off `mutants` |
 | Equivalence, crossings, structure | final netlist | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
 | Constraints | every port budget and exception per the limits | pass | sign-off `sdc`, `constrained`, `exceptions` |
-| core_clk tree | skew 0.6 ns, insertion 2.7 ns | pass: insertion 2.445 ns, skew 0.438 ns at the slow corner | `scripts/clock_report.py` on sign-off's parasitics |
-| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | pass: skews 0.021 to 0.095 ns, insertion at most 1.098 ns at the slow corner | same |
-| Gray buses | spread 1.5 ns, delay 5 ns, both corners | pass: worst spread 0.638 ns (lane 3 write pointer, slow), longest bit 1.006 ns | `scripts/gray_report.py`, `doc/gray_buses.rst` |
-| Outline | landscape 1.4:1, 52% utilization; die area 3,730,000 to 3,877,000 um2 | 2,286.24 x 1,632.96 um, 3,733,338 um2 (the die-area goal passes); 51.59% routed, inside the project's bound of 51% to 53% | `scripts/utilization.py`, sign-off `goals` |
+| core_clk tree | skew 0.6 ns, insertion 2.7 ns | pass: insertion 2.439 ns, skew 0.433 ns at the slow corner | `scripts/clock_report.py` on sign-off's parasitics |
+| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | pass: skews 0.022 to 0.086 ns, insertion at most 1.105 ns at the slow corner | same |
+| Gray buses | spread 1.5 ns, delay 5 ns, both corners | pass: worst spread 0.636 ns (lane 3 write pointer, slow), longest bit 1.004 ns | `scripts/gray_report.py`, `doc/gray_buses.rst` |
+| Outline | landscape 1.4:1, 52% utilization; die area 3,730,000 to 3,877,000 um2 | 2,286.24 x 1,632.96 um, 3,733,338 um2 (the die-area goal passes); 51.58% routed, inside the project's bound of 51% to 53% | `scripts/utilization.py`, sign-off `goals` |
 | Scan chains | eight chains, every bit shifts | flush passes on the final netlist (938 to 942 flops a chain) | `tests/scan/run.sh` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
 | Power and static IR drop | 3% per rail | 112.7 mW; static IR drop 0.167% (2.00 mV) | sign-off `power`, `ir` |
 | Routing, LVS, antennas | clean | pass: 0 router violations, LVS clean, antenna check passes, grid connected | sign-off `routing`, `lvs`, `antenna`, `parasitics`, `grid` |
 | DRC | no marker | pass, 0 markers | sign-off `drc` |
 | Electrical | Liberty and SDC limits | pass | sign-off `electrical` |
-| Clock slew | 150 ps typical | pass, 105 ps | sign-off `clocks` |
+| Clock slew | 150 ps typical | pass, 109 ps | sign-off `clocks` |
 
 ## Status
 
@@ -106,16 +99,16 @@ Closed:
   and fast corners, netlist, SDC for both modes, each corner in a session of
   its own).
 * Setup, functional hold and shift-mode hold at every corner.
-* The core_clk tree: 2.445 ns insertion and 0.438 ns skew at the slow corner, within 2.7 and
+* The core_clk tree: 2.439 ns insertion and 0.433 ns skew at the slow corner, within 2.7 and
   0.6 ns, with its insertion split into wire and cell delay in the clock
   report. Three attempts are recorded: the stock tree (run `wire_model`),
-  the flow's tree top (runs `closure`, `release` and `release2`) and repeaters on the
+  the flow's tree top (runs `closure`, `release`, `release2`, `release3` and `release4`) and repeaters on the
   spine (`runs/tree_repeaters.rst`, reverted).
 * DRC, electrical rules and clock slew.
 * The project's own scripts for clock trees, Gray buses, region density,
   scan flush, the pin and outline tables and the GDS picture; all but the
   picture seen to fail on a bad input.
-* The outline of 2,286.24 x 1,632.96 um, at 51.59% utilization (review
+* The outline of 2,286.24 x 1,632.96 um, at 51.58% utilization (review
   entry IF-8).
 
 Open: nothing; `signoff/pending` is empty.
@@ -127,16 +120,16 @@ Known weaknesses, not targets:
   clock fanout stage; `flow/eco_size.tcl` stands in for that last round. It
   only sizes buffers and inverters and puts a delay cell ahead of a hold
   endpoint.
-* Functional hold passes at the fast corner by 0.003 ns, on the delay cell
-  ahead of `u_buffer1.u_macro/A_DIN[12]`; the stage's estimate had put it at
-  +0.02 ns. The stage's 0.03 ns margin on estimates buys less than it says on
-  a branch to an SRAM pin.
-* Run `release2` was not built from nothing at one commit: its stages to
-  `5_6` were built at `3b93bb8` and the rest at `0d700ef` (`runs/release2.rst`).
-  Run `release3` built the same inputs from nothing at `b42f13c` and passed,
-  with a different routing (`runs/release3.rst`). The flow at `8567f5c`,
-  which orders database objects by name, has not yet been built from
-  nothing.
+* Functional hold passes at the fast corner by 0.010 ns on run `release4`,
+  on the delay cell ahead of `u_buffer1.u_macro/A_DIN[10]` (0.003 ns on run
+  `release2`, 0.035 ns on run `release3`); the stage's estimate had put the
+  worst hold at +0.02 ns. The stage's 0.03 ns margin on estimates buys less
+  than it says on a branch to an SRAM pin.
+* Two sessions of the clock tree stage at `8567f5c` wrote the same
+  database, but the build from nothing at that commit ran once, so that a
+  whole build repeats exactly has not been shown. Flow steps that take
+  their order from OpenSTA's collections were not examined for the same
+  kind of dependence.
 * When the core is released ahead of the register bank, as the bench's
   test-mode reset does, `CNT_REALIGN` counts one realignment although no
   lane has run, because the core waits for its first configuration longer
@@ -144,9 +137,9 @@ Known weaknesses, not targets:
 * The NWell bridges are drawn into the GDS after streaming, so the database
   and the DEF don't hold them. The floorplan could instead keep the first row
   away from an SRAM's pin edge; that needs a new placement.
-* The core_clk tree passes with 0.255 ns of insertion and 0.162 ns of skew to
-  spare at the slow corner on run `release2` (0.207 and 0.146 ns on run
-  `release`); run `closure`'s tree of the same design missed by 0.327 and
+* The core_clk tree passes with 0.261 ns of insertion and 0.167 ns of skew to
+  spare at the slow corner on run `release4` (0.255 and 0.162 ns on run
+  `release2`); run `closure`'s tree of the same design missed by 0.327 and
   0.170 ns, and the difference between the two
   runs (the scan stitch, the fanout split ahead of hold repair, a different
   placement) was not taken apart.
