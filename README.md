@@ -17,7 +17,7 @@ buffers on the west edge, track memories against the east edge, keep-out at
 the northeast corner, `core_clk` on the north edge), drawn by
 `scripts/gds_picture.py`.
 
-**Release 1.2** is the commit that brings the documents to run `release4`
+**Release 1.2** is commit `a55cbd6`, which brings the documents to run `release4`
 (`runs/release4.rst`); its flow, RTL, bench and constraints are those of
 commit `8567f5c`. A clean clone at `8567f5c` built the design from nothing
 in one make with `RUN=release4 RECORD=1 JOBS=8 make signoff`. The design is
