@@ -110,6 +110,9 @@ Closed:
   picture seen to fail on a bad input.
 * The outline of 2,286.24 x 1,632.96 um, at 51.58% utilization (review
   entry IF-8).
+* A build from nothing in one make at one commit: run `release4` at
+  `8567f5c`, after the flow's stages were made to order database objects by
+  name (`runs/release3.rst` gives the cause).
 
 Open: nothing; `signoff/pending` is empty.
 
