@@ -20,8 +20,10 @@ coverage:
 early: build/flow/3_3_detail_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_3_detail_place.odb --out build/signoff/early
 
-signoff: handoff
-	bash scripts/signoff.sh
+# Release 1.2 and, on its database, ECO 1 (release 1.3): the ECO's stages run beside the
+# release's sign-off (scripts/signoff_all.sh).
+signoff: final views
+	bash scripts/signoff_all.sh
 
 # reference vectors
 vectors:
@@ -35,9 +37,13 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/eco
 
 -include flow/flow.mk
+-include eco/eco.mk
+
+# The hand-off views of release 1.3, the ECO'd design, beside release 1.2's
+handoff: eco_handoff
 
 # continuous integration
 .PHONY: check

@@ -2,11 +2,13 @@
 """Picture of a GDS, every layer shown, for the run records.
 
     $PYTHON_EXE scripts/gds_picture.py build/flow/6_final.gds runs/NAME.png [--width 1400]
+        [--window X0 Y0 X1 Y1] [--mark X0 Y0 X1 Y1 ...]   (um: a part of the die, boxes outlined)
 """
 
 import argparse
 import sys
 
+import klayout.db as db
 import klayout.lay as lay
 
 
@@ -15,6 +17,8 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--window", type=float, nargs=4, help="part of the die to show, um")
+    parser.add_argument("--mark", type=float, nargs=4, action="append", default=[], help="box to outline, um")
     options = parser.parse_args()
     view = lay.LayoutView()
     view.load_layout(options.gds, True)
@@ -23,8 +27,21 @@ def main():
         print(f"{options.gds}: no top cell", file=sys.stderr)
         return 1
     view.max_hier()
-    view.zoom_fit()
     box = cell.dbbox()
+    if options.window:
+        box = db.DBox(*options.window)
+        view.zoom_box(box)
+    else:
+        view.zoom_fit()
+    for mark in options.mark:
+        outline = lay.Annotation()
+        outline.p1 = db.DPoint(mark[0], mark[1])
+        outline.p2 = db.DPoint(mark[2], mark[3])
+        outline.outline = lay.Annotation.OutlineBox
+        outline.fmt = ""
+        outline.fmt_x = ""
+        outline.fmt_y = ""
+        view.insert_annotation(outline)
     height = int(options.width * box.height() / box.width())
     view.save_image(options.png, options.width, height)
     print(f"{options.png}: {options.width} x {height}, {box.width():.1f} x {box.height():.1f} um")

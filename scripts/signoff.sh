@@ -1,15 +1,23 @@
 #!/usr/bin/env bash
-# Full sign-off of the routed design: the sign-off command, then the project's own scripts for
+# Full sign-off of one routed design: the sign-off command, then the project's own scripts for
 # the targets it does not measure. Every step runs; the exit code says whether all passed.
+#   CONFIG  sign-off configuration (signoff/faenza_ocr.toml, release 1.2; signoff/faenza_ocr_eco1.toml, release 1.3)
+#   FLOW    the build folder of its layout (build/flow; build/eco/flow)
+#   OUT     the folder of the sign-off run (build/signoff/full)
+#   OWN     the folder of the own steps' logs and outputs (build/signoff/own)
+#   DESIGN_JSON  the design file whose RTL the four-state check simulates (design.json)
+#   TABLES  where the generated tables and Gray-bus CSVs go (doc/generated and runs/, the release's)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs="${JOBS:-8}"
-# FLOW names another build folder of the flow, OUT another folder for the run.
+config="${CONFIG:-signoff/faenza_ocr.toml}"
 flow="${FLOW:-build/flow}"
 odb=$flow/6_final.odb
 out="${OUT:-build/signoff/full}"
-log=build/signoff/own
+log="${OWN:-build/signoff/own}"
+design_json="${DESIGN_JSON:-design.json}"
+tables="${TABLES:-}"
 mkdir -p "$log"
 failed=0
 
@@ -28,25 +36,38 @@ run() {
   tail -n 3 "$log/$name.log"
 }
 
-# RUN names the run in the generated tables of doc/generated.
+# RUN names the run in the generated tables.
 run_name="${RUN:-unnamed}"
 
-# RECORD=1 renews runs/signoff.csv, the figures that the record check compares against.
+# RECORD=1 renews this configuration's rows of runs/signoff.csv, the figures that the record
+# check compares against.
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-run signoff signoff run signoff/faenza_ocr.toml -j "$jobs" -D flow="$flow" --out "$out" "${record[@]}"
+run signoff signoff run "$config" -j "$jobs" -D flow="$flow" --out "$out" "${record[@]}"
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$log/signoff.log"
+
+# Generated tables: the release's go to doc/generated and runs/, others beside the logs.
+if [ -n "$tables" ]; then
+  generated=$tables
+  gray_csv=$tables
+else
+  generated=doc/generated
+  gray_csv=runs
+fi
+mkdir -p "$generated" "$gray_csv"
 
 spef_slow=$(ls "$out"/parasitics/*slow*.spef 2>/dev/null | head -n 1)
 spef_fast=$(ls "$out"/parasitics/*fast*.spef 2>/dev/null | head -n 1)
-run clock_report python3 scripts/clock_report.py "$odb" --spef-slow "$spef_slow" --spef-fast "$spef_fast"
+run clock_report python3 scripts/clock_report.py "$odb" --spef-slow "$spef_slow" --spef-fast "$spef_fast" \
+  --out "$log/clock"
 run gray_report python3 scripts/gray_report.py "$odb" --spef-slow "$spef_slow" --spef-fast "$spef_fast" \
-  --report runs/gray_buses.csv --bits runs/gray_bits.csv --rst doc/generated/gray_buses_tables.rst --run "$run_name"
-run pin_table openroad -python -exit scripts/pin_table.py "$odb" --out doc/generated --run "$run_name"
+  --report "$gray_csv/gray_buses.csv" --bits "$gray_csv/gray_bits.csv" --rst "$generated/gray_buses_tables.rst" \
+  --run "$run_name" --out "$log/gray"
+run pin_table openroad -python -exit scripts/pin_table.py "$odb" --out "$generated" --run "$run_name"
 run utilization openroad -python -exit scripts/utilization.py "$odb" --min 51 --max 53
-run scan_flush tests/scan/run.sh "$odb"
-run xcheck tests/xcheck/run.sh
+run scan_flush env SCAN_OUT="$log/scan" tests/scan/run.sh "$odb"
+run xcheck env DESIGN_JSON="$design_json" XCHECK_OUT="$log/xcheck" tests/xcheck/run.sh
 echo "$failed of 7 steps failed"
 [ "$failed" -eq 0 ]

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Four-state simulation in Icarus of the RTL from design.json; extra arguments go to vvp.
+# DESIGN_JSON names another design file (the ECO's patched copy), XCHECK_OUT another folder.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s xcheck_tb \
   $files tests/xcheck/xcheck_tb.sv \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
