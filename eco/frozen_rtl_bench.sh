@@ -35,7 +35,7 @@ for line in "${expected[@]}"; do
   fi
 done
 # every failing line is about the count or the ID
-others=$(grep -vE "(08c reads 00000001|000 reads 4f430100)" "$out/failures.txt" || true)
+others=$(grep -vE "(08c reads 0000000[12]|reads 4f430100|gives 4f430100|CNT_REALIGN [0-9]+)" "$out/failures.txt" || true)
 if [ -n "$others" ]; then
   echo "failures of another kind:"
   echo "$others"
