@@ -151,8 +151,9 @@ Realignment
 -----------
 
 Any of the following in ``FLUSH``, ``WAIT_LOCK``, ``PICK`` or ``RUN`` sends the
-core to ``STOP`` and pulses ``ev_realign``. The run requests drop in the same
-edge.
+core to ``STOP``. The run requests drop in the same edge. Since ECO 1
+``ev_realign``, which ``CNT_REALIGN`` counts, pulses only while ``clear_done``
+is set; release 1.2 pulsed it on every realignment.
 
 * A report from an active lane with ``line_error`` or ``overflow`` set.
 * The reset flag of an active lane going low.

@@ -297,3 +297,124 @@ Work after the reviews changed the plan where a run showed a failing case.
        specification's die-area goal, 51.51% of run ``release``'s area. The
        rest of the floorplan follows the edges by query, as for IF-4.
      - utilization script at sign-off; floorplan check in CI
+
+ECO 1 review
+------------
+
+ECO 1 (``eco/eco1.patch``) gates the realignment count with ``clear_done`` and
+steps the ``ID`` revision. Its review was given the requirements, the
+specification and the patch, and looked for a reset order, a mode change or a
+counter case where the patched design is wrong. It found no defect in the
+RTL. Each case below was simulated on the patched copy, and the tests named
+in the last column are in the patched bench, at the end of the run given
+(ECO 1 bench in the verification chapter). Where a case reads differently on
+release 1.2's RTL, that is said.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - EC-1
+     - The core leaves reset about 3 us ahead of the register bank, so the
+       first configuration copy takes the lane enables from none to all
+       four. Also with lane 2's clock stopped, whose timeout follows four
+       frames later.
+     - medium
+     - Patched: every counter reads 0 after the clear, and the timeout
+       counts one realignment. Release 1.2 counts 1, and 2 with the dead
+       lane. This is the ECO's own case.
+     - registers run (test-mode reset, core first), core_reset run
+       (``dead_lane_core_first``), ``eco/frozen_rtl_bench.sh``
+   * - EC-2
+     - With every lane clock stopped the core leaves its stop early and
+       waits in ``FLUSH``. A ``CTRL.lane_enable`` write and a lane reset then
+       land before ``clear_done`` rises.
+     - low
+     - Both realignments happen, and neither counts (release 1.2 counts 2).
+       The same two causes after the clear count 2. Intended; the
+       specification now says that causes during the clear do not count.
+     - apb_reset run (``causes_during_clear``)
+   * - EC-3
+     - Causes that arrive while the core is still stopping: two lane resets
+       100 ns apart, two lane enable writes back to back, four lane clocks
+       stopped together.
+     - low
+     - Each group counts once, on both RTLs. Existing behaviour, now in the
+       specification. A reset of all four lanes before the core had left the
+       stop after its own reset read 0 in the review; the bench instead waits
+       two frames and then expects 1.
+     - apb_reset run (``causes_during_clear``, ``reset_orders_together``),
+       run_drop run (``lanes_off_and_on``, ``all_lanes_down``)
+   * - EC-4
+     - ``CTRL.run_enable`` set and cleared before the lanes have locked.
+     - low
+     - No realignment, because a clear of ``run_enable`` is a cause only
+       while the start frame is picked or the lanes run. Cleared while
+       aligned, it counts 1. Existing behaviour, now in the specification.
+     - apb_reset run (``run_clear_before_lock``)
+   * - EC-5
+     - Every lane times out, then lane 0 comes back alone (active lanes from
+       none to one), and software disables every lane and enables them
+       again 2 us later.
+     - medium
+     - Lane 0's return counts 1 and audio resumes from lane 0, and the off
+       and on writes count 2, as the specification lists. A plain gate on
+       "some lane active" would have lost these counts.
+     - run_drop run (``all_lanes_down``, ``lanes_off_and_on``)
+   * - EC-6
+     - Further reset orders from a stopped run: core and bank released
+       together, and every domain reset with the lanes released 20 us after
+       the clear.
+     - low
+     - All counters 0 and ``ID`` 0x4F430101.
+     - apb_reset run (``reset_orders_together``), registers run
+       (``reset_orders``)
+   * - EC-7
+     - ``ID`` read back to back with no idle cycle, around reads of other
+       registers, after writes to ``ID``, after ``pslverr`` at 0x001 and
+       0x100, after a refused and a stalled ``TRACK_CMD``, and in the first
+       cycle after ``presetn``.
+     - medium
+     - Every read gives 0x4F430101 with the right ``pslverr``. On release
+       1.2's RTL only the value differs.
+     - registers run (``id_back_to_back``)
+   * - EC-8
+     - ``CNT_REALIGN`` wraps from 0xFFFF.
+     - low
+     - It reads 0 after one more realignment and 1 after the next. This was
+       simulated once in the review with a probe that presets the counter;
+       the probe is not in the bench, so the wrap is not rerun.
+     - not in the bench
+   * - EC-9
+     - The patch's checks in the core_reset and apb_reset runs (0 after a
+       core reset in mid-traffic, 1 for a bank reset in mid-traffic) also
+       pass on release 1.2's RTL, because there the copy arrives inside the
+       stop window.
+     - low
+     - Weak checks, kept as regression checks. The test-mode reset, the
+       core-first order, EC-1's dead lane and EC-2 tell the two RTLs apart.
+     - ``eco/frozen_rtl_bench.sh``
+   * - EC-10
+     - A lane reset: the interface description and the verification chapter
+       say that it gives two realignments, one as it asserts and one when
+       the lane has locked again. A trace of the lane_reset run for lane 1
+       showed one realignment for each of its two resets, on both RTLs.
+     - low
+     - Open. The documents and the trace disagree and the bench accepts one
+       or two, so neither reading was changed in ECO 1.
+     - lane_reset runs (accept one or two)
+   * - EC-11
+     - The unit bench of the register bank (``tests/unit``) expects
+       0x4F430100, and scan shift was only stood in for by random and
+       all-ones starts before the test-mode reset.
+     - low
+     - The unit benches run release 1.2's RTL, so the new ``ID`` has no unit
+       coverage; the top-level bench and the equivalence check cover it. A
+       scan shift followed by a return to functional mode was not simulated
+       on the patched RTL.
+     - not covered

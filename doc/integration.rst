@@ -428,6 +428,41 @@ The abstract check in ``flow/views.tcl`` stops ``make views`` unless the LEF
 holds every port with its shapes, the whole die on Metal1 to TopMetal1, the
 keep-out on every layer and nothing else on TopMetal2.
 
+ECO 1 and release 1.3
+---------------------
+
+Release 1.3 is release 1.2 with ECO 1, a functional change made on release
+1.2's routed database. It ships ``build/eco/flow/6_final.gds`` and the views in
+``build/eco/flow/views``, which ``make handoff`` builds beside release 1.2's.
+The ports, pins, outline, keep-out, supply grid, clock trees and every placed
+cell are release 1.2's, so the SoC's floorplan, grid and pin plan need no
+change. Two things differ at the ports:
+
+* ``CNT_REALIGN`` counts only the realignments that start after the track clear
+  that follows a core reset, so it reads 0 after any order of the resets (the
+  interface description gives each order).
+* ``ID`` reads 0x4F430101. Its revision field tells release 1.3 from release
+  1.2, which reads 0x4F430100.
+
+Inside, two gates were added into free sites beside their registers, an
+``sg13g2_nor2b_1`` ahead of the realignment event flop and an
+``sg13g2_a21o_1`` ahead of bit 0 of the APB read data, and the nets that they
+cut into were routed again. On the trial of ECO 1 on run ``release4``'s
+database the LEF abstract and both SDC views were identical to release 1.2's,
+and the Liberty models' arcs moved by at most 0.036 ns (slow) and 0.033 ns
+(fast), through the rerouted nets' parasitics.
+
+The block has no spare cells, so ECO 1 changes every layer from the
+transistors up. A metal-only change would need spare gates placed and tied off
+in the original layout, spread over the core (an AND, an OR and an inverter
+every few hundred micrometres, with a few flip-flops on each clock), and fill
+that is only filler. The two gates here would then be spares in the same rows,
+and only Metal1 to Metal5 and their vias would change.
+
+``git checkout a55cbd6`` and ``make handoff`` still build release 1.2 alone,
+and at the current commit ``make final views`` builds release 1.2's layout
+and views without the ECO.
+
 Open items
 ----------
 

@@ -175,8 +175,12 @@ is active when its ``CTRL.lane_enable`` bit is set and it has not timed out.
 
 The core realigns after a line error or overflow on an active lane, a lane
 reset, a change of ``CTRL.lane_enable``, a timeout, a lane coming back after a
-timeout, a clear of ``CTRL.run_enable`` or a core reset. Each realignment
-counts in ``CNT_REALIGN``. Audio stops, the sets already read still produce
+timeout, a clear of ``CTRL.run_enable`` or a core reset. ``CNT_REALIGN`` counts the
+realignments that begin once ``STATUS.clear_done`` is set after a core reset,
+so neither the alignment after a core reset nor a cause that arrives during
+the track clear counts. A cause that arrives while the core is still stopping
+joins that realignment and is not counted again. The specification gives
+every case. Audio stops, the sets already read still produce
 their words, and the next word after the realignment is channel 0 of the new
 start frame. Samples that were in the buffers are discarded. The track words
 are kept, except after a core reset.
@@ -261,8 +265,9 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F430100
-     - block identifier
+     - 0x4F430101
+     - [31:16] block code 0x4F43, [15:8] version 0x01, [7:0] revision: 0x01 for
+       release 1.3 (ECO 1), 0x00 for release 1.2
    * - 0x004
      - ``CTRL``
      - RW
@@ -363,7 +368,7 @@ Register map
      - ``CNT_REALIGN``
      - RO
      - 0
-     - [15:0] realignments
+     - [15:0] realignments since the track clear
    * - 0x090
      - ``CNT_TIMEOUT``
      - RO
@@ -381,6 +386,13 @@ the values above and match the reference model.
 
 The counters are 16 bits wide, wrap, and are cleared by a core reset. They are counted in
 the core domain and read as of the last status snapshot.
+
+After any order of the resets, with no sets run since, ``CNT_REALIGN`` reads 0
+once ``STATUS.clear_done`` is set, whether the core or the register bank left
+reset first. A reset of the register bank alone leaves the core's counters as
+they were, and adds one realignment when the reset configuration stops a run
+or changes ``CTRL.lane_enable``. Release 1.2 counted one realignment when the
+core left reset more than about 64 core cycles ahead of the register bank.
 
 .. list-table:: STATUS fields
    :header-rows: 1

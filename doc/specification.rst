@@ -144,6 +144,54 @@ synchronizer has four stages, so the reset flag always reaches the core
 logic before the jump does (DR-11 and second review, case 1). The alignment
 chapter gives the state machine and the hazards in detail.
 
+``CNT_REALIGN`` counts the realignments that begin after the track clear that
+follows a core reset, that is once ``STATUS.clear_done`` is set. Until then the
+core has not aligned since its reset. The alignment after a core reset is
+therefore not counted, and neither is a cause that arrives before the clear
+has finished, such as the lane enables of the first configuration copy (none
+to some), a ``CTRL.lane_enable`` write or a lane reset. After the clear, a
+realignment begins when an active lane reports a line error or an overflow,
+an active lane is reset, or the active lanes change through a
+``CTRL.lane_enable`` write, a timeout or a lane rejoining after a timeout.
+This includes a change from no active lane to some, as when a lane comes
+back after every lane had timed out. While the start frame is picked or the
+lanes run, a clear of ``CTRL.run_enable`` or an active lane losing its lock
+also begins one.
+
+From each realignment or core reset the core stays stopped for at least 64
+cycles and until every active lane has reported that it stopped, up to one
+frame with running lanes. A cause that arrives in that time joins the
+realignment in progress and is not counted again, so four lanes that time out
+together count once, and so do two ``CTRL.lane_enable`` writes whose copies
+arrive within the stop. ``STATUS`` is a snapshot that lags the core by a few
+hundred nanoseconds, so software sees ``clear_done`` set slightly late.
+
+The outcome for each reset order, with no sets run since, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reset order
+     - ``CNT_REALIGN`` afterwards
+   * - core and register bank together, or the bank first
+     - 0
+   * - core first, bank later (as the test-mode reset does)
+     - 0; release 1.2 counted 1 here, because the core waited longer than
+       its stop window for its first copy
+   * - core alone
+     - 0
+   * - register bank alone
+     - unchanged, since the core keeps its counters; one more when the reset
+       configuration stops a run (``run_enable`` clear) or changes
+       ``CTRL.lane_enable`` of a cleared core
+   * - lanes alone, enabled lanes, core cleared
+     - one more (a lane reset is a listed cause)
+
+The count is gated by one AND of the realignment trigger with ``clear_done``
+ahead of the event flop. Release 1.3 (ECO 1) differs from release 1.2 only in
+these counts and in the revision field of ``ID``.
+
 Carrier schedule
 ----------------
 

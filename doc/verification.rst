@@ -209,9 +209,10 @@ never show the core aligned or a lane locked or timed out, and
 release, because the clear waits for the bank's first copy and then takes 256
 cycles. Every register must then hold its reset value, with ``IRQ_STATUS``
 and ``irq`` at 0 and every counter at 0 except ``CNT_REALIGN``, which must
-read 1. The core has waited longer than its 64-cycle stop window when the copy
-arrives, and the copy's lane enables, from none to all four, are a change of
-the lane enables. The bench then stops ``scan_clk``, lowers ``test_mode``
+read 1 in release 1.2's bench. The core has waited longer than its 64-cycle
+stop window when the copy arrives, and the copy's lane enables, from none to
+all four, are a change of the lane enables. ECO 1 stops counting that change,
+and its bench expects 0 (ECO 1 bench, below). The bench then stops ``scan_clk``, lowers ``test_mode``
 while every domain is held in reset, and goes on with the run.
 
 On the RTL ``STATUS.clear_done`` rose 270 cycles after the release. A core
@@ -808,6 +809,49 @@ The late-clock check first fired on the bench too. From an all-ones start
 lanes 0, 1 and 3 showed locked before their clocks ran, because their resets
 were low from time 0 and so never gave an edge. The lane resets now fall at
 1 ns, and every run passes from the all-ones start and three random starts.
+
+ECO 1 bench
+-----------
+
+ECO 1's bench changes are part of ``eco/eco1.patch`` and run on the patched
+copy under ``build/eco`` (sign-off configuration ``faenza_ocr_eco1``). The
+frozen bench in ``tb/`` stays as release 1.2's. The patch expects ``ID`` to
+read 0x4F430101 wherever the bench checks reset values and after a write to
+``ID``, and adds these checks of ``CNT_REALIGN``:
+
+* registers run: after the test-mode reset, where the core leaves reset ahead
+  of the bank, every counter reads 0. At the end of the run, with the run
+  stopped and the lanes still sending, four reset orders follow: core first
+  with the bank 3 us later, bank first with the core 3 us later, the core
+  alone and the bank alone. After each, once ``STATUS`` shows the core alive
+  and cleared, ``ID`` and all six counters are read and every counter must
+  read 0.
+* core_reset run: after the core reset in mid-traffic and the alignment that
+  follows, ``CNT_REALIGN`` reads 0 and ``ID`` its new value.
+* apb_reset run: a reset of the register bank alone in mid-traffic adds
+  exactly one realignment, the clear of ``run_enable`` by the reset
+  configuration.
+
+The review of ECO 1 added cases at the end of four runs (design review,
+ECO 1 review): causes during the track clear and more reset orders in the
+apb_reset run, a dead lane with the core released first in the core_reset
+run, ``ID`` read back to back in the registers run, and lanes switched off and
+on and every lane timed out in the run_drop run.
+
+``eco/frozen_rtl_bench.sh`` runs the patched bench on release 1.2's RTL, and
+``make check`` requires it to fail there on the count and the ID alone. At
+commit ``c80f198`` the registers, core_reset and apb_reset runs failed, with
+28 lines such as::
+
+  BENCH FAIL: counter after the test-mode reset: 08c reads 00000001 (pslverr 0), expected 00000000 under mask 0000ffff at 26190000
+  BENCH FAIL: core released ahead of the bank, counter 3: 08c reads 00000001 (pslverr 0), expected 00000000 under mask 0000ffff at 301860000
+  BENCH FAIL: causes inside the track clear gave CNT_REALIGN 2 at 271620000
+  BENCH FAIL: lane 2 stopped gave CNT_TIMEOUT 1 and CNT_REALIGN 2, expected 1 and 1 at 606920000
+  BENCH FAIL: ID after a write: 000 reads 4f430100 (pslverr 0), expected 4f430101 under mask ffffffff at 32220000
+
+and the nine other runs passed. On the patched copy all twelve runs pass.
+The script itself was seen to fail when pointed at the patched RTL, where it
+reported each expected failure as missing.
 
 Open points
 -----------

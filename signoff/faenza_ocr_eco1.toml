@@ -21,7 +21,7 @@ start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 is an all-layer change on release 1.2's routed block: two gates into free sites, their nets rerouted"
 
-# Targets from the ECO plan (Faenza-OCR integration notes, ECO 1): one gate for the realignment
+# Targets from the ECO plan (Faenza-OCR integration notes, ECO 1 and release 1.3): one gate for the realignment
 # count and one for the ID revision, no start cell removed, resized or moved, and the nets that
 # the gates cut into rerouted.
 [[goal]]
