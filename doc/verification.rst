@@ -841,7 +841,7 @@ on and every lane timed out in the run_drop run.
 ``eco/frozen_rtl_bench.sh`` runs the patched bench on release 1.2's RTL, and
 ``make check`` requires it to fail there on the count and the ID alone. At
 commit ``c80f198`` the registers, core_reset and apb_reset runs failed, with
-28 lines such as::
+27 lines such as::
 
   BENCH FAIL: counter after the test-mode reset: 08c reads 00000001 (pslverr 0), expected 00000000 under mask 0000ffff at 26190000
   BENCH FAIL: core released ahead of the bank, counter 3: 08c reads 00000001 (pslverr 0), expected 00000000 under mask 0000ffff at 301860000
