@@ -31,6 +31,8 @@ from logic_query import Cone, driver, read_functions  # noqa: E402
 
 PATTERNS = 4096
 FILL_PREFIX = "sg13g2_fill_"
+# Sign-off's fanout limit on this kit: a tapped net must have room for one more sink.
+MAX_FANOUT = 8
 
 
 def fail(text):
@@ -59,9 +61,17 @@ def distance_to_net(net, point):
     return best
 
 
+def sinks(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+
+
 def nearest(block, names, point):
-    """The net of the given names with a pin nearest the point; ties go to the first name."""
-    ranked = sorted(names, key=lambda name: (distance_to_net(block.findNet(name), point), name))
+    """Of the nets of the given names that can take one more sink, the one with a pin nearest
+    the point; ties go to the first name."""
+    room = [name for name in names if sinks(block.findNet(name)) < MAX_FANOUT]
+    if not room:
+        fail(f"every candidate net is at the fanout limit: {names}")
+    ranked = sorted(room, key=lambda name: (distance_to_net(block.findNet(name), point), name))
     return block.findNet(ranked[0])
 
 
@@ -197,7 +207,7 @@ def main():
     ev_realign.findITerm("D").connect(net1)
     report.append(f"realignment count: {gate1.getMaster().getName()} {gate1.getName()} = {realign.getName()} (realign) "
                   f"and {done_net.getName()} ({'clear_done' if same else 'inverted clear_done'}, "
-                  f"one of {len(copies)} copies) into {ev_realign.getName()}/D")
+                  f"one of {len(copies)} copies, {sinks(done_net)} sinks) into {ev_realign.getName()}/D")
 
     # 2. ID revision
     prdata = [register(block, f"u_apb_regs.prdata\\[{bit}\\]$_DFFE_PN0P_") for bit in range(32)]
@@ -241,8 +251,9 @@ def main():
     if new_d0 != (d0_value | capture):
         fail("the new bit 0 function is not the old one with the ID read added")
     report.append(f"ID revision: {gate2.getMaster().getName()} {gate2.getName()} = {enable_net.getName()} "
-                  f"(read capture, one of {len(enable_nets)}) and {select_net.getName()} (paddr == 0x000, one of "
-                  f"{len(select_nets)}) or {d0.getName()} (old D) into {bit0.getName()}/D")
+                  f"(read capture, one of {len(enable_nets)}, {sinks(enable_net)} sinks) and {select_net.getName()} "
+                  f"(paddr == 0x000, one of {len(select_nets)}, {sinks(select_net)} sinks) or {d0.getName()} (old D) "
+                  f"into {bit0.getName()}/D")
 
     # placement beside the fan-in: each gate at its register
     placer = Placer(block)
