@@ -26,3 +26,5 @@ release,carrier ka shift in stage 6 (1424772),2307.36 x 1648.08,final (sign-off)
 release2,carrier ka shift in stage 6 (1424772),2286.24 x 1632.96,final (sign-off),71810,7521,1124571,0.5159,0.170,0.00,0.003 (func fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone built from nothing (3b93bb8; from 5_7 at 0d700ef after the stage stopped on a top-level return); final outline 3733338 um2; 11 hold delay cells in 5_7; test-mode reset in the bench; SIGNOFF PASS with 28 checks and all seven project steps pass; utilization 51.59%
 release3,carrier ka shift in stage 6 (1424772),2286.24 x 1632.96,final (sign-off),71776,7521,1124349,0.5158,0.206,0.00,0.032 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone built from nothing in one make at b42f13c (the inputs of release2); clock tree channel buffers named in a different order from release2 (handle order; fixed in 8567f5c) so routing differs from release2; 7 hold delay cells in 5_7; SIGNOFF PASS with 28 checks and all seven project steps pass; utilization 51.58%
 release4,carrier ka shift in stage 6 (1424772),2286.24 x 1632.96,final (sign-off),71765,7521,1124228,0.5158,0.196,0.00,0.010 (func fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone built from nothing in one make at 8567f5c; database objects ordered by name in every stage; 8 hold delay cells in 5_7; SIGNOFF PASS with 28 checks and all seven project steps pass; utilization 51.58%
+base5,carrier ka shift in stage 6 (1424772),2286.24 x 1632.96,final database (not signed off),71765,7521,1124228,0.5158,,,,0,,clean clone built from nothing at b013643 (the flow inputs of 8567f5c); databases from detailed placement to 6_final identical byte for byte to release4; GDS differs only in time stamps; stopped before its sign-off
+eco1_trial,ECO 1 patch (8b9a7d4),2286.24 x 1632.96,ECO on release4 (partial sign-off),71767,7521,1124249,0.5158,0.196,0.00,0.010 (func fast),0,0 router violations; 0 antenna nets,ECO 1 on run release4 database: 2 gates added into fill; 8 nets rerouted; frozen 6 of 6; electrical; slack; routing; antenna; equiv and structure pass (first trial at c80f198 passed all but electrical and record)

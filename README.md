@@ -15,14 +15,28 @@ two-port elastic buffers and four single-port track memories).
 The picture is the GDS of run `release4` (2,286.24 x 1,632.96 um die, elastic
 buffers on the west edge, track memories against the east edge, keep-out at
 the northeast corner, `core_clk` on the north edge), drawn by
-`scripts/gds_picture.py`.
+`scripts/gds_picture.py`. Release 1.3 has the same layout with two more
+gates (`runs/eco1.rst` has their pictures).
+
+**Release 1.3** is release 1.2 with ECO 1 (`runs/eco1.rst`): `CNT_REALIGN`
+reads 0 after any order of the resets, and `ID` reads 0x4F430101. It was made
+as an all-layer ECO on release 1.2's routed database by `eco/` at commit
+`8b9a7d4`, two gates added into free sites and eight nets rerouted, with
+nothing moved. Its sign-off so far is that of trials on run
+`release4`'s database: every check passed on the first trial but the fanout
+check and the record, and the trial at `8b9a7d4` passed the fanout check,
+`frozen`, `slack`, `routing`, `antenna`, `equiv` and `structure`. Until one
+`make signoff` from a clean checkout of `8b9a7d4` has passed both
+configurations, release 1.3 is **not signed off**; release 1.2 is.
 
 **Release 1.2** is commit `a55cbd6`, which brings the documents to run `release4`
 (`runs/release4.rst`); its flow, RTL, bench and constraints are those of
 commit `8567f5c`. A clean clone at `8567f5c` built the design from nothing
-in one make with `RUN=release4 RECORD=1 JOBS=8 make signoff`. The design is
-**signed off**: `SIGNOFF PASS`, 28 checks passing, and all seven of the
-project's own sign-off steps pass, utilization included.
+in one make with `RUN=release4 RECORD=1 JOBS=8 make signoff`, and it passed
+sign-off with 28 checks and all seven of the project's own steps. Release
+1.2 stays buildable: `make final views` builds its layout and views at any
+later commit, because ECO 1 leaves `rtl/`, `tb/`, `flow/` and `constraints/`
+as they are, and `git checkout a55cbd6` gives its documents as released.
 
 Earlier releases: release 1.1 (commit `16faca0`, run `release2`,
 `runs/release2.rst`) was built in two parts, its stages to `5_6` at
@@ -45,9 +59,11 @@ change was accepted as review entry IF-3 before it was written.
 
 ## Targets and results
 
-Figures are from run `release4`: layout and sign-off built from nothing at
-commit `8567f5c`. Bench, coverage, mutant and gate-level figures are
-from the same sign-off run.
+Figures are release 1.3's, from the sign-off of configuration
+`faenza_ocr_eco1` on the ECO's trial on run `release4`'s database (`eco1_trial`, `runs/eco1.rst`). Release 1.2's (run `release4`, built from
+nothing at commit `8567f5c`) are the same to the last digit shown except
+where a row gives both. Bench, coverage, mutant and gate-level figures are
+from the same sign-off runs, on the patched copy for release 1.3.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -71,6 +87,9 @@ from the same sign-off run.
 | DRC | no marker | pass, 0 markers | sign-off `drc` |
 | Electrical | Liberty and SDC limits | pass | sign-off `electrical` |
 | Clock slew | 150 ps typical | pass, 109 ps | sign-off `clocks` |
+| ECO 1 frozen items | ports, pins, pin order, outline, clock tree and placement unchanged from release 1.2 | 0 changes in each | sign-off `frozen` |
+| ECO 1 targets | cells moved 0, added at most 2, removed 0, resized 0, nets rerouted at most 16 | 0, 2, 0, 0, 8; placed cells 71,767 (release 1.2: 71,765) | sign-off `goals` |
+| Realignment count and ID | 0 after any reset order; ID 0x4F430101 | pass on the patched bench; release 1.2's RTL fails it on both (`eco/frozen_rtl_bench.sh`) | sign-off `bench`, `make check` |
 
 ## Status
 
@@ -113,8 +132,26 @@ Closed:
 * A build from nothing in one make at one commit: run `release4` at
   `8567f5c`, after the flow's stages were made to order database objects by
   name (`runs/release3.rst` gives the cause).
+* The build repeats exactly: run `base5`, a clean clone at `b013643` (the
+  flow inputs of `8567f5c`) built from nothing on this machine, wrote
+  databases identical byte for byte to run `release4`'s from detailed
+  placement to `6_final.odb`, and the same DEF and netlist. Its synthesized
+  netlist differs only in the clone's path in source attributes, its global
+  route database differs in bytes that the detailed route does not carry
+  (its output is identical again), and its GDS differs only in the time
+  stamps of the library and structure records. The run was stopped before
+  its sign-off.
+* ECO 1 and release 1.3 (`runs/eco1.rst`): the RTL and bench patch, the
+  netlist edit found by query, the ECO stages, the ECO's sign-off
+  configuration with its `[frozen]` table and targets, the review (design
+  review, ECO 1 review) and the updated specification, interface
+  description, register table and integration notes.
 
-Open: nothing; `signoff/pending` is empty.
+Open:
+
+* Release 1.3's sign-off from one `make signoff` on a clean checkout, which
+  builds release 1.2 from nothing, signs it off, applies ECO 1 and signs that
+  off. `signoff/pending` is empty.
 
 Known weaknesses, not targets:
 
@@ -128,15 +165,26 @@ Known weaknesses, not targets:
   `release2`, 0.035 ns on run `release3`); the stage's estimate had put the
   worst hold at +0.02 ns. The stage's 0.03 ns margin on estimates buys less
   than it says on a branch to an SRAM pin.
-* Two sessions of the clock tree stage at `8567f5c` wrote the same
-  database, but the build from nothing at that commit ran once, so that a
-  whole build repeats exactly has not been shown. Flow steps that take
-  their order from OpenSTA's collections were not examined for the same
-  kind of dependence.
-* When the core is released ahead of the register bank, as the bench's
-  test-mode reset does, `CNT_REALIGN` counts one realignment although no
-  lane has run, because the core waits for its first configuration longer
-  than its stop window. This was seen in the bench and left as it is.
+* Flow steps that take their order from OpenSTA's collections were not
+  examined for dependence on the session, although run `base5` repeated run
+  `release4` exactly.
+* Release 1.2 counts one realignment in `CNT_REALIGN` when the core is
+  released well ahead of the register bank, as the bench's test-mode reset
+  does. Release 1.3 (ECO 1) counts none; release 1.2's database and bench
+  are kept as they were.
+* From the review of ECO 1 (design review, ECO 1 review): the counter's wrap
+  from 0xFFFF was simulated once with a probe and is not in the bench
+  (EC-8); the patch's checks in the core_reset and apb_reset runs also pass
+  on release 1.2's RTL (EC-9); the documents say that a lane reset gives two
+  realignments where a trace showed one, and neither was changed (EC-10);
+  the unit bench of the register bank still expects release 1.2's `ID`, and
+  a scan shift followed by a return to functional mode was not simulated on
+  the patched RTL (EC-11).
+* `eco/size.tcl` times the ECO's gates and would stop, naming the larger
+  drive, if one missed timing; no stage swaps the cell and routes its nets
+  again, because ECO 1 needed none.
+* ECO 1 changes every layer, because the block has no spare cells
+  (integration notes, ECO 1 and release 1.3).
 * The NWell bridges are drawn into the GDS after streaming, so the database
   and the DEF don't hold them. The floorplan could instead keep the first row
   away from an SRAM's pin edge; that needs a new placement.
@@ -165,20 +213,29 @@ The test command, which CI runs on a clean checkout, is
     make check
 
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
-checks, the unit benches, the bench with its internal RTL checks, the four-state reset check, the flow through
-detailed placement with its constraint and floorplan checks, and sign-off's
-early run on the placed database. It ends with a line `N passed, N failed`.
+checks, the same `lock`, `design` and `bench` checks on ECO 1's patched copy
+(`signoff/faenza_ocr_eco1.toml`), ECO 1's bench on release 1.2's RTL, which
+must fail on the count and the ID alone (`eco/frozen_rtl_bench.sh`), the unit
+benches, the bench with its internal RTL checks, the four-state reset check,
+the flow through detailed placement with its constraint and floorplan checks,
+and sign-off's early run on the placed database. It ends with a line
+`N passed, N failed`.
 
 Other targets: `make bench`, `make place`, `make cts`,
 `make route` (detailed route, extraction, two rounds of post-route
 repair, the second ending with antenna rounds, the route fix stage, the
 clock fanout stage, the last setup and hold repair and its route fix),
 `make route_timing`, `make final` (GDS, with the NWell bridges), `make handoff` (GDS and views), `make early`,
-`make vectors` (regenerates `tests/cases` from the model), `make unit`, and
-`make signoff` (the sign-off command and the project's own scripts on the
-routed design; `scripts/signoff.sh` takes `FLOW` for another build folder,
-`OUT` for the run's folder, `RUN` for the run's name in the generated
-tables and `RECORD=1` to renew `runs/signoff.csv`).
+`make vectors` (regenerates `tests/cases` from the model), `make unit`,
+`make eco_src` (ECO 1's patched copy under `build/eco`), `make eco_synth`
+(its synthesis with the frozen settings), `make eco` and `make eco_handoff`
+(the ECO on `build/flow/6_final.odb`, then its GDS and views in
+`build/eco/flow`), and `make signoff` (`scripts/signoff_all.sh`: release
+1.2's sign-off and own scripts while ECO 1 is built, then release 1.3's;
+`scripts/signoff.sh` signs off one configuration and takes `CONFIG`, `FLOW`,
+`OUT`, `OWN`, `DESIGN_JSON` and `TABLES`, `RUN` for the run's name in the
+generated tables and `RECORD=1` to renew the configuration's rows of
+`runs/signoff.csv`). `make handoff` builds the views of both releases.
 
 The project needs these tools, all installed on the build machine: the
 `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed
@@ -197,6 +254,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | test command and analysis scripts |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 1.2 and ECO 1, their shared part, locked limits, pending items |
+| `eco/` | ECO 1: the RTL and bench patch, the netlist edit, its stages and make rules |
 | `doc/` | specification, interface, design review, unit chapters, verification |
 | `runs/` | run table, run records, layout pictures |
