@@ -102,6 +102,11 @@ Sign-off of release 1.2 (run ``release4``) against the ECO's trial
      - 
      - 8 (target at most 16)
 
+Sign-off's ``frozen`` check takes release 1.2's final database, fill
+included, as its start. It counted neither the three fill cells taken out nor
+the five put back as start cells removed or cells added, so the start is that
+database itself and not the routed one before fill.
+
 The eight rerouted nets are the seven that the edit listed and one that the
 router moved while it cleared the new wires' violations. The worst paths of
 every mode and corner are release 1.2's, so the block's slack does not move
