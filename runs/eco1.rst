@@ -10,12 +10,23 @@ steps its revision field to 0x4F430101. The RTL and bench change is
 ``constraints/`` are release 1.2's, so ``make`` still builds release 1.2's
 database, and the ECO's stages (``eco/eco.mk``) start from it.
 
-The ECO's figures below are from its trial on run ``release4``'s database
-with the scripts of commit ``8b9a7d4`` (``eco1_trial``). A first trial, with
-the edit of commit ``c80f198``, ran the whole ECO sign-off and passed every
-check but ``electrical`` and ``record``; the trial of ``8b9a7d4`` fixed the
-fanout and passed ``electrical``, ``frozen``, ``slack``, ``routing``,
-``antenna``, ``equiv`` and ``structure``.
+Run ``release5`` is the release build: a clean clone of commit ``8b9a7d4``
+with ``RUN=release5 RECORD=1 JOBS=8 make signoff``, which built release 1.2
+from nothing, signed it off while the ECO's stages ran, and then signed off
+the ECO. Both configurations gave ``SIGNOFF PASS`` (release 1.2 with 28
+checks, release 1.3 with 29), and all seven of the project's own steps passed
+on both. The make was terminated once, at 00:17, by a kill meant for another
+run, in the same second that its detailed route stage finished; that
+database was complete and equal byte for byte to run ``release4``'s, and a
+second ``make signoff`` in the same clone went on from the next stage.
+
+Release 1.2 as rebuilt repeated run ``release4`` exactly: the databases from
+detailed placement to ``6_final.odb`` are equal byte for byte, and every
+sign-off figure is equal but the simulator's wall time. The ECO's databases
+(``7_2_eco_repaired.odb``, ``7_2_eco.odb``) are equal byte for byte to those
+of its trial on run ``release4``'s database with the same scripts. A first
+trial, with the edit of commit ``c80f198``, passed every check of the ECO's
+sign-off but ``electrical`` and ``record``.
 
 The change
 ----------
@@ -65,15 +76,15 @@ freed sites (five cells).
 Figures
 -------
 
-Sign-off of release 1.2 (run ``release4``) against the ECO's trial
-(``eco1_trial``), on sign-off's own extraction. Slack in ns.
+Sign-off of release 1.2 and of release 1.3 in run ``release5``, on
+sign-off's own extraction. Slack in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - ECO 1
+     - Release 1.3
    * - setup, func, slow / typical / fast
      - +0.196 / +1.874 / +2.550
      - +0.196 / +1.874 / +2.550
@@ -86,6 +97,15 @@ Sign-off of release 1.2 (run ``release4``) against the ECO's trial
    * - hold, shift, slow / typical / fast
      - +0.248 / +0.120 / +0.033
      - +0.248 / +0.120 / +0.033
+   * - core_clk tree, slow: insertion / skew
+     - 2.439 / 0.433
+     - 2.439 / 0.433
+   * - power, static IR drop
+     - 112.7 mW, 0.167%
+     - 112.7 mW, 0.167%
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
    * - placed cells
      - 71,765
      - 71,767
@@ -137,9 +157,8 @@ The pictures are drawn by ``scripts/gds_picture.py`` with ``--window`` and
 What was not checked
 --------------------
 
-* The ECO's figures are from its trial on run ``release4``'s database. The whole ECO sign-off of
-  ``8b9a7d4``, from a clean checkout, had not finished when this record was
-  written.
+* One uninterrupted make from a clean checkout (run ``release6``) was still
+  running when this record was written.
 * ``eco/size.tcl`` was seen to fail on a database without the ECO's gates
   (``gate eco1_realign_count is not in the database``, exit status 1), and
   ``eco/edit.py`` stops with a Python error, not a message of its own, on a
