@@ -18,7 +18,8 @@ the northeast corner, `core_clk` on the north edge), drawn by
 `scripts/gds_picture.py`. Release 1.3 has the same layout with two more
 gates (`runs/eco1.rst` has their pictures).
 
-**Release 1.3** is release 1.2 with ECO 1 (`runs/eco1.rst`): `CNT_REALIGN`
+**Release 1.3** is commit `86f38a5`, which brings the documents to run
+`release5`, built at commit `8b9a7d4`. It is release 1.2 with ECO 1 (`runs/eco1.rst`): `CNT_REALIGN`
 reads 0 after any order of the resets, and `ID` reads 0x4F430101. It was made
 as an all-layer ECO on release 1.2's routed database by `eco/` at commit
 `8b9a7d4`, two gates added into free sites and eight nets rerouted, with
