@@ -20,6 +20,12 @@ run, in the same second that its detailed route stage finished; that
 database was complete and equal byte for byte to run ``release4``'s, and a
 second ``make signoff`` in the same clone went on from the next stage.
 
+Run ``release6``, a second clean clone of the same commit, ran the same
+command once, uninterrupted, from 00:19 to 04:18, with the same verdicts on
+both configurations and all own steps passing. Its release 1.2 and ECO
+databases are equal byte for byte to run ``release5``'s, and every sign-off
+figure of both configurations is equal but the simulator's wall time.
+
 Release 1.2 as rebuilt repeated run ``release4`` exactly: the databases from
 detailed placement to ``6_final.odb`` are equal byte for byte, and every
 sign-off figure is equal but the simulator's wall time. The ECO's databases
@@ -157,8 +163,6 @@ The pictures are drawn by ``scripts/gds_picture.py`` with ``--window`` and
 What was not checked
 --------------------
 
-* One uninterrupted make from a clean checkout (run ``release6``) was still
-  running when this record was written.
 * ``eco/size.tcl`` was seen to fail on a database without the ECO's gates
   (``gate eco1_realign_count is not in the database``, exit status 1), and
   ``eco/edit.py`` stops with a Python error, not a message of its own, on a

@@ -31,9 +31,13 @@ and all seven of the project's own steps passed on both. Its make was
 terminated once, by a kill meant for another run, in the second that its
 detailed route stage finished writing (the database was complete and equal
 byte for byte to run `release4`'s), and a second `make signoff` in the same
-clone went on from that stage (`runs/eco1.rst`). Release 1.3 is **signed
-off** by that run; a build in one uninterrupted make (run `release6`) was
-still running when this was written.
+clone went on from that stage (`runs/eco1.rst`). Run `release6`, a
+second clean clone of `8b9a7d4`, ran `RUN=release6 RECORD=1 JOBS=8 make
+signoff` once, uninterrupted, from nothing to the end of both sign-offs
+(00:19 to 04:18), with the same result: **SIGNOFF PASS** on both
+configurations, all seven own steps passing on both, and databases and
+sign-off figures equal to run `release5`'s (the simulator's wall time
+aside). Release 1.3 is **signed off**.
 
 **Release 1.2** is commit `a55cbd6`, which brings the documents to run `release4`
 (`runs/release4.rst`); its flow, RTL, bench and constraints are those of
@@ -147,18 +151,16 @@ Closed:
   (its output is identical again), and its GDS differs only in the time
   stamps of the library and structure records. The run was stopped before
   its sign-off.
+* One `make signoff` from a clean checkout at one commit that builds
+  release 1.2, signs it off, applies ECO 1 and signs that off: run
+  `release6` at `8b9a7d4`, SIGNOFF PASS on both configurations.
 * ECO 1 and release 1.3 (`runs/eco1.rst`): the RTL and bench patch, the
   netlist edit found by query, the ECO stages, the ECO's sign-off
   configuration with its `[frozen]` table and targets, the review (design
   review, ECO 1 review) and the updated specification, interface
   description, register table and integration notes.
 
-Open:
-
-* Release 1.3's sign-off from one uninterrupted `make signoff` on a clean
-  checkout: run `release5` passed both configurations, but its make was
-  restarted once after its detailed route stage. `signoff/pending` is
-  empty.
+Open: nothing; `signoff/pending` is empty.
 
 Known weaknesses, not targets:
 
