@@ -20,10 +20,10 @@ coverage:
 early: build/flow/3_3_detail_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_3_detail_place.odb --out build/signoff/early
 
-# Release 1.2 and, on its database, ECO 1 (release 1.3): the ECO's stages run beside the
-# release's sign-off (scripts/signoff_all.sh).
+# Release 2.0: the sign-off command and the project's own steps (scripts/signoff.sh). Releases 1.2
+# and 1.3 are built and signed off by make signoff at commit 8b9a7d4.
 signoff: final views
-	bash scripts/signoff_all.sh
+	bash scripts/signoff.sh
 
 # reference vectors
 vectors:
@@ -37,13 +37,10 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/flow build/signoff build/eco
+	rm -rf build/flow build/signoff
 
 -include flow/flow.mk
--include eco/eco.mk
 
-# The hand-off views of release 1.3, the ECO'd design, beside release 1.2's
-handoff: eco_handoff
 
 # continuous integration
 .PHONY: check

@@ -61,7 +61,8 @@ module apb_regs #(
   localparam logic [11:0] ADDR_CNT_TIMEOUT    = 12'h090;
   localparam logic [11:0] ADDR_CNT_DROP       = 12'h094;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F43_0100;
+  // [31:16] 'OC', [15:8] version 1, [7:0] revision: 0x01 after ECO 1 (0x00 in release 1.2)
+  localparam logic [31:0] ID_VALUE = 32'h4F43_0101;
 
   localparam logic [1:0] CMD_READ  = 2'd1;
   localparam logic [1:0] CMD_WRITE = 2'd2;

@@ -338,6 +338,9 @@ module deskew_reader #(
   end
 
   // events
+  // A realignment counts once the track clear after the core's reset is
+  // done. Before that the core has not aligned since its reset, and the
+  // first configuration copy's lane enables are no realignment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_line_error <= 1'b0;
@@ -347,7 +350,7 @@ module deskew_reader #(
     end else begin
       ev_line_error <= |(cfg_lane_enable & error_event);
       ev_overflow <= |(cfg_lane_enable & overflow_event);
-      ev_realign <= realign;
+      ev_realign <= realign && clear_done;
       ev_timeout <= |timeout_event;
     end
   end

@@ -34,11 +34,8 @@ signoff_step() {
 }
 
 step bench signoff_step $config -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/check_bench
-# ECO 1: the patched copy's bench on its own configuration
-step eco_bench bash -c "make eco_src && signoff run signoff/faenza_ocr_eco1.toml -j $jobs --only lock,design,bench \
-  --out build/signoff/check_eco_bench | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'"
-# The patched bench must fail on release 1.2's RTL, on the count and the ID alone.
-step eco_bench_frozen_rtl bash eco/frozen_rtl_bench.sh
+# The bench must fail on release 1.2's RTL, on ECO 1's count and ID alone.
+step bench_release12_rtl tests/release12_rtl/run.sh
 step unit make -C tests/unit
 # The bench on the RTL with the internal checks bound in: the window read-back multicycle path
 # and the elastic buffers' fill, overflows and underflows.

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Full sign-off of one routed design: the sign-off command, then the project's own scripts for
 # the targets it does not measure. Every step runs; the exit code says whether all passed.
-#   CONFIG  sign-off configuration (signoff/faenza_ocr.toml, release 1.2; signoff/faenza_ocr_eco1.toml, release 1.3)
-#   FLOW    the build folder of its layout (build/flow; build/eco/flow)
+#   CONFIG  sign-off configuration (signoff/faenza_ocr.toml)
+#   FLOW    the build folder of its layout (build/flow)
 #   OUT     the folder of the sign-off run (build/signoff/full)
 #   OWN     the folder of the own steps' logs and outputs (build/signoff/own)
 #   DESIGN_JSON  the design file whose RTL the four-state check simulates (design.json)

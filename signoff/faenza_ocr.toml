@@ -1,4 +1,4 @@
-# Release 1.2: the design as built by make from rtl/ (shared settings in faenza_ocr_common.toml)
+# Release 2.0: the design as built by make from rtl/ (shared settings in faenza_ocr_common.toml)
 include = "signoff/faenza_ocr_common.toml"
 design = "design.json"
 # a flat 69,000-cell block: every tool gets twice its usual time

@@ -1,4 +1,4 @@
-# The sign-off settings that release 1.2 and the ECO'd release 1.3 share: macros, modes, inserted
+# The sign-off settings of the release: macros, modes, inserted
 # scan, allowed latches, crossings and port budgets. Each configuration includes this file and
 # names its own design, database and files.
 include = "signoff/faenza_ocr.limits.toml"

@@ -530,7 +530,7 @@ module tb_control;
     fork
       begin
         apb_access(1'b0, ADDR_ID, '0, rdata, error);
-        if (!apb_rst_n || rdata != 32'h4F43_0100 || error) begin
+        if (!apb_rst_n || rdata != 32'h4F43_0101 || error) begin
           fail($sformatf("access across reset release: %h, pslverr %0d", rdata, error));
         end
       end
@@ -544,13 +544,13 @@ module tb_control;
     pulse_apb_reset(45);
     @(posedge apb_rst_n);
     apb_access(1'b0, ADDR_ID, '0, rdata, error, 1'b1);
-    if (rdata != 32'h4F43_0100 || error) begin
+    if (rdata != 32'h4F43_0101 || error) begin
       fail($sformatf("first access after reset: %h, pslverr %0d", rdata, error));
     end
 
     // reset values
     wait_core_ready();
-    expect_read(ADDR_ID, 32'h4F43_0100);
+    expect_read(ADDR_ID, 32'h4F43_0101);
     expect_read(ADDR_CTRL, 32'h0000_00F0);
     expect_read(ADDR_IRQ_STATUS, 32'h0);
     expect_read(ADDR_IRQ_ENABLE, 32'h1);
@@ -611,7 +611,7 @@ module tb_control;
 
     // read-only registers ignore writes
     apb_write(ADDR_ID, 32'hFFFF_FFFF);
-    expect_read(ADDR_ID, 32'h4F43_0100);
+    expect_read(ADDR_ID, 32'h4F43_0101);
     apb_write(ADDR_CNT_SETS, 32'hFFFF_FFFF);
     expect_read(ADDR_CNT_SETS, 32'h0);
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
