@@ -11,6 +11,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks scan_clk]
 }
 
+# SRAM hold margin
+# Release 1.2's fast-corner hold at an SRAM data pin read +0.02 ns in the flow and +0.010 ns at
+# sign-off. Hold repair at the SRAM clock pins aims 0.02 ns higher, twice that difference. A
+# pin's entry replaces its clock's setup figure too, so that is given again: lane clocks write
+# the elastic buffers (port A), the core clock reads them (port B) and runs the track memories.
+set_clock_uncertainty -hold 0.07 [get_pins {u_buffer*.u_macro/A_CLK u_buffer*.u_macro/B_CLK u_track*.u_macro/A_CLK}]
+set_clock_uncertainty -setup 1.953 [get_pins u_buffer*.u_macro/A_CLK]
+set_clock_uncertainty -setup 0.214 [get_pins {u_buffer*.u_macro/B_CLK u_track*.u_macro/A_CLK}]
+
 # Test controls
 # The flow leaves test_mode and scan_en free, so that placement and the tree see the scan clock and
 # hold repair covers the shift paths. The sign-off modes hold them by case analysis instead.

@@ -162,6 +162,13 @@ is set; release 1.2 pulsed it on every realignment.
 * In ``PICK`` or ``RUN`` only, ``cfg_valid`` or ``cfg_run_enable`` low, or a
   report from an active lane with ``locked`` = 0.
 
+The release of a lane reset is no trigger. The reset lane stays in
+``active_lanes``, so ``FLUSH`` waits until it has reported after the release
+and ``WAIT_LOCK`` until it has locked, and the core then picks S for all
+active lanes with no second realignment. A lane held in reset for longer than
+the timeout leaves ``active_lanes`` and later rejoins, and each of these
+changes is a realignment of its own.
+
 Triggers in ``STOP`` change nothing, since the stop reports already collected
 stay valid while all run requests are low. ``ev_line_error`` and
 ``ev_overflow`` count reports from enabled lanes, and reports from several
@@ -342,6 +349,42 @@ stops, ``+STOP_DELAY`` a further delay in ns, and ``+SKEW0`` to ``+SKEW3``
 as the top-level lane driver does, instead of joining the stream in
 mid-frame. For example, ``Vtb_lanes +TEST=clock_stop_twice +FIRST=2
 +SECOND=0 +FIRST_WORD=97 +RESUME_AT_FRAME`` stops lane 2 and then lane 0.
+
+The unit testbench in ``tests/unit/counters`` (``make -C tests/unit/counters``)
+reads the counters through the register bank. Its ``lane_reset`` bench adds
+``core_regs``, ``apb_regs`` and the top-level bench's APB master to the lanes
+and the deskew reader of ``tests/unit/lanes``, with the same lane settings and
+scheduler stand-in. It releases the resets in the order of the integration
+notes (Resets section), sets ``CTRL`` to 0xF1 and then resets one lane at a
+time in mid-traffic. For each reset it counts the ``ev_realign`` pulses and
+reads ``CNT_REALIGN`` and ``CNT_TIMEOUT`` before the reset and five frames
+after all four lanes run again. The ``wrap`` bench drives 65,537 realignment
+events into ``core_regs`` and reads ``CNT_REALIGN`` after the 65,535th, the
+65,536th and the 65,537th.
+
+.. list-table:: Counter unit tests
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Result
+   * - ``lane_reset``
+     - lane 1 held 1.5 us, lane 2 held 30 ns, both released while the core
+       is still in ``STOP``
+     - one realignment each, 22 ns and 27 ns after the assertion, and no
+       set without the reset lane
+   * - ``lane_reset``
+     - lane 0 held 20 us, released while the core waits in ``FLUSH``
+     - one realignment, none at the release or the new lock, and all four
+       lanes run again 19.4 us after the release
+   * - ``lane_reset``
+     - lane 3 held 50 us, past the timeout
+     - three realignments, at the assertion, at the timeout 36.8 us after
+       it and at the rejoin, and one timeout
+   * - ``wrap``
+     - 65,537 events
+     - ``CNT_REALIGN`` reads 0xFFFF, then 0x0000 and 0x0001, with the other
+       counters and ``IRQ_STATUS`` at 0
 
 Size
 ----

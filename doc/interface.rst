@@ -384,8 +384,9 @@ Bits that are not listed read as 0 and ignore writes. ``LOCK_THRESHOLD`` and
 ``LOOP_GAIN`` take their reset values from parameters of ``apb_regs``, whose defaults are
 the values above and match the reference model.
 
-The counters are 16 bits wide, wrap, and are cleared by a core reset. They are counted in
-the core domain and read as of the last status snapshot.
+The counters are 16 bits wide and wrap, so a counter at 0xFFFF reads 0 after one more
+event. They are cleared by a core reset, counted in the core domain and read as of the last
+status snapshot.
 
 After any order of the resets, with no sets run since, ``CNT_REALIGN`` reads 0
 once ``STATUS.clear_done`` is set, whether the core or the register bank left
@@ -576,10 +577,28 @@ Lane resets
 -----------
 
 A reset of one lane alone (``lane_rst_nN``) stops that lane's receiver and drops its lock.
-The core sees the reset through a synchronizer, takes the lane out of the sets and
-realigns the others, and realigns again when the lane has locked after its release. The
-lane's track words are kept. A lane reset must be held for at least three core cycles
-(21 ns), so that the core's synchronizer sees it.
+The core sees the reset through a synchronizer and realigns as the reset asserts. The lane
+stays among the active lanes, so audio stops on every lane until the lane has left reset
+and locked again. The core then aligns all active lanes on a new start frame, and the
+release brings no realignment of its own. A reset held past the lane timeout (5,840 core
+cycles from the lane's last report) also times the lane out. The other lanes then go on
+without it, and it rejoins once it has locked after the release. The lane's track words
+are kept. A lane reset must be held for at least three core cycles (21 ns), so that the
+core's synchronizer sees it.
+
+.. list-table:: Counts for one reset of an active lane, with the track clear done
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Reset held
+     - ``CNT_REALIGN``
+     - ``CNT_TIMEOUT``
+   * - shorter than the lane timeout
+     - +1, at the assertion
+     - +0
+   * - longer than the lane timeout
+     - +3, at the assertion, the timeout and the rejoin
+     - +1
 
 No port accepts a transfer while the logic behind it is in reset: ``pready`` is low
 during ``presetn``, a lane's words are not written during its reset, and ``aud_valid``

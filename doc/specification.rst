@@ -158,6 +158,15 @@ back after every lane had timed out. While the start frame is picked or the
 lanes run, a clear of ``CTRL.run_enable`` or an active lane losing its lock
 also begins one.
 
+The reset of an active lane begins one realignment, as it asserts. Its
+release and the lane's new lock are no cause. The reset lane stays among the
+active lanes, so the core holds every lane stopped until that lane has
+reported after the release and locked again, and then aligns all active lanes
+together. A reset held past the lane timeout also times the lane out, which
+begins a second realignment without the lane, and the lane rejoins through a
+third. A reset shorter than the timeout therefore counts 1 in
+``CNT_REALIGN``, and a longer one counts 3 and one timeout.
+
 From each realignment or core reset the core stays stopped for at least 64
 cycles and until every active lane has reported that it stopped, up to one
 frame with running lanes. A cause that arrives in that time joins the
@@ -361,7 +370,9 @@ The resets are ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n3`` and
 ``reset_sync`` in their own domain. In test mode the reset ports drive the
 flops directly. A reset of one domain alone is survivable.
 
-* A lane reset makes the core realign. The lane's track words are kept.
+* A lane reset makes the core realign once, as it asserts. The core waits for
+  the lane to lock again after its release and then aligns all active lanes.
+  The lane's track words are kept.
 * A core reset clears the track memories and realigns. The clear waits for the
   configuration copy and writes every track word with phase 0, amplitude 0,
   frequency fraction 0 and the slot's own start frequency from ``SLOT_FREQ0``

@@ -496,13 +496,22 @@ cycles there as in the table.
      - 71,084
      - pass
 
-Every lane reset gave two realignments: one without the reset lane and one
-when it locked again, as the interface description says. The 30 ns reset
-behaves the same way. When a lane clock stops the leading buffers overflow
-once before the timeout. The timeout (5,840 cycles) equals four frames, the
-buffer depth, and the leading lane is up to 48 samples ahead, so this follows
-from the specification's numbers and the bench allows one overflow for each
-stopped clock. In the long hold lane 1 reported its overflow 35.7 us into the
+Every lane reset gave one realignment, as the interface description says. A
+trace of ``ev_realign`` in the four lane_reset runs at commit cc88335 showed
+one pulse three core cycles after each assertion, for the first reset (held
+3.2 to 5.3 us, up to the marker after 1.5 us) and for the 30 ns reset, and
+none at the release or when the lane locked again. All four lanes then
+aligned together. Both releases fall while the core is still stopping, where
+a realignment would join the one in progress, so the bench cannot tell a
+counted release from none and accepts one or two. The counter unit bench
+(lane alignment, Verification section) releases a 20 us reset while the core
+waits in ``FLUSH`` and requires exactly one.
+
+When a lane clock stops the leading buffers overflow once before the
+timeout. The timeout (5,840 cycles) equals four frames, the buffer depth, and
+the leading lane is up to 48 samples ahead, so this follows from the
+specification's numbers and the bench allows one overflow for each stopped
+clock. In the long hold lane 1 reported its overflow 35.7 us into the
 hold, with 260 samples offered past the read point. Lane 0 without markers
 timed out 7,412 core cycles after its last marker. That is one frame of 1,458
 cycles to the first unmarked frame and its line error, the 5,840 silent
@@ -798,6 +807,21 @@ and failed as shown.
      - lane 0 at +120 ppm and lane 1 at a skew of 100 words in the workload
      - "lane clock offsets of -100.002 to +120.000 ppm, outside +/-100 ppm"
        and "largest skew 100.2 words, the run needs 96"
+   * - ``CNT_REALIGN`` wrap (counter unit bench, ``wrap``)
+     - ``RTL`` set to a copy of ``rtl/`` whose ``core_regs.sv`` holds
+       ``cnt_realign`` at 0xFFFF
+     - "after 65,536 events: 08c reads 0000ffff, expected 00000000" and the
+       same after 65,537 events
+   * - one realignment per lane reset (counter unit bench, ``lane_reset``)
+     - ``RTL`` set to a copy of ``rtl/`` whose ``lane_monitor.sv`` also
+       raises ``reset_event`` at the release
+     - "lane 0 reset held 20000 ns gave 2 realignment pulses and CNT_REALIGN
+       +2, expected 1". The 1.5 us and 30 ns resets passed, since both
+       releases fall in ``STOP``.
+   * - return from scan (``SCAN_RETURN=1 tests/scan/run.sh``)
+     - release 1.2's routed database, whose ``ID`` revision is 0
+     - flush passed, then "SCAN RETURN FAIL: ID reads 4f430100, expected
+       4f430101", with ``CNT_REALIGN`` 0
 
 During bring-up the delivery check also fired on a bench fault. Delivery
 times were first taken by the checker when it saw the sample index change, and
@@ -888,7 +912,11 @@ Open points
   the clear used the register state after the first write.
 * Only the registers run raises ``test_mode``, for the reset at its start,
   and only with ``scan_en`` low. Scan shift is covered by the project's own
-  scan simulation.
+  scan simulation. With ``SCAN_RETURN=1`` that simulation then drops
+  ``scan_en`` and ``test_mode``, resets every domain and reads ``STATUS``,
+  ``ID``, ``CTRL``, ``IRQ_STATUS`` and the six counters over APB. Its SRAMs
+  are empty models, so it shows nothing about memory contents, and it reads
+  before the idle lanes could time out.
 * The test-mode reset shows a flop that the reset misses only if the flop
   starts at the other value. The sign-off bench runs on the RTL from zeros,
   so there it passes whatever a flop that resets to 0 does. The mutant runs

@@ -2,6 +2,11 @@
 
 source flow/setup.tcl
 load_stage 3_2_scan_stitch.odb
+
+# Tie cells
+source flow/ties.tcl
+share_ties 40.0
+
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 

@@ -51,13 +51,13 @@ $(FLOW_BUILD)/2_4_scan_swap.odb: $(FLOW_BUILD)/2_3_pins.odb $(FAENZA_ROOT)/flow/
 $(FLOW_BUILD)/2_5_pdn.odb: $(FLOW_BUILD)/2_4_scan_swap.odb $(FAENZA_ROOT)/flow/pdn.tcl
 	$(call stage,pdn)
 
-$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_5_pdn.odb $(FAENZA_ROOT)/flow/global_place.tcl
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_5_pdn.odb $(FAENZA_ROOT)/flow/global_place.tcl $(FAENZA_ROOT)/flow/spares.tcl
 	$(call stage,global_place)
 
 $(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb $(FAENZA_ROOT)/flow/scan_stitch.tcl
 	$(call stage,scan_stitch)
 
-$(FLOW_BUILD)/3_3_detail_place.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb $(FAENZA_ROOT)/flow/detail_place.tcl
+$(FLOW_BUILD)/3_3_detail_place.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb $(FAENZA_ROOT)/flow/detail_place.tcl $(FAENZA_ROOT)/flow/ties.tcl
 	$(call stage,detail_place)
 
 # Constraints of each sign-off mode on the placed design: no name that matches nothing, no other
@@ -72,6 +72,10 @@ check_flow: $(FLOW_BUILD)/3_3_detail_place.odb
 	  > $(FLOW_BUILD)/unconstrained.txt
 	if [ -s $(FLOW_BUILD)/unconstrained.txt ]; then cat $(FLOW_BUILD)/unconstrained.txt; exit 1; fi
 	cd $(FAENZA_ROOT) && $(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/3_3_detail_place.odb
+	cd $(FAENZA_ROOT) && $(OPENROAD) -python -exit scripts/tie_report.py $(FLOW_BUILD)/3_3_detail_place.odb \
+	  --max-ties 2000 --max-fanout 8 --max-distance 70
+	cd $(FAENZA_ROOT) && $(OPENROAD) -python -exit scripts/spare_report.py $(FLOW_BUILD)/3_3_detail_place.odb \
+	  --max-distance 150 --min-area-pct 2.5 --max-area-pct 3.5
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log $(FLOW_BUILD)/orfs
@@ -205,16 +209,11 @@ $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 
 # The SRAM layouts hold empty placeholder cells of their bit kit. The layer map puts every pin shape
 # on its metal's pin datatype (2) as well as on the metal, with its label on datatype 25.
-# NWell between the SRAMs and the first row beside their pin edge is bridged (flow/nwell_bridge.py).
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt $(FAENZA_ROOT)/flow/nwell_bridge.py
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=faenza_ocr -rd in_def=6_final.def -rd in_files="$(LAYOUT_GDS)" \
-	    -rd seal_file="" -rd out_file=$(FLOW_BUILD)/6_final_unbridged.gds -rd tech_file=klayout.lyt \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > 6_gds.log 2>&1
-	cp $(FLOW_BUILD)/6_final_unbridged.gds $(FLOW_BUILD)/6_final_bridging.gds
-	cd $(FLOW_BUILD) && klayout -zz -rd gds=6_final_bridging.gds -rd top=faenza_ocr -r $(FAENZA_ROOT)/flow/nwell_bridge.py \
-	  > 6_nwell_bridge.log 2>&1 || { cat 6_nwell_bridge.log; exit 1; }
-	mv $(FLOW_BUILD)/6_final_bridging.gds $@
 
 # Views: each corner in a session of its own, then the shift SDC
 VIEW_SESSION = cd $(FAENZA_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME)

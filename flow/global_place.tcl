@@ -4,6 +4,7 @@ source flow/setup.tcl
 load_stage 2_5_pdn.odb
 set_routing_layers -signal Metal2-Metal5
 set block [ord::get_db_block]
+source flow/spares.tcl
 
 # Lane registers in their channel
 # Each lane enters the channel between its buffer pair on the west edge, and the pair's pins face

@@ -140,4 +140,67 @@ mouth_blockage [expr {$tr_west - $track_mouth}] [expr {$tr2_top + 40.0 - $mouth_
 # Rows under macros and the keep-out
 cut_rows
 
+# NWell clearance at the pin edges
+# Each SRAM's NWell overhangs its pin edge by 0.225 um. A cell's NWell runs from 1.74 um above
+# its row's base to 0.39 um past its top, so a row beside that edge either overlaps the SRAM's
+# well, which is then one well, or faces it with PWell. In the second case a gap under 1.8 um
+# breaks NW.b1, since the deck sees two wells of different nets: on release 1.2 the first row
+# over u_track2 stood 1.565 um off, and the GDS stage drew a bridge there. Such a row is cut over
+# the macro's span and 1.8 um beyond each end.
+set nwell_overhang 0.225
+set nwell_space 1.8
+set cut_rows_nwell 0
+foreach inst [by_name [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [box_um $inst] mx1 my1 mx2 my2
+  set north [expr {[$inst getOrient] eq "MX"}]
+  set cut_x1 [expr {$mx1 - $nwell_space}]
+  set cut_x2 [expr {$mx2 + $nwell_space}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rx1 [to_um [$box xMin]]
+    set rx2 [to_um [$box xMax]]
+    set ry [to_um [$box yMin]]
+    if {$rx2 <= $cut_x1 || $rx1 >= $cut_x2} {
+      continue
+    }
+    if {[$row getOrient] eq "R0"} {
+      set well_low [expr {$ry + 1.74}]
+      set well_high [expr {$ry + 3.78 + 0.39}]
+    } else {
+      set well_low [expr {$ry - 0.39}]
+      set well_high [expr {$ry + 3.78 - 1.74}]
+    }
+    if {$north} {
+      set gap [expr {$well_low - ($my2 + $nwell_overhang)}]
+    } else {
+      set gap [expr {($my1 - $nwell_overhang) - $well_high}]
+    }
+    if {$gap <= 0 || $gap >= $nwell_space} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [to_um [$site getWidth]]
+    lassign [$row getOrigin] ox oy
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left_sites [expr {int(floor(($cut_x1 - $rx1) / $site_width + 1e-6))}]
+    set right_start [expr {int(ceil(($cut_x2 - $rx1) / $site_width - 1e-6))}]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $ox $oy $orient HORIZONTAL $left_sites [$site getWidth]
+    }
+    if {$right_start < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$ox + $right_start * [$site getWidth]}] $oy \
+        $orient HORIZONTAL [expr {$sites - $right_start}] [$site getWidth]
+    }
+    puts [format "NWell: row %s at %.2f um cut over %s, %.3f um from its well" $name $ry [$inst getName] $gap]
+    incr cut_rows_nwell
+  }
+}
+puts "NWell: $cut_rows_nwell rows cut"
+
 save_stage 2_2_macros.odb

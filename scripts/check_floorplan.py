@@ -290,12 +290,29 @@ def is_first_stage(inst):
     return len(sinks) == 1 and sinks[0].getMTerm().getName() == "D" and sinks[0].getInst().getMaster().getName().startswith(SCAN_FLOPS)
 
 
+def is_spare(inst):
+    """A spare: named so, every input on a tie cell, every output open."""
+    if not re.match(r"spare_g\d+_", inst.getName()):
+        return False
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isInputSignal():
+            drivers = [other for other in (net.getITerms() if net else []) if other.isOutputSignal()]
+            if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_tie"):
+                return False
+        elif net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            return False
+    return True
+
+
 def check_scan(layout):
     block = layout.block
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_FLOPS)]
     plain = [inst.getName() for inst in block.getInsts()
-             if re.match(r"sg13g2_df", inst.getMaster().getName())]
-    check(not plain, f"every flop is a scan flop{': ' + ', '.join(plain[:5]) if plain else ''}")
+             if re.match(r"sg13g2_df", inst.getMaster().getName()) and not is_spare(inst)]
+    check(not plain, f"every flop is a scan flop, spares aside{': ' + ', '.join(plain[:5]) if plain else ''}")
     enable = block.findBTerm("scan_en")
     enabled = set()
     if enable and enable.getNet():

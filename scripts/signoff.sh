@@ -67,7 +67,11 @@ run gray_report python3 scripts/gray_report.py "$odb" --spef-slow "$spef_slow" -
   --run "$run_name" --out "$log/gray"
 run pin_table openroad -python -exit scripts/pin_table.py "$odb" --out "$generated" --run "$run_name"
 run utilization openroad -python -exit scripts/utilization.py "$odb" --min 51 --max 53
-run scan_flush env SCAN_OUT="$log/scan" tests/scan/run.sh "$odb"
+run ties openroad -python -exit scripts/tie_report.py "$odb" --max-ties 2000 --max-fanout 8 --max-distance 70 \
+  --rst "$generated/tie_table.rst" --run "$run_name"
+run spares openroad -python -exit scripts/spare_report.py "$odb" --max-distance 150 --min-area-pct 2.5 \
+  --max-area-pct 3.5 --rst "$generated/spare_table.rst" --run "$run_name"
+run scan_flush env SCAN_OUT="$log/scan" SCAN_RETURN=1 tests/scan/run.sh "$odb"
 run xcheck env DESIGN_JSON="$design_json" XCHECK_OUT="$log/xcheck" tests/xcheck/run.sh
-echo "$failed of 7 steps failed"
+echo "$failed of 9 steps failed"
 [ "$failed" -eq 0 ]

@@ -2,11 +2,18 @@
 # Scan flush of a faenza_ocr netlist, or of a database's netlist.
 #   tests/scan/run.sh build/flow/6_final.odb
 #   tests/scan/run.sh NETLIST.v [CHAIN_LIST]   (a given list replaces the one traced from the netlist)
+#   SCAN_RETURN=1 tests/scan/run.sh ...        (then back to functional mode, reset, and ID and counters over APB)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 design=${1:?give a netlist or a database}
 reference=${2:-}
 out=${SCAN_OUT:-build/scan}
+return_args=()
+case ${SCAN_RETURN:-0} in
+  0) ;;
+  1) return_args=(+return) ;;
+  *) echo "SCAN FAIL: SCAN_RETURN must be 0 or 1, not $SCAN_RETURN"; exit 1 ;;
+esac
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -45,5 +52,8 @@ verilator --binary --timing -j 4 --top-module scan_tb -Wno-fatal -Wno-lint -Wno-
   echo "SCAN FAIL: the bench did not build, see $out/build.log"
   exit 1
 }
-timeout 300 "$out/obj/scan_sim" "+chains=$chains" | tee "$out/scan.log"
-grep -q "^SCAN PASS" "$out/scan.log" && [ "$traced" -eq 0 ]
+timeout 300 "$out/obj/scan_sim" "+chains=$chains" "${return_args[@]}" | tee "$out/scan.log"
+grep -q "^SCAN PASS" "$out/scan.log" && [ "$traced" -eq 0 ] || exit 1
+if [ "${SCAN_RETURN:-0}" = 1 ]; then
+  grep -q "^SCAN RETURN PASS" "$out/scan.log"
+fi

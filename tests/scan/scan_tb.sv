@@ -49,6 +49,18 @@ module scan_tb;
 
   faenza_ocr dut (.*);
 
+  // Functional clocks, held low while the chains shift
+  localparam real CORE_HALF_PERIOD = 3.571;
+  localparam real PCLK_HALF_PERIOD = 10.0;
+  localparam real LANE_HALF_PERIOD = 32.5485;
+
+  bit functional_clocks = 1'b0;
+
+  always #(CORE_HALF_PERIOD) if (functional_clocks) core_clk = ~core_clk;
+  always #(PCLK_HALF_PERIOD) if (functional_clocks) pclk = ~pclk;
+  always #(LANE_HALF_PERIOD) if (functional_clocks) {lane_clk0, lane_clk2} = ~{lane_clk0, lane_clk2};
+  always #(LANE_HALF_PERIOD * 1.0001) if (functional_clocks) {lane_clk1, lane_clk3} = ~{lane_clk1, lane_clk3};
+
   // Chain list from the tracer
   int length [CHAINS];
   int inverts [CHAINS];
@@ -131,6 +143,9 @@ module scan_tb;
       #(HALF_PERIOD) scan_clk = 1'b0;
     end
     check();
+    if ($test$plusargs("return")) begin
+      functional_return();
+    end
     $finish;
   end
 
@@ -186,6 +201,131 @@ module scan_tb;
       $display("SCAN PASS: %0d chains, %0d shift cycles", CHAINS, cycles);
     end else begin
       $display("SCAN FAIL: %0d of %0d chains", errors, CHAINS);
+    end
+  endtask
+
+  // Return to functional mode
+  // The chains are left holding the pattern, so every flop without a reset
+  // starts functional mode from shifted data, as it would after a test. The
+  // SRAMs stay empty boxes here, so no check may depend on memory contents.
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_STATUS      = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_STATUS  = 12'h00C;
+  localparam logic [11:0] ADDR_CNT_SETS    = 12'h080;
+  localparam logic [11:0] ADDR_CNT_REALIGN = 12'h08C;
+
+  int return_errors;
+
+  task automatic return_fail(string text);
+    $display("SCAN RETURN FAIL: %s", text);
+    return_errors++;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    int waits;
+    @(negedge pclk);
+    paddr = address;
+    pwrite = 1'b0;
+    psel = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    #1;
+    while (pready !== 1'b1 && waits < 64) begin
+      @(negedge pclk);
+      #1;
+      waits++;
+    end
+    value = prdata;
+    if (pready !== 1'b1) begin
+      return_fail($sformatf("read of %03h not answered in %0d cycles", address, waits));
+    end else if (pslverr !== 1'b0) begin
+      return_fail($sformatf("read of %03h gave pslverr", address));
+    end
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected) begin
+      return_fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, value, expected));
+    end
+  endtask
+
+  // Reset release in the order of the integration notes: lanes first,
+  // core_rst_n 50 ns later and presetn 50 ns after that. The reads end well
+  // inside the lane timeout of 5,840 core cycles, after which the idle lanes
+  // would time out and realign.
+  task automatic functional_return();
+    logic [31:0] id_expected;
+    logic [31:0] value;
+    int          polls;
+    real         released_at;
+
+    return_errors = 0;
+    id_expected = 32'h4F43_0101;
+    void'($value$plusargs("id=%h", id_expected));
+    {lane_ctrl0, lane_ctrl1, lane_ctrl2, lane_ctrl3} = 4'hF;
+    {lane_data0, lane_data1, lane_data2, lane_data3} = {4{16'h1C00}};
+
+    #(HALF_PERIOD);
+    scan_en = 1'b0;
+    #(HALF_PERIOD);
+    test_mode = 1'b0;
+    functional_clocks = 1'b1;
+    #200;
+
+    {lane_rst_n0, lane_rst_n1, lane_rst_n2, lane_rst_n3} = 4'h0;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    #500;
+    {lane_rst_n0, lane_rst_n1, lane_rst_n2, lane_rst_n3} = 4'hF;
+    #50;
+    core_rst_n = 1'b1;
+    #50;
+    @(negedge pclk);
+    presetn = 1'b1;
+    released_at = $realtime;
+
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[1:0] !== 2'b11 && polls < 200 && return_errors == 0);
+    if (value[1:0] !== 2'b11) begin
+      return_fail($sformatf("STATUS %08h, the core never showed alive and cleared", value));
+    end
+    $display("STATUS %08h, core alive and cleared %0.2f us after presetn", value, ($realtime - released_at) / 1000.0);
+
+    apb_read(ADDR_ID, value);
+    $display("ID %08h", value);
+    if (value !== id_expected) begin
+      return_fail($sformatf("ID reads %08h, expected %08h", value, id_expected));
+    end
+    apb_read(ADDR_CNT_REALIGN, value);
+    $display("CNT_REALIGN %08h", value);
+    if (value !== 32'h0) begin
+      return_fail($sformatf("CNT_REALIGN reads %08h, expected 0 after the reset", value));
+    end
+
+    expect_register(ADDR_CTRL, 32'h0000_00F0, "CTRL");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    for (int index = 0; index < 6; index++) begin
+      expect_register(ADDR_CNT_SETS + 12'(4 * index), 32'h0, $sformatf("counter %0d", index));
+    end
+    if (irq !== 1'b0 || aud_valid !== 1'b0) begin
+      return_fail($sformatf("irq %b and aud_valid %b after the reset", irq, aud_valid));
+    end
+
+    if (return_errors == 0) begin
+      $display("SCAN RETURN PASS: functional mode after the shift, ID %08h, counters 0", id_expected);
+    end else begin
+      $display("SCAN RETURN FAIL: %0d errors", return_errors);
     end
   endtask
 

@@ -1,5 +1,5 @@
 # Unit benches
-UNITS = lanes control carrier_pipe carrier_select
+UNITS = lanes control carrier_pipe carrier_select counters
 
 .PHONY: all $(UNITS)
 
