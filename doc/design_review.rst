@@ -301,7 +301,7 @@ Work after the reviews changed the plan where a run showed a failing case.
 ECO 1 review
 ------------
 
-ECO 1 (``eco/eco1.patch``) gates the realignment count with ``clear_done`` and
+ECO 1 (``eco/eco1.patch`` at commit ``8b9a7d4``, in ``rtl/`` since release 2.0) gates the realignment count with ``clear_done`` and
 steps the ``ID`` revision. Its review was given the requirements, the
 specification and the patch, and looked for a reset order, a mode change or a
 counter case where the patched design is wrong. It found no defect in the
@@ -329,7 +329,7 @@ release 1.2's RTL, that is said.
        counts one realignment. Release 1.2 counts 1, and 2 with the dead
        lane. This is the ECO's own case.
      - registers run (test-mode reset, core first), core_reset run
-       (``dead_lane_core_first``), ``eco/frozen_rtl_bench.sh``
+       (``dead_lane_core_first``), ``tests/release12_rtl/run.sh``
    * - EC-2
      - With every lane clock stopped the core leaves its stop early and
        waits in ``FLUSH``. A ``CTRL.lane_enable`` write and a lane reset then
@@ -386,10 +386,9 @@ release 1.2's RTL, that is said.
    * - EC-8
      - ``CNT_REALIGN`` wraps from 0xFFFF.
      - low
-     - It reads 0 after one more realignment and 1 after the next. This was
-       simulated once in the review with a probe that presets the counter;
-       the probe is not in the bench, so the wrap is not rerun.
-     - not in the bench
+     - It reads 0 after one more realignment and 1 after the next. Closed
+       for release 2.0 by a unit test that counts 65,537 events.
+     - counter unit bench (``tests/unit/counters``, ``wrap``)
    * - EC-9
      - The patch's checks in the core_reset and apb_reset runs (0 after a
        core reset in mid-traffic, 1 for a bank reset in mid-traffic) also
@@ -398,23 +397,123 @@ release 1.2's RTL, that is said.
      - low
      - Weak checks, kept as regression checks. The test-mode reset, the
        core-first order, EC-1's dead lane and EC-2 tell the two RTLs apart.
-     - ``eco/frozen_rtl_bench.sh``
+     - ``tests/release12_rtl/run.sh``
    * - EC-10
      - A lane reset: the interface description and the verification chapter
        say that it gives two realignments, one as it asserts and one when
        the lane has locked again. A trace of the lane_reset run for lane 1
        showed one realignment for each of its two resets, on both RTLs.
      - low
-     - Open. The documents and the trace disagree and the bench accepts one
-       or two, so neither reading was changed in ECO 1.
-     - lane_reset runs (accept one or two)
+     - One realignment, as the reset asserts. The release is no cause, and a
+       reset held past the lane timeout counts 3 and one timeout. The
+       specification, the interface description, the alignment chapter and
+       the verification chapter now say so (release 2.0).
+     - counter unit bench (``lane_reset``); lane_reset runs (accept one or
+       two)
    * - EC-11
      - The unit bench of the register bank (``tests/unit``) expects
        0x4F430100, and scan shift was only stood in for by random and
        all-ones starts before the test-mode reset.
      - low
-     - The unit benches run release 1.2's RTL, so the new ``ID`` has no unit
-       coverage; the top-level bench and the equivalence check cover it. A
-       scan shift followed by a return to functional mode was not simulated
-       on the patched RTL.
-     - not covered
+     - Closed for release 2.0: the register bank's unit bench expects
+       0x4F430101, and the scan flush bench shifts every chain, returns to
+       functional mode through the resets and reads ``ID`` and the counters.
+     - ``tests/unit/control``; ``SCAN_RETURN=1 tests/scan/run.sh`` (a step of
+       ``make signoff``)
+
+Release 2.0 review
+------------------
+
+Release 2.0 places the same RTL again with spare cells, shared tie cells and
+the NWell spacing held by the floorplan. Its plan and the first trial
+placements were reviewed for what breaks in scan, the clock trees, the
+sign-off checks, the repair stages, the floorplan and the own scripts. The
+review ran sign-off's ``structure``, ``crossings``, ``equiv`` and the early
+run on a trial placement, and small timing experiments. It did not run the
+routed stages, DRC, LVS or power, which run ``release7`` covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R2-1
+     - Each spare tie cell and its net had the same name, which no Verilog
+       netlist can hold. Yosys stopped ``structure`` and ``crossings`` on the
+       first trial.
+     - high
+     - The spare tie nets end in ``_low``. On a trial copy with the nets
+       renamed, ``structure``, ``crossings`` and ``equiv`` passed with no
+       ``[[allow]]`` entry, since the spare outputs reach no port and
+       ``equiv`` leaves out registers that reach nothing.
+     - sign-off of run ``release7``
+   * - R2-2
+     - The floorplan check's "every flop is a scan flop" failed on the spare
+       flops.
+     - high
+     - A plain flop passes only if it is named as a spare, every input is on
+       a tie cell and every output is open.
+     - ``make check_flow``
+   * - R2-3
+     - A pin's ``set_clock_uncertainty -hold`` in the flow's SDC replaces its
+       clock's setup uncertainty too, with 0.
+     - medium
+     - The SRAM clock pins carry their clocks' setup figures again (0.214 and
+       1.953 ns).
+     - ``constraints/flow.sdc``
+   * - R2-4
+     - The first spare cover sampled every fourth row and left out the bands
+       at the macros' pin edges, and passed by 3 um.
+     - medium
+     - Every row is sampled every 4 um with those bands in, and groups are
+       added until every point is within 145 um.
+     - spare report on the final database
+   * - R2-5
+     - Shared tie nets can exceed the stated reach, and later legalization
+       moves the ties.
+     - low
+     - The tie report judges the final database against 70 um.
+     - tie report on the final database
+   * - R2-6
+     - Tie sharing after the placement's parasitic estimate stopped the
+       repair with EST-0104.
+     - high
+     - Ties are shared before the estimate.
+     - ``make place``
+   * - R2-7
+     - The flow's constraint check allowed unclocked spare clock pins by
+       name alone.
+     - low
+     - The pin must also sit on a net that a tie cell drives.
+     - ``make check_flow``
+   * - R2-8
+     - The documents said that every flop shifts on ``scan_clk`` and that the
+       block has no spare cells.
+     - low
+     - The specification and the integration notes describe the spares,
+       whose flops are held in reset with their clocks tied low.
+     - this release's documents
+   * - R2-9
+     - The spare cells and their tie nets are ``dont_touch``, and half the
+       register leaf nets of the trees already carry eight loads.
+     - low
+     - The integration notes' ECO procedure clears ``dont_touch`` first and
+       takes a flop's clock from a leaf with room or a new leaf buffer.
+     - integration notes, spare cells
+   * - R2-10
+     - The SRAM abstracts do carry antenna gate areas, against a comment in
+       the global route stage.
+     - low
+     - Noted. ``check_antennas`` judges the nets into the SRAMs, tie nets
+       included.
+     - sign-off ``antenna``
+   * - R2-11
+     - After placement repair the worst setup slack read -0.156 ns against
+       release 1.3's -0.091 ns.
+     - medium
+     - Judged after the tree and at global route of run ``release7``.
+     - run record ``release7``

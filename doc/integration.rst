@@ -335,15 +335,16 @@ full load of the longest chain takes 942 cycles, 37.7 us.
    * - Shift
      - 1
      - 1
-     - every flop on ``scan_clk``, resets held released
+     - every functional flop on ``scan_clk``, resets held released
      - yes (``shift``)
    * - Capture
      - 1
      - 0
-     - every flop on ``scan_clk``
+     - every functional flop on ``scan_clk``
      - no
 
-The SRAMs are disabled while ``test_mode`` is high and lie on no chain.
+The SRAMs are disabled while ``test_mode`` is high and lie on no chain. The
+spare flops lie on no chain and no clock tree, with their clocks tied low.
 Capture has no constraints of its own yet, so the SoC's test flow must time
 it itself.
 
@@ -428,40 +429,75 @@ The abstract check in ``flow/views.tcl`` stops ``make views`` unless the LEF
 holds every port with its shapes, the whole die on Metal1 to TopMetal1, the
 keep-out on every layer and nothing else on TopMetal2.
 
-ECO 1 and release 1.3
----------------------
+Release 2.0
+-----------
 
-Release 1.3 is release 1.2 with ECO 1, a functional change made on release
-1.2's routed database. It ships ``build/eco/flow/6_final.gds`` and the views in
-``build/eco/flow/views``, which ``make handoff`` builds beside release 1.2's.
-The ports, pins, outline, keep-out, supply grid, clock trees and every placed
-cell are release 1.2's, so the SoC's floorplan, grid and pin plan need no
-change. Two things differ at the ports:
+Release 2.0 is a new layout of release 1.3's RTL, so the function, the
+register map and ``ID`` (0x4F430101) are release 1.3's. The outline, every
+pin with its shape, layer and order, the keep-out, the supply straps and the
+macros' places are unchanged, so nothing changes at the boundary and the
+SoC's floorplan, grid and pin plan stay as they were. The views are the
+flow's own (``make handoff``). Three things differ inside:
 
-* ``CNT_REALIGN`` counts only the realignments that start after the track clear
-  that follows a core reset, so it reads 0 after any order of the resets (the
-  interface description gives each order).
-* ``ID`` reads 0x4F430101. Its revision field tells release 1.3 from release
-  1.2, which reads 0x4F430100.
+* Spare cells in groups over the whole standard-cell area, for metal-only
+  fixes (below).
+* Tie cells shared by up to eight pins, where release 1.3 gave each tied pin
+  its own. The block holds 7,160 tied pins of its logic and the spares'
+  inputs on far fewer tie cells (tables below).
+* The row over ``u_track2``'s pin edge, whose NWell faced the SRAM's at
+  1.565 um, is removed from the floorplan. Release 1.3 filled that gap with
+  NWell in the GDS after streaming, so its database, DEF and GDS differed.
+  In release 2.0 the GDS is streamed from the database as it is.
 
-Inside, two gates were added into free sites beside their registers, an
-``sg13g2_nor2b_1`` ahead of the realignment event flop and an
-``sg13g2_a21o_1`` ahead of bit 0 of the APB read data, and the nets that they
-cut into were routed again. On the trial of ECO 1 on run ``release4``'s
-database the LEF abstract and both SDC views were identical to release 1.2's,
-and the Liberty models' arcs moved by at most 0.036 ns (slow) and 0.033 ns
-(fast), through the rerouted nets' parasitics.
+The tables are generated from the final database by ``scripts/spare_report.py``
+and ``scripts/tie_report.py``, steps of ``make signoff``.
 
-The block has no spare cells, so ECO 1 changes every layer from the
-transistors up. A metal-only change would need spare gates placed and tied off
-in the original layout, spread over the core (an AND, an OR and an inverter
-every few hundred micrometres, with a few flip-flops on each clock), and fill
-that is only filler. The two gates here would then be spares in the same rows,
-and only Metal1 to Metal5 and their vias would change.
+.. include:: generated/spare_table.rst
 
-``git checkout a55cbd6`` and ``make handoff`` still build release 1.2 alone,
-and at the current commit ``make final views`` builds release 1.2's layout
-and views without the ECO.
+.. include:: generated/tie_table.rst
+
+Spare cells
+-----------
+
+Each group stands in two rows (``spare_gNNN_<kind><n>``, for example
+``spare_g012_nor2b0``), with its tie cells (``tie_spare_gNNN_<n>``, nets
+``tie_spare_gNNN_<n>_low``) at the rows' ends. Every input is tied low,
+every output is open, and the flops (``dfrbp``) are held in reset with their
+clocks tied low. The cells and their tie nets are ``dont_touch`` and placed
+``FIRM``, so no repair stage sizes, moves or removes them, and no chain or
+tree reaches them.
+
+A metal-only fix uses them as follows, on the routed database:
+
+1. Pick the group nearest to the logic to be changed and clear
+   ``dont_touch`` on the cells and on the tie nets to be edited, since
+   OpenROAD refuses pin changes on them otherwise.
+2. Disconnect the chosen inputs from their tie net and connect them, and the
+   output, to the nets of the fix. A tie net keeps the pins that stay tied.
+3. A spare flop takes its clock from the nearest leaf buffer of its domain's
+   tree. About half the register leaf nets already carry eight loads, the
+   Liberty fanout limit, so the leaf must be one with room. Its ``RESET_B``
+   goes to the domain's synchronized reset, or stays tied high through a
+   tie cell of its own if the flop needs no reset. A new flop is not on a
+   scan chain, so the fix must keep it out of the shift checks or accept it
+   as unscanned. Check its setup and hold at both corners, since the leaf's
+   arrival differs from the flops around it by up to the tree's skew.
+4. Destroy the wires of every net whose pins changed, route them again with
+   the global router in incremental mode and the detailed router, and write
+   GDS and views. Only Metal1 to Metal5 and their vias change, so the
+   sign-off ``frozen`` check with ``keep = ["base_layers"]`` states it.
+
+ECO 1 would have needed one ``nor2b`` and one ``a21o`` of a group here.
+
+Earlier releases
+----------------
+
+Release 1.3 (release 1.2 with ECO 1, an all-layer ECO on release 1.2's routed
+database) and release 1.2 are built and signed off by ``make signoff`` at
+commit ``8b9a7d4``, where ``eco/`` holds the ECO and
+``signoff/faenza_ocr_eco1.toml`` its sign-off. There ``make final views``
+builds release 1.2's layout and views and ``make eco_handoff`` release
+1.3's.
 
 Open items
 ----------

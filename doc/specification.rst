@@ -199,7 +199,10 @@ The outcome for each reset order, with no sets run since, is:
 
 The count is gated by one AND of the realignment trigger with ``clear_done``
 ahead of the event flop. Release 1.3 (ECO 1) differs from release 1.2 only in
-these counts and in the revision field of ``ID``.
+these counts and in the revision field of ``ID``. Release 2.0 is a new layout
+of release 1.3's RTL. Its function is release 1.3's exactly, and ``ID`` still
+reads 0x4F430101, because the revision field names the RTL revision and not
+the layout.
 
 Carrier schedule
 ----------------
@@ -353,7 +356,9 @@ Clocks, resets and modes
 
 The modes are ``func`` and ``shift``. Each domain's clock passes a
 ``clock_mux`` that selects ``scan_clk`` while ``test_mode`` is high, so in
-``shift`` every flop is on ``scan_clk``. Each carrier pipeline's clock passes
+``shift`` every functional flop is on ``scan_clk``. The spare flops are on no
+clock and no chain. Their clocks, data and resets are tied low, so they stay
+in reset. Each carrier pipeline's clock passes
 a ``clock_gate`` that the scheduler opens while the pipeline has a context in
 flight, a window access or the track clear. The gate's test enable is
 ``test_mode``. Setup uncertainty is 3% of each period and hold uncertainty
@@ -491,6 +496,26 @@ them. There is no ring, because the keep-out would cut it, and every strap
 stops at the keep-out. Static IR drop is at most 3% per rail, fed only where
 we assume the SoC's TopMetal2 straps cross ours, every 100 um. Signals use
 Metal2 to Metal5. TopMetal2 belongs to the SoC.
+
+Spare cells and tie cells
+-------------------------
+
+From release 2.0 the layout carries spare cells for metal-only fixes. They
+stand in groups spread over the standard-cell area, and every standard cell
+lies within 150 um (Manhattan) of a group. Spare area is about 3% of the
+standard-cell area. Each group holds two flops with reset
+(``sg13g2_dfrbp_1``), two ``mux2``, one ``buf_8`` for a long net, two each of
+``nor2b``, ``a21o``, ``nand2``, ``nor2`` and ``inv_1``, one ``inv_4``, one
+``o21ai`` and one ``a21oi``. Their inputs are tied low through tie cells of
+their own, their outputs are open, and they are placed and fixed before
+global placement and kept by every repair. Tie cells are shared by up to
+eight pins, the Liberty fanout limit, and the block holds at most 2,000 of
+them. No load lies more than 70 um (Manhattan) from its tie cell.
+
+The first standard-cell row beside an SRAM's pin edge must keep its NWell
+1.8 um (NW.b1) from the SRAM's NWell, which overhangs the macro's edge by
+0.225 um, or overlap it. The floorplan removes a row that would face it at
+less, so the GDS is streamed from the database as it is.
 
 Sizes and margins
 -----------------

@@ -822,6 +822,22 @@ and failed as shown.
      - release 1.2's routed database, whose ``ID`` revision is 0
      - flush passed, then "SCAN RETURN FAIL: ID reads 4f430100, expected
        4f430101", with ``CNT_REALIGN`` 0
+   * - tie report (``scripts/tie_report.py``)
+     - run ``release4``'s final database, one tie cell per pin
+     - "7,160 tie cells, more than --max-ties 2,000" and "47 tie nets over
+       --max-distance 60 um, longest 102.84 um"
+   * - spare report (``scripts/spare_report.py``)
+     - run ``release4``'s final database, no spares
+     - "no spare group" and "spare area 0.00% outside 2.5 to 3.5"
+   * - spare flops in the floorplan check (``scripts/check_floorplan.py``)
+     - a placed trial of release 2.0 with ``spare_g000_dfrbp0``'s clock moved
+       from its tie net to ``spare_g000_dfrbp1``'s output
+     - "FAIL every flop is a scan flop, spares aside: spare_g000_dfrbp1,
+       spare_g000_dfrbp0"
+   * - tied spare clocks in the constraint check (``flow/check_setup.tcl``)
+     - the same trial
+     - "unclocked: spare_g000_dfrbp0/CLK" and "1 other check_setup
+       warnings", exit 1
 
 During bring-up the delivery check also fired on a bench fault. Delivery
 times were first taken by the checker when it saw the sample index change, and
@@ -837,10 +853,9 @@ were low from time 0 and so never gave an edge. The lane resets now fall at
 ECO 1 bench
 -----------
 
-ECO 1's bench changes are part of ``eco/eco1.patch`` and run on the patched
-copy under ``build/eco`` (sign-off configuration ``faenza_ocr_eco1``). The
-frozen bench in ``tb/`` stays as release 1.2's. The patch expects ``ID`` to
-read 0x4F430101 wherever the bench checks reset values and after a write to
+ECO 1's bench changes were made as part of ``eco/eco1.patch`` and are in
+``tb/`` since release 2.0, which locks the bench as a whole. The bench expects
+``ID`` to read 0x4F430101 wherever the bench checks reset values and after a write to
 ``ID``, and adds these checks of ``CNT_REALIGN``:
 
 * registers run: after the test-mode reset, where the core leaves reset ahead
@@ -862,10 +877,11 @@ apb_reset run, a dead lane with the core released first in the core_reset
 run, ``ID`` read back to back in the registers run, and lanes switched off and
 on and every lane timed out in the run_drop run.
 
-``eco/frozen_rtl_bench.sh`` runs the patched bench on release 1.2's RTL, and
-``make check`` requires it to fail there on the count and the ID alone. At
-commit ``c80f198`` the registers, core_reset and apb_reset runs failed, with
-27 lines such as::
+``tests/release12_rtl/run.sh`` runs the bench on release 1.2's RTL (ECO 1's
+RTL change reversed in a copy), and ``make check`` requires it to fail there
+on the count and the ID alone. At commit ``c80f198`` (then as
+``eco/frozen_rtl_bench.sh``) the registers, core_reset and apb_reset runs
+failed, with 27 lines such as::
 
   BENCH FAIL: counter after the test-mode reset: 08c reads 00000001 (pslverr 0), expected 00000000 under mask 0000ffff at 26190000
   BENCH FAIL: core released ahead of the bank, counter 3: 08c reads 00000001 (pslverr 0), expected 00000000 under mask 0000ffff at 301860000

@@ -2,7 +2,8 @@
 """Picture of a GDS, every layer shown, for the run records.
 
     $PYTHON_EXE scripts/gds_picture.py build/flow/6_final.gds runs/NAME.png [--width 1400]
-        [--window X0 Y0 X1 Y1] [--mark X0 Y0 X1 Y1 ...]   (um: a part of the die, boxes outlined)
+        [--window X0 Y0 X1 Y1] [--mark X0 Y0 X1 Y1 ...] [--mark-file FILE]
+        (um: a part of the die, boxes outlined, a file of boxes one a line)
 """
 
 import argparse
@@ -19,7 +20,13 @@ def main():
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--window", type=float, nargs=4, help="part of the die to show, um")
     parser.add_argument("--mark", type=float, nargs=4, action="append", default=[], help="box to outline, um")
+    parser.add_argument("--mark-file", help="boxes to outline, 'x0 y0 x1 y1' in um a line")
+    parser.add_argument("--grow", type=float, default=0.0, help="um added round each box, to see small ones")
     options = parser.parse_args()
+    if options.mark_file:
+        for line in open(options.mark_file):
+            if line.strip():
+                options.mark.append([float(value) for value in line.split()])
     view = lay.LayoutView()
     view.load_layout(options.gds, True)
     cell = view.active_cellview().layout().top_cell()
@@ -35,8 +42,8 @@ def main():
         view.zoom_fit()
     for mark in options.mark:
         outline = lay.Annotation()
-        outline.p1 = db.DPoint(mark[0], mark[1])
-        outline.p2 = db.DPoint(mark[2], mark[3])
+        outline.p1 = db.DPoint(mark[0] - options.grow, mark[1] - options.grow)
+        outline.p2 = db.DPoint(mark[2] + options.grow, mark[3] + options.grow)
         outline.outline = lay.Annotation.OutlineBox
         outline.fmt = ""
         outline.fmt_x = ""

@@ -31,6 +31,7 @@ def arguments():
     parser.add_argument("--max-area-pct", type=float, default=3.5, help="most spare area, percent of standard cells")
     parser.add_argument("--rst", help="reStructuredText table for the documents")
     parser.add_argument("--run", help="name of the run that made the database")
+    parser.add_argument("--boxes", help="file for the group outlines, one 'x0 y0 x1 y1' line in um each")
     return parser.parse_args()
 
 
@@ -256,6 +257,9 @@ def main():
     widest = max(((box[2] - box[0] + box[3] - box[1]) / micron, group)
                  for box, group in zip(boxes, placed_groups)) if boxes else None
     share = 100.0 * cells.spare_area / cells.area if cells.area > 0 else None
+    if options.boxes:
+        pathlib.Path(options.boxes).write_text("".join(
+            " ".join(f"{value / micron:.2f}" for value in box) + "\n" for box in boxes))
 
     # Figures
     fill = ", ".join(f"{master} {number(count)}" for master, count in sorted(cells.fill.items())) or "none present"
