@@ -30,7 +30,17 @@ fails too.
      - a band given on the command line (52% on the routed database)
    * - ``tests/scan/run.sh``
      - database or netlist
-     - every chain shifts its pattern out after exactly its flop count
+     - every chain shifts its pattern out after exactly its flop count; with
+       ``SCAN_RETURN=1`` also the return to functional mode
+   * - ``scripts/tie_report.py``
+     - database
+     - at most 2,000 tie cells, eight loads a tie, 70 um from a tie to each
+       load
+   * - ``scripts/spare_report.py``
+     - database
+     - spare area 2.5% to 3.5% of the standard-cell area, every standard
+       cell within 150 um of a spare group, every spare cell fixed,
+       ``dont_touch``, tied and open
 
 Typical use on the routed database::
 
@@ -182,6 +192,12 @@ bit while the clock is low, and requires that bit n comes out after exactly
 the chain's flop count. On a mismatch it searches for the latency at which the
 stream does come out, plain or inverted, and prints it, or reports that the
 pattern never comes out (a cut chain or a stuck bit).
+
+With ``SCAN_RETURN=1`` the bench then drops ``scan_en`` and ``test_mode``,
+releases the resets in the order of the integration notes and reads
+``STATUS``, ``ID``, ``CTRL``, ``IRQ_STATUS`` and the six counters over APB.
+``ID`` must read 0x4F430101 and every counter 0, so the shift leaves nothing
+behind that breaks functional mode. ``make signoff`` runs it so.
 
 The cell models are written at run time by Yosys from the slow Liberty.
 Yosys leaves out the clock gate cells, which ``tests/scan/clock_gates.sv``

@@ -177,6 +177,12 @@ proc macro_clock_feeds {skew_limits} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
     lappend changed $feed $net
+
+    # The move leaves both nets' extracted figures stale, and the next arrival query stopped with
+    # EST-0104 on run release7's first round. Estimates again, with the extraction read back.
+    estimate_parasitics -placement
+    read_extracted $::flow_build/$::eco_input
+    sta::worst_slack_cmd max
   }
   return [by_name $changed]
 }
