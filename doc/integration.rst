@@ -9,7 +9,7 @@ a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
 Tables that come from a layout are generated from a build folder by the
-scripts named in them, and show run ``release4``. Figures quoted in the text
+scripts named in them, and show run ``release8`` (release 2.0). Figures quoted in the text
 name their run.
 
 Outline
@@ -18,8 +18,8 @@ Outline
 The die is 2,286.24 x 1,632.96 um (1.4 to 1). The core sits 10.08 um inside
 the west and east edges and 11.34 um inside the south and north edges, so it
 is 2,266.08 x 1,610.28 um, exactly 4,721 sites of 0.48 um by 426 rows of
-3.78 um. The routed cells and macros of run ``release4`` (1,882,017 um2)
-fill 51.58% of it by the utilization script's count, inside the project's
+3.78 um. The routed cells and macros of run ``release8`` (1,881,387 um2)
+fill 51.56% of it by the utilization script's count, inside the project's
 bound of 51% to 53%.
 
 .. include:: generated/outline.rst
@@ -86,11 +86,11 @@ of the keep-out. That crossing pitch is what the specification assumes for
 IR drop.
 
 The IR-drop limit is 3% a rail, 36 mV at 1.2 V. Sign-off's static analysis
-of run ``release4`` found 0.167% (2.00 mV), so the block takes about 6% of the
+of run ``release8`` found 0.195% (2.34 mV), so the block takes about 7% of the
 budget and leaves 34 mV to the SoC's grid and package. Note that sign-off holds every TopMetal1 pin shape at
 the ideal supply over its whole length, so the drop along our straps between
 two TopMetal2 crossings is on the SoC's side of the budget. It is small. The
-block draws about 94 mA (112.7 mW at 1.2 V, below), about 3.3 mA a strap or
+block draws about 93 mA (111.3 mW at 1.2 V, below), about 3.3 mA a strap or
 2.1 uA per um of strap. With crossings 100 um apart the strap itself drops
 2.2 uA/um x 0.0095 ohm/um x (100 um)^2 / 8 = 0.03 mV at most, and each
 crossing carries about 0.22 mA, 0.48 mV through a single ``TopVia2`` cut of
@@ -143,12 +143,12 @@ glitch-free ones, so ``test_mode`` must change only while the clocks are
 stopped or every domain is held in reset.
 
 The block's trees reach its registers well after the port. Run
-``release4`` measured, at the slow corner, an insertion delay of up to
-2.439 ns on ``core_clk`` and at most 1.105 ns on the lane clocks
+``release8`` measured, at the slow corner, an insertion delay of up to
+2.433 ns on ``core_clk`` and at most 1.014 ns on the lane clocks
 (``scripts/clock_report.py``). The mean arrival at the registers, which the
-port budgets below are counted from, was 2.130 ns on ``core_clk``, 1.041 ns
-on ``pclk`` and 0.864 to 1.042 ns on the lane clocks at the slow corner, and
-0.966, 0.444 and 0.365 to 0.416 ns at the fast corner (sign-off's clock
+port budgets below are counted from, was 2.160 ns on ``core_clk``, 1.116 ns
+on ``pclk`` and 0.833 to 0.952 ns on the lane clocks at the slow corner, and
+0.928, 0.471 and 0.358 to 0.397 ns at the fast corner (sign-off's clock
 arrival figures).
 
 Resets
@@ -254,10 +254,11 @@ clock at our pin, so the SoC must bring each lane's clock and data to the
 block with the relation they had at the front end. The other budgets count
 from the clock as it reaches our registers, because the SDC names a register
 clock pin near the domain's mean arrival as the reference. For example,
-``core_clk`` reaches our registers 2.46 ns after our pin at the slow corner.
+``core_clk`` reaches our registers about 2.16 ns after our pin at the slow corner
+(run ``release8``).
 ``aud_data`` is valid by 7.142 - 3.2 - 0.214 = 3.728 ns after that arrival,
 and the SoC has 3.2 ns to its own register, provided the SoC clocks that
-register about 2.46 ns later than our ``core_clk`` pin. The hand-off Liberty
+register about 2.16 ns later than our ``core_clk`` pin. The hand-off Liberty
 models carry our clock latency in their arcs, so an SoC timing run with them
 needs no extra figure.
 
@@ -282,7 +283,7 @@ nearest unit's, with a buffer every 300 um on a hop that stays long, and
 where a chain passes from one domain's tree to another a lockup latch
 (``sg13g2_dllrq_1``, named ``scan_lockup_*``) opens on the low phase of the
 launching clock and hands the bit on in the same cycle. The shift latency of
-a chain is therefore its flop count. On run ``release4``
+a chain is therefore its flop count. On run ``release8``
 (``tests/scan/run.sh`` on the final database):
 
 .. list-table::
@@ -300,12 +301,12 @@ a chain is therefore its flop count. On run ``release4``
    * - Flops
      - 940
      - 940
-     - 939
-     - 942
      - 940
-     - 940
+     - 941
      - 942
      - 938
+     - 941
+     - 939
    * - Lockup latches
      - 1
      - 2
@@ -351,7 +352,7 @@ it itself.
 Power
 -----
 
-Sign-off of run ``release4`` put the block at 112.7 mW at the typical corner
+Sign-off of run ``release8`` put the block at 111.3 mW at the typical corner
 (``typ_1p20V_25C``), in functional mode. The switching activity comes from a
 simulation of the final netlist without cell delays, running the testbench's
 ``+test=workload`` for 343.28 us (48,065 core cycles). In that run all four
@@ -367,15 +368,15 @@ bring-up included.
    * - Part
      - mW
    * - Clock network
-     - 42.5
+     - 40.5
    * - Registers
-     - 40.7
+     - 40.8
    * - Logic
-     - 16.0
+     - 16.6
    * - SRAMs
      - 13.4
-   * - Total (internal 87.0, switching 25.6, leakage 0.02)
-     - 112.6
+   * - Total (internal 85.7, switching 25.7, leakage 0.02)
+     - 111.3
 
 Glitch power is not in the figure, since the simulation has no delays.
 
@@ -502,6 +503,6 @@ builds release 1.2's layout and views and ``make eco_handoff`` release
 Open items
 ----------
 
-Run ``release4`` is signed off (``SIGNOFF PASS``), and the project's own
-sign-off scripts pass, utilization included (51.58%). No item is open. The
+Run ``release8`` (release 2.0) is signed off (``SIGNOFF PASS``), and the
+project's own sign-off scripts pass, utilization included (51.56%). No item is open. The
 README lists the known weaknesses.

@@ -30,3 +30,5 @@ base5,carrier ka shift in stage 6 (1424772),2286.24 x 1632.96,final database (no
 eco1_trial,ECO 1 patch (8b9a7d4),2286.24 x 1632.96,ECO on release4 (partial sign-off),71767,7521,1124249,0.5158,0.196,0.00,0.010 (func fast),0,0 router violations; 0 antenna nets,ECO 1 on run release4 database: 2 gates added into fill; 8 nets rerouted; frozen 6 of 6; electrical; slack; routing; antenna; equiv and structure pass (first trial at c80f198 passed all but electrical and record)
 release5,ECO 1 patch (8b9a7d4),2286.24 x 1632.96,final (sign-off) of release 1.2 and of ECO 1,71767,7521,1124249,0.5158,0.196,0.00,0.010 (func fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone at 8b9a7d4: release 1.2 rebuilt from nothing (byte for byte equal to release4 from detailed placement on) then ECO 1: 2 cells added; 8 nets rerouted; frozen 6 of 6; SIGNOFF PASS on both configurations (28 and 29 checks) and all seven project steps on both; make resumed once after its detailed route stage
 release6,ECO 1 patch (8b9a7d4),2286.24 x 1632.96,final (sign-off) of release 1.2 and of ECO 1,71767,7521,1124249,0.5158,0.196,0.00,0.010 (func fast),0,0 DRC markers; 0 router violations; 0 antenna nets,second clean clone at 8b9a7d4 in one uninterrupted make signoff (00:19 to 04:18): SIGNOFF PASS on both configurations and all seven project steps on both; release 1.2 and ECO databases byte for byte equal to release5; figures equal but simulator wall time
+release7,release 1.3 RTL with ECO 1 (977fe26 then 5369ff0),2286.24 x 1632.96,final (sign-off) of release 2.0,69113,7521,1123598,0.5156,0.130,0.00,0.032 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone at 977fe26: spares; shared ties; NWell row cut; first post-route repair stopped with EST-0104 after an SRAM clock feed move; make resumed from that stage at 5369ff0; SIGNOFF PASS (lock not applicable in that folder) and 9 of 9 own steps
+release8,release 1.3 RTL with ECO 1 (5369ff0),2286.24 x 1632.96,final (sign-off) of release 2.0,69113,7521,1123598,0.5156,0.130,0.00,0.032 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone at 5369ff0 in one make signoff from nothing: SIGNOFF PASS (29 checks; lock passing) and 9 of 9 own steps; databases equal to run release7's; 1784 tie cells; 116 spare groups; no NWell bridge

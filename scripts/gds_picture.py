@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--window", type=float, nargs=4, help="part of the die to show, um")
     parser.add_argument("--mark", type=float, nargs=4, action="append", default=[], help="box to outline, um")
     parser.add_argument("--mark-file", help="boxes to outline, 'x0 y0 x1 y1' in um a line")
+    parser.add_argument("--layers", nargs="+", help="only these layers, as LAYER/DATATYPE")
     parser.add_argument("--grow", type=float, default=0.0, help="um added round each box, to see small ones")
     options = parser.parse_args()
     if options.mark_file:
@@ -34,6 +35,16 @@ def main():
         print(f"{options.gds}: no top cell", file=sys.stderr)
         return 1
     view.max_hier()
+    if options.layers:
+        wanted = set(options.layers)
+        shown = 0
+        for layer in view.each_layer():
+            visible = f"{layer.source_layer}/{layer.source_datatype}" in wanted
+            layer.visible = visible
+            shown += visible
+        if not shown:
+            print(f"{options.gds}: none of the layers {' '.join(options.layers)}", file=sys.stderr)
+            return 1
     box = cell.dbbox()
     if options.window:
         box = db.DBox(*options.window)
