@@ -430,7 +430,8 @@ placements were reviewed for what breaks in scan, the clock trees, the
 sign-off checks, the repair stages, the floorplan and the own scripts. The
 review ran sign-off's ``structure``, ``crossings``, ``equiv`` and the early
 run on a trial placement, and small timing experiments. It did not run the
-routed stages, DRC, LVS or power, which run ``release7`` covers.
+routed stages, DRC, LVS or power, which runs ``release7`` and ``release8``
+cover.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +451,7 @@ routed stages, DRC, LVS or power, which run ``release7`` covers.
        renamed, ``structure``, ``crossings`` and ``equiv`` passed with no
        ``[[allow]]`` entry, since the spare outputs reach no port and
        ``equiv`` leaves out registers that reach nothing.
-     - sign-off of run ``release7``
+     - sign-off of run ``release8``
    * - R2-2
      - The floorplan check's "every flop is a scan flop" failed on the spare
        flops.
@@ -515,5 +516,7 @@ routed stages, DRC, LVS or power, which run ``release7`` covers.
      - After placement repair the worst setup slack read -0.156 ns against
        release 1.3's -0.091 ns.
      - medium
-     - Judged after the tree and at global route of run ``release7``.
-     - run record ``release7``
+     - After the tree's repair setup read +0.04 ns as on release 1.3, at
+       global route -0.07 ns (release 1.3: -0.36 ns), and at sign-off
+       +0.130 ns (release 1.3: +0.196 ns).
+     - run record ``release8``
