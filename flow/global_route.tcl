@@ -28,9 +28,10 @@ proc center {box} {
 }
 
 # Diodes at the SRAMs
-# The SRAM abstracts carry no antenna figures, so check_antennas sees neither the nets into them
-# nor the gates that they drive. Every SRAM input net gets a diode at the pin, and every gate
-# that an SRAM output drives gets one beside it. Nets from tie cells are too short to need one.
+# The SRAM LEFs give their pins antenna gate and metal areas, so check_antennas judges the nets
+# into them; the diodes are a margin on nets that cross the macro edge. Every SRAM input net gets
+# a diode at the pin, and every gate that an SRAM output drives gets one beside it. Nets from tie
+# cells are too short to need one.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
 foreach inst [$block getInsts] {
