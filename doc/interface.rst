@@ -265,9 +265,10 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F430101
-     - [31:16] block code 0x4F43, [15:8] version 0x01, [7:0] revision: 0x01 for
-       release 1.3 (ECO 1), 0x00 for release 1.2
+     - 0x4F430101; release 2.1: 0x4F430102
+     - [31:16] block code 0x4F43, [15:8] version 0x01, [7:0] revision: 0x02 for
+       release 2.1 (ECO 2), 0x01 for releases 1.3 (ECO 1) and 2.0, 0x00 for
+       release 1.2
    * - 0x004
      - ``CTRL``
      - RW
@@ -282,12 +283,14 @@ Register map
      - ``IRQ_STATUS``
      - W1C
      - 0x0
-     - [0] lane timeout, [1] line error, [2] overflow, [3] audio drop
+     - [0] lane timeout, [1] line error, [2] overflow, [3] audio drop;
+       release 2.1: [4] core reset (reads 0 in earlier releases)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0x1
-     - same bits as ``IRQ_STATUS``
+     - same bits as ``IRQ_STATUS``; bit 4 (release 2.1) resets to 0 and is
+       not writable in earlier releases
    * - 0x014
      - ``SLOT_ENABLE``
      - RW
@@ -470,9 +473,35 @@ An ``IRQ_STATUS`` bit is set when the matching counter (``CNT_TIMEOUT``, ``CNT_L
 ``CNT_OVERFLOW``, ``CNT_DROP``) in a new snapshot differs from the previous snapshot. The
 first snapshot after ``presetn`` and the first one after a core reset only set the
 baseline, because the counters were cleared or are unknown, so a reset raises no
-interrupt of its own. An event in those first few hundred nanoseconds after a core reset
+counter interrupt of its own (release 2.1 flags a core reset in bit 4, below). An event in those first few hundred nanoseconds after a core reset
 is counted but raises no interrupt. ``irq`` is registered and equals the OR of
 ``IRQ_STATUS & IRQ_ENABLE``, one ``pclk`` cycle after the bits change.
+
+Release 2.1 adds ``IRQ_STATUS[4]`` (``core_reset``) so that a driver that runs
+on ``irq`` alone learns that the core was reset and that its counters restarted
+at 0:
+
+* The bit is set when the register bank sees the core leave its alive state:
+  ``STATUS.alive`` (the bank's synchronized copy of ``core_alive``) was 1 in
+  the previous ``pclk`` cycle and is 0 now. It is write 1 to clear, and a write
+  of 1 in the cycle of a new set leaves it set, as for bits 0 to 3.
+* ``presetn`` clears it and never sets it. A core that was not alive when the
+  bank left reset sets nothing until the bank has seen it alive once.
+* ``IRQ_ENABLE[4]`` resets to 0, so a driver that knows nothing of bit 4 sees
+  release 2.0's ``irq``. With the bit enabled, ``irq`` rises two ``pclk``
+  edges after ``STATUS.alive`` falls, at the fourth edge after ``core_alive``
+  falls (two synchronizer stages, the status bit, ``irq``).
+* ``core_alive`` stays low for 16 ``core_clk`` cycles (114 ns) after the core
+  leaves reset, more than five ``pclk`` periods, so even the shortest core
+  reset reaches the bank's two-stage synchronizer and sets the bit.
+* A core held in reset sets the bit once. Cleared while the core is still in
+  reset, it stays clear until the core has been alive again and is reset
+  again.
+* In shift mode the bit's flop and ``IRQ_ENABLE[4]``'s are clocked by
+  ``scan_clk`` but lie on no scan chain, so they hold what their logic makes
+  of the shifted state. Software treats ``IRQ_STATUS`` and ``IRQ_ENABLE`` as
+  unknown after a scan test until ``presetn`` has been applied, as for every
+  other register.
 
 Track window
 ~~~~~~~~~~~~
@@ -538,7 +567,15 @@ Where requests meet
      - The scheduler takes the lane and slot enables at the frame start, so a set uses one
        configuration for both passes. ``hold`` takes effect at the next frame start.
    * - ``IRQ_STATUS`` write of 1 and a new event on the same bit in one cycle
-     - The bit stays set.
+     - The bit stays set. For ``IRQ_STATUS[4]`` (release 2.1) the event is
+       ``STATUS.alive`` falling.
+   * - Core reset while ``presetn`` is low (release 2.1)
+     - ``IRQ_STATUS[4]`` stays 0: the bank in reset holds its alive flags at 0,
+       and after ``presetn`` is released the bit is set only by a core reset
+       that begins once the bank has seen the core alive.
+   * - Core reset that begins and ends within one ``pclk`` cycle (release 2.1)
+     - ``core_alive`` stays low 16 core cycles after the release, so the bank
+       sees it and sets ``IRQ_STATUS[4]``.
    * - APB access during a core reset
      - Registers read and write normally and the configuration is sent when the core
        returns. ``STATUS`` shows the core not alive. ``TRACK_CMD`` gets ``pslverr``

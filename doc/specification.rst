@@ -204,6 +204,24 @@ of release 1.3's RTL. Its function is release 1.3's exactly, and ``ID`` still
 reads 0x4F430101, because the revision field names the RTL revision and not
 the layout.
 
+Release 2.1 (ECO 2) is a metal-only change of release 2.0: every base layer
+is release 2.0's, and only Metal1 to Metal5 and their vias differ. It adds
+one interrupt cause, ``IRQ_STATUS[4]`` ``core_reset``, with its enable
+``IRQ_ENABLE[4]`` (reset value 0), and ``ID`` reads 0x4F430102. The bit is
+set when the register bank's synchronized copy of ``core_alive`` falls (its
+previous value is the bank's existing ``alive_seen`` flop), cleared by a write
+of 1, and a write of 1 in the cycle of a new set leaves it set. ``presetn``
+clears it and never sets it, and a core that was not alive when the bank left
+reset sets nothing until it has been seen alive once. ``irq`` is the
+registered OR of ``IRQ_STATUS & IRQ_ENABLE`` over the five bits. The
+interface description (Status snapshot and interrupt, and the table of where
+requests meet) gives the corner cases: a core reset during ``presetn``, one
+shorter than the synchronizer, one held long, and scan shift with the return
+to functional mode. Ports, every other register and field, the data path and
+the schedule are release 2.0's. The two new flops are the two
+``sg13g2_dfrbp_1`` of one spare group, clocked from a ``pclk`` leaf and reset
+by the bank's synchronized reset; they are on no scan chain.
+
 Carrier schedule
 ----------------
 
@@ -357,7 +375,8 @@ Clocks, resets and modes
 The modes are ``func`` and ``shift``. Each domain's clock passes a
 ``clock_mux`` that selects ``scan_clk`` while ``test_mode`` is high, so in
 ``shift`` every functional flop is on ``scan_clk``. The spare flops are on no
-clock and no chain. Their clocks, data and resets are tied low, so they stay
+clock and no chain; in release 2.1 the two that hold ``IRQ_STATUS[4]`` and
+``IRQ_ENABLE[4]`` are on a ``pclk`` leaf and on no chain. Their clocks, data and resets are tied low, so they stay
 in reset. Each carrier pipeline's clock passes
 a ``clock_gate`` that the scheduler opens while the pipeline has a context in
 flight, a window access or the track clear. The gate's test enable is
