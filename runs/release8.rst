@@ -149,7 +149,7 @@ sign-off figures equal them but for the simulator's wall time.
      - +0.010 (``u_buffer1.u_macro/A_DIN[10]``)
      - +0.056 (``u_track1.u_macro/A_DIN[63]``)
    * - sign-off's shift setup figure, slow (the recovery check on
-       ``core_rst_n``)
+       ``core_rst_n`` against its 5.0 ns ``set_max_delay``)
      - +1.528
      - +0.752
    * - hold, shift, slow / typ / fast
@@ -191,9 +191,17 @@ The block's worst functional hold at the fast corner moved to a register
 path (+0.051 ns). The flow's hold target at the SRAM clock pins was set 0.02
 ns above the rest, twice the 0.010 ns by which release 1.2's estimate had
 read high there. The shift-mode setup figure fell from 1.528 to 0.752 ns. It
-is the recovery check of ``core_rst_n`` against ``scan_clk``, whose reset
-tree is not balanced to the scan tree, and it stays far inside the 40 ns
-period.
+is the recovery check of ``core_rst_n`` at
+``u_deskew_reader.g_monitor[2].u_monitor.u_req_sync``, timed against the reset
+ports' 5.0 ns ``set_max_delay`` (``constraints/shift.sdc``) with the clock
+latency left out, so the path uses 4.25 ns of that bound and the period does
+not enter. The loss is in one branch of the reset tree that placement built
+with ``buf_1`` drivers (``place24993``, ``fanout28216``), whose nets reach
+flops south of ``u_buffer2`` from above it and are routed round the macro's
+west end (971 and 734 um, 215 and 185 fF). The tree's root is 1.0 ns faster
+than in release 1.3, and paths timed against the 40 ns period have
++15.198 ns (release 1.3: +15.774 ns). These figures come from sign-off's own
+timing session run again on both releases' databases and parasitics.
 
 Pictures: ``release8.png`` (the whole GDS), ``release8_spares.png`` (the
 spare groups outlined, 15 um added round each box) and ``release8_nwell.png``

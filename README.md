@@ -73,7 +73,7 @@ them.
 | core_clk setup, functional mode | 7.142 ns, 5% OCV | +0.130 ns at the slow corner (release 1.3: +0.196 ns) | sign-off `slack` |
 | Hold, functional mode | no negative slack | +0.133 ns slow, +0.121 ns typical, +0.051 ns fast | sign-off `slack` |
 | Hold at the SRAM inputs | no negative slack, with a margin | +0.056 ns fast (release 1.3: +0.010 ns) | `scripts/sram_hold.tcl` on sign-off's parasitics |
-| Scan shift | 25 MHz, both corners | setup +0.752 ns slow (sign-off's shift setup figure, set by the recovery check on `core_rst_n`); hold +0.214 ns slow, +0.109 ns typical, +0.032 ns fast | sign-off `slack` |
+| Scan shift | 25 MHz, both corners | setup +0.752 ns slow against the reset ports' 5.0 ns `set_max_delay` (recovery of a `u_deskew_reader` flop from `core_rst_n`; release 1.3: +1.528 ns), +15.198 ns on paths timed against the 40 ns period; hold +0.214 ns slow, +0.109 ns typical, +0.032 ns fast | sign-off `slack` |
 | Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
 | Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass on the synthesis and final netlists | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
