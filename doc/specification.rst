@@ -372,6 +372,12 @@ Clocks, resets and modes
      - 40 ns
      - shift
 
+Timing is closed with ``pclk`` at 50 MHz. An SoC may run it slower, down to
+8.33 MHz (120 ns), because every crossing between the bank and the core is a
+handshake. The limit comes from ``core_alive``: after a core reset it stays
+low for 16 core cycles plus the reset itself, about 130 ns for the shortest
+reset, and the bank's synchronizer must sample it low at least once.
+
 The modes are ``func`` and ``shift``. Each domain's clock passes a
 ``clock_mux`` that selects ``scan_clk`` while ``test_mode`` is high, so in
 ``shift`` every functional flop is on ``scan_clk``. The spare flops are on no
