@@ -20,10 +20,12 @@ coverage:
 early: build/flow/3_3_detail_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/3_3_detail_place.odb --out build/signoff/early
 
-# Release 2.0: the sign-off command and the project's own steps (scripts/signoff.sh). Releases 1.2
-# and 1.3 are built and signed off by make signoff at commit 8b9a7d4.
+# Release 2.0 and, on its routed database, ECO 2 (release 2.1): the sign-off command and the
+# project's own steps (scripts/signoff.sh) for each, the ECO's stages beside the release's
+# sign-off (scripts/signoff_all.sh). Releases 1.2 and 1.3 are built and signed off by make
+# signoff at commit 8b9a7d4.
 signoff: final views
-	bash scripts/signoff.sh
+	bash scripts/signoff_all.sh
 
 # reference vectors
 vectors:
@@ -37,9 +39,13 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/eco
 
 -include flow/flow.mk
+-include eco/eco.mk
+
+# The hand-off views of release 2.1 beside release 2.0's
+handoff: eco_handoff
 
 
 # continuous integration

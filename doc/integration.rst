@@ -346,8 +346,11 @@ full load of the longest chain takes 942 cycles, 37.7 us.
 
 The SRAMs are disabled while ``test_mode`` is high and lie on no chain. The
 spare flops lie on no chain and no clock tree, with their clocks tied low.
-Capture has no constraints of its own yet, so the SoC's test flow must time
-it itself.
+In release 2.1 two of them hold ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``. They
+sit on a ``pclk`` leaf, so they are clocked by ``scan_clk`` in test mode, but
+lie on no chain: the chains and their order are release 2.0's, and the SoC's
+test flow must take the two flops as unknown in capture. Capture has no
+constraints of its own yet, so the SoC's test flow must time it itself.
 
 Power
 -----
@@ -484,11 +487,107 @@ A metal-only fix uses them as follows, on the routed database:
    as unscanned. Check its setup and hold at both corners, since the leaf's
    arrival differs from the flops around it by up to the tree's skew.
 4. Destroy the wires of every net whose pins changed, route them again with
-   the global router in incremental mode and the detailed router, and write
-   GDS and views. Only Metal1 to Metal5 and their vias change, so the
+   the flow's post-route routing stage (a full global route for guides, with
+   every other wire held, and the detailed router), and write GDS and views. Only Metal1 to Metal5 and their vias change, so the
    sign-off ``frozen`` check with ``keep = ["base_layers"]`` states it.
 
 ECO 1 would have needed one ``nor2b`` and one ``a21o`` of a group here.
+
+Release 2.1
+-----------
+
+Release 2.1 is ECO 2, a metal-only change of release 2.0. It adds
+``IRQ_STATUS[4]`` ``core_reset`` and ``IRQ_ENABLE[4]`` (reset 0), and ``ID``
+reads 0x4F430102 (interface description, Status snapshot and interrupt).
+Every base layer is release 2.0's, so the change is made on Metal1 to Metal5
+and their vias alone. Nothing changes at the boundary: ports, pins, outline,
+straps and the timing views' arcs are release 2.0's. With ``IRQ_ENABLE[4]``
+at 0 ``irq`` behaves as in release 2.0. It is 0 after reset, but a driver that
+writes all ones to ``IRQ_ENABLE`` enables the new cause too.
+
+The RTL change is ``eco/eco2.patch``, applied by ``make`` to a copy of
+``rtl/`` and ``tb/`` under ``build/eco``. ``rtl/`` and ``tb/`` stay release
+2.0's, so ``make signoff`` builds and signs off release 2.0 first and then
+ECO 2 on its routed, filled database (``signoff/faenza_ocr_eco2.toml``).
+``make handoff`` writes release 2.0's views in ``build/flow`` and release
+2.1's in ``build/eco/flow``.
+
+ECO 2 plan
+~~~~~~~~~~
+
+``eco/edit.py`` finds the logic by query. It starts from the bank's
+registers, whose names come from the RTL, follows their D inputs to the
+gates that form the read data and the interrupt, and picks nets by their
+function on 8,192 random patterns (address decodes of ``ID``,
+``IRQ_STATUS`` and ``IRQ_ENABLE``, the write of ``IRQ_STATUS`` and of
+``IRQ_ENABLE``, the read capture and ``pwdata[4]``). It takes the two
+groups nearest the interrupt registers and the read data registers, uses
+13 of their cells and no other, and compares the new D functions of the 16
+registers involved with the patched RTL's on the same patterns before it
+writes the database. On release 2.0's database it takes these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Spare cell
+     - Master
+     - Function
+   * - ``spare_g058_dfrbp0``
+     - ``dfrbp_1``
+     - ``IRQ_STATUS[4]``
+   * - ``spare_g058_dfrbp1``
+     - ``dfrbp_1``
+     - ``IRQ_ENABLE[4]``, its ``Q_N`` for the read
+   * - ``spare_g058_nor2b0``
+     - ``nor2b_1``
+     - core reset event, ``alive_seen & ~alive_sync``
+   * - ``spare_g058_inv0``
+     - ``inv_1``
+     - write of ``IRQ_STATUS`` from the existing active-low decode
+   * - ``spare_g058_nand0``
+     - ``nand2_1``
+     - bit 4 kept unless written with 1
+   * - ``spare_g058_a21o0``
+     - ``a21o_1``
+     - ``IRQ_STATUS[4]`` next state
+   * - ``spare_g058_nand1``
+     - ``nand2_1``
+     - write of ``IRQ_ENABLE``, a twin of the existing decode gate, whose
+       net already has eight loads
+   * - ``spare_g058_mux0``
+     - ``mux2_1``
+     - ``IRQ_ENABLE[4]`` next state
+   * - ``spare_g057_a21o0``
+     - ``a21o_1``
+     - ``irq``'s next state with bit 4's term
+   * - ``spare_g057_o21ai0``
+     - ``o21ai_1``
+     - read of ``IRQ_ENABLE[4]``
+   * - ``spare_g057_a21oi0``
+     - ``a21oi_1``
+     - read of ``IRQ_STATUS[4]``
+   * - ``spare_g057_nor2b0``
+     - ``nor2b_1``
+     - ``ID`` bit 0 reads 0
+   * - ``spare_g057_a21o1``
+     - ``a21o_1``
+     - ``ID`` bit 1 reads 1
+
+Group 058 lies 26 um from the interrupt registers and group 057 25 um from
+the read data registers. The two flops take their clock from the bank's
+``pclk`` leaf nearest group 058 that has room for two (four loads before, six after)
+and their reset from a buffered copy of the bank's synchronized reset with
+room for two. They are on no scan chain. The existing gates keep their
+places and only change inputs: the inverter ahead of ``prdata[0]``'s D gate
+now takes bit 0's read value with the ``ID`` decode masked, and the
+``nand2`` ahead of ``prdata[1]``'s takes bit 1's with the ``ID`` read
+added. The edit changes the pins of 39 nets, 9 of them spare tie nets, each
+of which keeps its other pins tied. Their wires are destroyed and the
+flow's post-route routing stage (``flow/eco_route.tcl``) routes them again
+with no antenna repair, since a diode would be a new cell. Sign-off's
+``frozen`` check holds the result to release 2.0 with ``base_layers`` kept,
+and ``nets_rerouted`` may reach twice the plan's 39.
 
 Earlier releases
 ----------------

@@ -487,13 +487,14 @@ at 0:
   of 1 in the cycle of a new set leaves it set, as for bits 0 to 3.
 * ``presetn`` clears it and never sets it. A core that was not alive when the
   bank left reset sets nothing until the bank has seen it alive once.
-* ``IRQ_ENABLE[4]`` resets to 0, so a driver that knows nothing of bit 4 sees
-  release 2.0's ``irq``. With the bit enabled, ``irq`` rises two ``pclk``
+* ``IRQ_ENABLE[4]`` resets to 0, so a driver that knows nothing of bit 4 and
+  writes only bits 3 to 0 sees release 2.0's ``irq``. With the bit enabled, ``irq`` rises two ``pclk``
   edges after ``STATUS.alive`` falls, at the fourth edge after ``core_alive``
   falls (two synchronizer stages, the status bit, ``irq``).
 * ``core_alive`` stays low for 16 ``core_clk`` cycles (114 ns) after the core
-  leaves reset, more than five ``pclk`` periods, so even the shortest core
-  reset reaches the bank's two-stage synchronizer and sets the bit.
+  leaves reset, more than five ``pclk`` periods at 50 MHz, so even the
+  shortest core reset reaches the bank's two-stage synchronizer and sets the
+  bit.
 * A core held in reset sets the bit once. Cleared while the core is still in
   reset, it stays clear until the core has been alive again and is reset
   again.

@@ -381,9 +381,10 @@ reset, and the bank's synchronizer must sample it low at least once.
 The modes are ``func`` and ``shift``. Each domain's clock passes a
 ``clock_mux`` that selects ``scan_clk`` while ``test_mode`` is high, so in
 ``shift`` every functional flop is on ``scan_clk``. The spare flops are on no
-clock and no chain; in release 2.1 the two that hold ``IRQ_STATUS[4]`` and
-``IRQ_ENABLE[4]`` are on a ``pclk`` leaf and on no chain. Their clocks, data and resets are tied low, so they stay
-in reset. Each carrier pipeline's clock passes
+clock and no chain. Their clocks, data and resets are tied low, so they stay
+in reset. In release 2.1 the two that hold ``IRQ_STATUS[4]`` and
+``IRQ_ENABLE[4]`` are on a ``pclk`` leaf, and so on ``scan_clk`` in
+``shift``, but on no chain. Each carrier pipeline's clock passes
 a ``clock_gate`` that the scheduler opens while the pipeline has a context in
 flight, a window access or the track clear. The gate's test enable is
 ``test_mode``. Setup uncertainty is 3% of each period and hold uncertainty

@@ -32,6 +32,8 @@ def arguments():
     parser.add_argument("--rst", help="reStructuredText table for the documents")
     parser.add_argument("--run", help="name of the run that made the database")
     parser.add_argument("--boxes", help="file for the group outlines, one 'x0 y0 x1 y1' line in um each")
+    parser.add_argument("--allow-used", action="store_true",
+                        help="spares whose outputs drive logic (a metal-only ECO) are listed, not failed")
     return parser.parse_args()
 
 
@@ -94,6 +96,21 @@ class Cells:
                 self.others.append(inst)
             else:
                 self.unplaced.append(name)
+
+
+def in_use(inst):
+    """True when an output of the spare reaches another pin or a port."""
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.getMTerm().getIoType() == "OUTPUT" and net is not None:
+            if net.getBTerms() or any(other.getId() != iterm.getId() for other in net.getITerms()):
+                return True
+    return False
+
+
+def connections(inst):
+    return ", ".join(f"{iterm.getMTerm().getName()}={iterm.getNet().getName()}" for iterm in inst.getITerms()
+                     if iterm.getNet() is not None and iterm.getMTerm().getSigType() not in SUPPLY_TYPES)
 
 
 def check_spare(inst, tied_by, problems):
@@ -222,10 +239,13 @@ def main():
     groups = dict(sorted(cells.groups.items()))
     spares = [inst for members in groups.values() for inst in members]
 
-    # Spare cells one by one
+    # Spare cells one by one; with --allow-used, the rewired ones are listed instead
     tied_by = collections.Counter()
+    used = [inst for inst in spares if options.allow_used and in_use(inst)]
+    used_names = {inst.getName() for inst in used}
     for inst in spares:
-        check_spare(inst, tied_by, problems)
+        if inst.getName() not in used_names:
+            check_spare(inst, tied_by, problems)
 
     # Make-up of the groups
     makeups = {group: collections.Counter(inst.getMaster().getName() for inst in members)
@@ -254,6 +274,20 @@ def main():
             if farthest is None or distance > farthest:
                 farthest, farthest_cell, farthest_group = distance, inst.getName(), names[index]
         farthest /= micron
+    unused_cover = None
+    if used and cells.others:
+        free = {group: members for group, members in placed_groups.items()
+                if not any(inst.getName() in used_names for inst in members)}
+        if free:
+            free_grid = GroupGrid([bounding_box(members) for members in free.values()], core.dx() * core.dy())
+            free_names = list(free)
+            worst = None
+            for inst in cells.others:
+                box = inst.getBBox()
+                distance, index = free_grid.nearest((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+                if worst is None or distance > worst[0]:
+                    worst = (distance, inst.getName(), free_names[index])
+            unused_cover = (worst[0] / micron, worst[1], worst[2], len(free))
     widest = max(((box[2] - box[0] + box[3] - box[1]) / micron, group)
                  for box, group in zip(boxes, placed_groups)) if boxes else None
     share = 100.0 * cells.spare_area / cells.area if cells.area > 0 else None
@@ -283,6 +317,16 @@ def main():
               f"(Manhattan from the cell centre to the group box, {number(len(cells.others))} cells)")
     if widest is not None:
         print(f"widest group  {widest[1]}, box width plus height {widest[0]:.2f} um")
+    if used:
+        used_area = sum(area_of(inst.getMaster(), micron) for inst in used)
+        print(f"used spares   {len(used)} cells in {len({SPARE_NAME.fullmatch(i.getName()).group(1) for i in used})} "
+              f"groups, {used_area:,.1f} um2; free spare area "
+              f"{100.0 * (cells.spare_area - used_area) / cells.area:.2f}% of the standard-cell area")
+        for inst in sorted(used, key=lambda inst: inst.getName()):
+            print(f"  used {inst.getName()} ({inst.getMaster().getName()}): {connections(inst)}")
+        if unused_cover is not None:
+            print(f"unused cover  {unused_cover[0]:.2f} um from {unused_cover[1]} to the nearest of the "
+                  f"{unused_cover[3]} groups with no used cell, {unused_cover[2]} (reported, not judged)")
     if spares:
         print(f"spare inputs  {number(sum(tied_by.values()))}: " +
               ", ".join(f"{tie} {number(count)}" for tie, count in sorted(tied_by.items())))

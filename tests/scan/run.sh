@@ -3,6 +3,8 @@
 #   tests/scan/run.sh build/flow/6_final.odb
 #   tests/scan/run.sh NETLIST.v [CHAIN_LIST]   (a given list replaces the one traced from the netlist)
 #   SCAN_RETURN=1 tests/scan/run.sh ...        (then back to functional mode, reset, and ID and counters over APB)
+#   SCAN_ID=4F430102                            (the ID that the return expects, default the bench's)
+#   SCAN_REFERENCE_ORDER=FILE                   (every chain's flops must be in that file's order)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 design=${1:?give a netlist or a database}
@@ -14,6 +16,13 @@ case ${SCAN_RETURN:-0} in
   1) return_args=(+return) ;;
   *) echo "SCAN FAIL: SCAN_RETURN must be 0 or 1, not $SCAN_RETURN"; exit 1 ;;
 esac
+if [ -n "${SCAN_ID:-}" ]; then
+  if [[ ! $SCAN_ID =~ ^[0-9A-Fa-f]{8}$ ]]; then
+    echo "SCAN FAIL: SCAN_ID must be eight hex digits, not $SCAN_ID"
+    exit 1
+  fi
+  return_args+=("+id=$SCAN_ID")
+fi
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -34,8 +43,24 @@ fi
 
 # Chains
 traced=0
-python3 tests/scan/trace_chains.py "$netlist" --liberty "$cell_lib" --chains "$out/chains.txt" || traced=1
+python3 tests/scan/trace_chains.py "$netlist" --liberty "$cell_lib" --chains "$out/chains.txt" \
+  --order "$out/order.txt" --unscanned "$out/unscanned.txt" || traced=1
 chains=${reference:-$out/chains.txt}
+
+# Chain order against a reference, such as the release that an ECO starts from
+if [ -n "${SCAN_REFERENCE_ORDER:-}" ]; then
+  if [ ! -s "$SCAN_REFERENCE_ORDER" ]; then
+    echo "SCAN FAIL: no reference order $SCAN_REFERENCE_ORDER"
+    exit 1
+  fi
+  if diff -q "$SCAN_REFERENCE_ORDER" "$out/order.txt" > /dev/null; then
+    echo "chain order equal to $SCAN_REFERENCE_ORDER ($(wc -l < "$out/order.txt") flops and latches)"
+  else
+    echo "SCAN FAIL: chain order differs from $SCAN_REFERENCE_ORDER"
+    diff "$SCAN_REFERENCE_ORDER" "$out/order.txt" | head -n 5
+    exit 1
+  fi
+fi
 
 # Cell models from Liberty, and empty SRAMs, which the SRAMs are while test_mode is high
 yosys -q -l "$out/models.log" -p "read_liberty -ignore_miss_func $cell_lib; write_verilog -noattr $out/cells.v" &&

@@ -170,6 +170,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--chains", required=True, help="list for the bench")
     parser.add_argument("--order", help="every chain's flops and latches in shift order")
+    parser.add_argument("--unscanned", help="flops without scan whose clock a cell other than a tie drives")
     options = parser.parse_args()
 
     cells = {}
@@ -180,6 +181,7 @@ def main():
     # Loads of every net, and what each cell does to a bit
     loads = collections.defaultdict(list)
     scan_flops = set()
+    plain_flops = set()
     latches = set()
     for name, (cell_name, pins) in instances.items():
         cell = cells.get(cell_name)
@@ -190,6 +192,8 @@ def main():
                 loads[net].append((name, pin))
         if cell.kind == "flop" and "SCD" in cell.direction:
             scan_flops.add(name)
+        elif cell.kind == "flop":
+            plain_flops.add(name)
         elif cell.kind == "latch":
             latches.add(name)
     for port, direction in ports.items():
@@ -291,6 +295,30 @@ def main():
     for index, flops, latch_count, inverted in rows:
         print(f"{index:>5} {flops:>6} {latch_count:>7} {'yes' if inverted else 'no':>7}")
     print(f"scan flops in the netlist: {len(scan_flops)}, lockup latches: {len(latches)}")
+
+    # Flops without scan: the spares, whose clocks are tied, and any that an ECO has clocked
+    drivers = {}
+    for name, (cell_name, pins) in instances.items():
+        cell = cells.get(cell_name)
+        if cell is None:
+            continue
+        for pin, net in pins.items():
+            if isinstance(net, str) and cell.direction.get(pin) == "output":
+                drivers[net] = cell_name
+    clocked = []
+    for name in sorted(plain_flops):
+        cell_name, pins = instances[name]
+        clock = next((net for pin, net in pins.items() if pin in ("CLK", "CLK_N")), None)
+        source = drivers.get(clock) if isinstance(clock, str) else None
+        if source is not None and not source.startswith(("sg13g2_tielo", "sg13g2_tiehi")):
+            clocked.append((name, cell_name, clock))
+    print(f"flops without scan: {len(plain_flops)}, clocked: {len(clocked)}")
+    for name, cell_name, clock in clocked:
+        print(f"  unscanned {name} ({cell_name}) on {clock}")
+    if options.unscanned:
+        with open(options.unscanned, "w") as stream:
+            for name, cell_name, clock in clocked:
+                stream.write(f"{name} {cell_name} {clock}\n")
     for failure in failures:
         print(f"FAIL {failure}")
     if len(rows) != CHAINS:
