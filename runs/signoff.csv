@@ -15,19 +15,3 @@ faenza_ocr,setup_slack_ns,0.130013
 faenza_ocr,synth_cells,109365
 faenza_ocr,timed_endpoints,35192
 faenza_ocr,wire_length_um,3.20441e+06
-faenza_ocr_eco1,bench_cycles,48065
-faenza_ocr_eco1,bench_set_interval_cycles,18
-faenza_ocr_eco1,cell_area_um2,1.12425e+06
-faenza_ocr_eco1,core_area_um2,3.64902e+06
-faenza_ocr_eco1,die_area_um2,3.73334e+06
-faenza_ocr_eco1,excepted_endpoints,5762
-faenza_ocr_eco1,exceptions,19
-faenza_ocr_eco1,hold_slack_ns,0.009848
-faenza_ocr_eco1,max_delays_ns,5
-faenza_ocr_eco1,multicycles,5
-faenza_ocr_eco1,period_ns,7.142
-faenza_ocr_eco1,power_mw,112.717
-faenza_ocr_eco1,setup_slack_ns,0.196315
-faenza_ocr_eco1,synth_cells,109365
-faenza_ocr_eco1,timed_endpoints,35191
-faenza_ocr_eco1,wire_length_um,3.13247e+06

@@ -2,6 +2,7 @@
 """Layer by layer XOR of two GDS files of the block, the mask list for a metal-only ECO.
 
     $PYTHON_EXE scripts/gds_xor.py OLD.gds NEW.gds [--csv FILE] [--base-layers NAME ...] [--threads N]
+        [--xor-gds FILE]
         (NAME is a kit layer name, Activ for all its purposes or Activ.drawing for one)
 """
 
@@ -79,13 +80,14 @@ def compare_layer(key, old, new, store):
         regions.append(db.Region(shapes, store))
         labels.append(db.Texts(shapes, store))
     counts = [region.count() + text.count() for region, text in zip(regions, labels)]
-    differences = (regions[0] ^ regions[1]).count()
+    xor = regions[0] ^ regions[1]
+    differences = xor.count()
 
     # Labels compared as small squares carrying their string, so a renamed label counts too
     same = db.PropertyConstraint.SamePropertiesConstraint
     marks = [text.polygons(1, "label") for text in labels]
     differences += marks[0].not_(marks[1], same).count() + marks[1].not_(marks[0], same).count()
-    return counts, differences
+    return counts, differences, xor
 
 
 def main():
@@ -95,6 +97,7 @@ def main():
     parser.add_argument("--csv", help="mask list written here as well as to stdout")
     parser.add_argument("--base-layers", nargs="+", default=FRONT_END, help="kit layer names that must not differ")
     parser.add_argument("--threads", type=int, choices=range(1, 5), default=4)
+    parser.add_argument("--xor-gds", help="the XOR shapes of every layer written here, for pictures")
     options = parser.parse_args()
     start = time.time()
 
@@ -114,14 +117,22 @@ def main():
     store.threads = options.threads
     rows = [["layer", "name", "shapes_old", "shapes_new", "xor", "differs", "base"]]
     failed_layers = []
+    result = db.Layout()
+    result.dbu = old.dbu
+    result_top = result.create_cell(old.top_cell().name)
     for key in sorted(layer_keys(old) | layer_keys(new)):
-        counts, differences = compare_layer(key, old, new, store)
+        counts, differences, xor = compare_layer(key, old, new, store)
+        if differences:
+            result_top.shapes(result.layer(*key)).insert(xor)
         name = names.get(key, "-")
         base = key in base_keys
         rows.append([f"{key[0]}/{key[1]}", name, counts[0], counts[1], differences,
                      "yes" if differences else "no", "yes" if base else "no"])
         if differences and base:
             failed_layers.append(name)
+
+    if options.xor_gds:
+        result.write(options.xor_gds)
 
     writer = csv.writer(sys.stdout, lineterminator="\n")
     writer.writerows(rows)

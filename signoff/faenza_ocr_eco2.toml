@@ -17,11 +17,12 @@ odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
 # Against release 2.0's routed, filled database: the same cells in the same places, fill
-# included, so that only the routing layers and their vias may differ.
+# included, and the layers above Metal5 held, so that only Metal1 to Metal5 and their vias may
+# differ.
 [frozen]
 start = "$release/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 2 is a metal-only change of release 2.0: spare cells rewired on Metal1 to Metal5 and their vias"
 
 # Targets from the ECO plan (Faenza-OCR integration notes, ECO 2 and release 2.1): nothing added,
