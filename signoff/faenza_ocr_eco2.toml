@@ -25,8 +25,9 @@ keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 2 is a metal-only change of release 2.0: spare cells rewired on Metal1 to Metal5 and their vias"
 
-# Targets from the ECO plan (Faenza-OCR integration notes, ECO 2 and release 2.1): nothing added,
-# removed, moved or resized, fill included; the changed nets, about 40 by the plan, rerouted.
+# Targets from the ECO plan (Faenza-OCR integration notes, Release 2.1, ECO 2 plan): nothing
+# added, removed, moved or resized, fill included; the plan changes the pins of 39 nets, and the
+# router may reroute as many neighbours again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -45,4 +46,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 78
