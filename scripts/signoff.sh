@@ -11,6 +11,7 @@
 #   REFERENCE_TABLES  the release's pin, outline and supply tables, which the ECO's must equal
 #   REFERENCE_ORDER   the release's scan chain order (the scan step's order.txt), which must not change
 #   SCAN_ID           the ID that the scan return reads (eight hex digits)
+#   SCAN_UNSCANNED    the count of clocked flops on no chain (the ECO's spare flops; default 0)
 #   SPARES_USED=1     rewired spare cells are listed by the spare report, not failed
 #   REFERENCE_GDS     the release's GDS: the layer-by-layer XOR against it gives the mask list, and
 #                     no front-end layer may differ
@@ -91,7 +92,7 @@ if [ "${SPARES_USED:-0}" = 1 ]; then
 fi
 run spares openroad -python -exit scripts/spare_report.py "$odb" --max-distance 150 --min-area-pct 2.5 \
   --max-area-pct 3.5 --rst "$generated/spare_table.rst" --run "$run_name" "${spare_args[@]}"
-run scan_flush env SCAN_OUT="$log/scan" SCAN_RETURN=1 SCAN_ID="${SCAN_ID:-}" \
+run scan_flush env SCAN_OUT="$log/scan" SCAN_RETURN=1 SCAN_ID="${SCAN_ID:-}" SCAN_UNSCANNED="${SCAN_UNSCANNED:-0}" \
   SCAN_REFERENCE_ORDER="${REFERENCE_ORDER:-}" tests/scan/run.sh "$odb"
 run xcheck env DESIGN_JSON="$design_json" XCHECK_OUT="$log/xcheck" tests/xcheck/run.sh
 if [ -n "${REFERENCE_GDS:-}" ]; then

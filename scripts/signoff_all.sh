@@ -29,7 +29,7 @@ if [ "$references" -ne 0 ]; then
 elif make eco_synth eco_handoff > build/signoff/eco_build.log 2>&1; then
   CONFIG=signoff/faenza_ocr_eco2.toml FLOW=build/eco/flow OUT=build/signoff/eco2 OWN=build/signoff/own_eco2 \
     DESIGN_JSON=build/eco/design.json TABLES=build/eco/tables REFERENCE_TABLES="$reference" \
-    REFERENCE_ORDER="$reference/order.txt" REFERENCE_GDS=build/flow/6_final.gds SCAN_ID=4F430102 SPARES_USED=1 \
+    REFERENCE_ORDER="$reference/order.txt" REFERENCE_GDS=build/flow/6_final.gds SCAN_ID=4F430102 SCAN_UNSCANNED=2 SPARES_USED=1 \
     bash scripts/signoff.sh > build/signoff/eco2.log 2>&1 || eco=1
 else
   echo "ECO build failed, see build/signoff/eco_build.log" > build/signoff/eco2.log

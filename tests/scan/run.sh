@@ -5,6 +5,7 @@
 #   SCAN_RETURN=1 tests/scan/run.sh ...        (then back to functional mode, reset, and ID and counters over APB)
 #   SCAN_ID=4F430102                            (the ID that the return expects, default the bench's)
 #   SCAN_REFERENCE_ORDER=FILE                   (every chain's flops must be in that file's order)
+#   SCAN_UNSCANNED=N                            (flops on a clock but on no chain, default 0)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 design=${1:?give a netlist or a database}
@@ -46,6 +47,13 @@ traced=0
 python3 tests/scan/trace_chains.py "$netlist" --liberty "$cell_lib" --chains "$out/chains.txt" \
   --order "$out/order.txt" --unscanned "$out/unscanned.txt" || traced=1
 chains=${reference:-$out/chains.txt}
+
+# Flops that a clock reaches but no chain, such as an ECO's spare flops
+unscanned=$(wc -l < "$out/unscanned.txt" 2>/dev/null || echo missing)
+if [ "$unscanned" != "${SCAN_UNSCANNED:-0}" ]; then
+  echo "SCAN FAIL: $unscanned clocked flops on no chain, expected ${SCAN_UNSCANNED:-0}"
+  exit 1
+fi
 
 # Chain order against a reference, such as the release that an ECO starts from
 if [ -n "${SCAN_REFERENCE_ORDER:-}" ]; then
