@@ -395,9 +395,14 @@ release 1.2's RTL, that is said.
        pass on release 1.2's RTL, because there the copy arrives inside the
        stop window.
      - low
-     - Weak checks, kept as regression checks. The test-mode reset, the
-       core-first order, EC-1's dead lane and EC-2 tell the two RTLs apart.
-     - ``tests/release12_rtl/run.sh``
+     - Closed in release 2.1. The unit bench ``tb_late_copy_count`` runs a
+       core reset alone in mid-traffic with ``pclk`` at 8.33 MHz, so the copy
+       reaches the core at cycle 78, past its 64-cycle stop window:
+       ``CNT_REALIGN`` reads 0 on release 2.0's and 2.1's RTL and 1 on release
+       1.2's. A bank reset alone counts one on every RTL, because the core's
+       clear is done then, so that half is a regression check and the stated
+       reason (the copy inside the stop window) held only for the core reset.
+     - ``tests/unit/counters`` (``late_copy``), ``scripts/check.sh``
    * - EC-10
      - A lane reset: the interface description and the verification chapter
        say that it gives two realignments, one as it asserts and one when
@@ -520,3 +525,102 @@ cover.
        global route -0.07 ns (release 1.3: -0.36 ns), and at sign-off
        +0.130 ns (release 1.3: +0.196 ns).
      - run record ``release8``
+
+Release 2.1 review
+------------------
+
+Release 2.1 is ECO 2, a metal-only change on release 2.0's routed database
+(integration notes, Release 2.1). Its plan, the RTL and bench patch, the edit
+script and the first routed result were reviewed before sign-off for what
+breaks in the function, the new flops' resets, clocks and scan, timing at
+their leaf, fanout, antennas without diodes, the base-layer proof and the
+own steps. The review ran the stages on release 2.0's database, a harness
+of the register bank alone, the bench on mutated RTL and sign-off's mutant
+check; sign-off's other checks ran on the trial that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - E2-1
+     - The ECO's timing stage stopped in both modes: it passed a list of
+       cells where one is wanted.
+     - high
+     - Fixed; the stage loops over the cells.
+     - ``eco/timing.tcl``
+   * - E2-2
+     - The detailed router took ``_000503_``, a net the edit never touched,
+       round a longer way on Metal4 (antenna ratio 266 against 200), and the
+       routing stage carried on.
+     - high
+     - A stage of its own (``eco/antenna.tcl``) takes the violating nets'
+       wires away, routes them again with jumpers as the only repair, and
+       fails if any violation is left. One round cleared it; no jumper was
+       needed.
+     - ``eco/antenna.tcl``, sign-off ``antenna``
+   * - E2-3
+     - The timing stage scaled slacks that are already in ns by 1e9, so its
+       margins meant nothing, and it took every spare cell as rewired.
+     - medium
+     - Fixed: used spares are found by their outputs' nets in the database,
+       13 cells and 2 flops, and the slacks are read as they are.
+     - ``eco/timing.tcl``
+   * - E2-4
+     - The bench masked ``IRQ_STATUS`` and ``IRQ_ENABLE`` to bits 3 to 0, so
+       all twelve runs passed with the set condition stuck at 0, and
+       sign-off's mutant draw put no mutant on the new lines.
+     - high
+     - The registers run goes on to the new checks (full-word masks, the set
+       with and without enable, clear, same-cycle write, ``presetn``, core
+       resets in and across ``presetn``, a short and a long reset). It fails
+       on release 2.0's RTL on the ID and bit 4 alone, and catches each of
+       13 hand mutants of the new lines.
+     - ``eco/eco2.patch``, ``eco/release20_rtl_bench.sh``
+   * - E2-5
+     - The two new flops are clocked by ``scan_clk`` in test mode but on no
+       chain, while the documents still called every spare flop tied off.
+     - medium
+     - The specification and the integration notes (Scan) say so, and the
+       scan step counts clocked flops on no chain: 0 for release 2.0, 2 for
+       release 2.1.
+     - ``tests/scan/run.sh``
+   * - E2-6
+     - The flops sit in group 058 and the read and ``irq`` terms in group
+       057, so three flop outputs run about 200 um, and the ``pwdata[4]``
+       copy taken is the one nearest the bank's centre, not the cells.
+     - low
+     - Accepted: the rewired paths hold +0.150 ns or more at every corner in
+       both modes. A later ECO should rank nets by distance to the spare.
+     - ``eco/timing.tcl``
+   * - E2-7
+     - Four edited nets now carry eight loads, the limit.
+     - low
+     - Noted for the next ECO, with the cover of the untouched groups
+       (249.69 um from the bank's area) in the spare report.
+     - ``scripts/spare_report.py``
+   * - E2-8
+     - Wording: the leaf choice, an incremental global route that the stage
+       does not run, a stale bench comment, and ``irq`` for a driver that
+       writes all ones to ``IRQ_ENABLE``.
+     - low
+     - Corrected.
+     - this release's documents
+   * - E2-9
+     - The sign-off script's step count left out the step whose failure it
+       counted.
+     - low
+     - Fixed; the count names the sign-off command and the own steps.
+     - ``scripts/signoff.sh``
+   * - E2-10
+     - ``make signoff`` runs release 2.0's sign-off beside the ECO's stages
+       on 15 cores, so a tool could time out.
+     - low
+     - Both sign-offs keep ``patience = 2``. The run's times are in its
+       record.
+     - run record ``eco2``
+

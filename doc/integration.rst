@@ -471,27 +471,42 @@ clocks tied low. The cells and their tie nets are ``dont_touch`` and placed
 ``FIRM``, so no repair stage sizes, moves or removes them, and no chain or
 tree reaches them.
 
-A metal-only fix uses them as follows, on the routed database:
+A metal-only fix uses them as follows, on the routed, filled database. ECO 2
+(release 2.1, below) ran this procedure, and its steps are written as that
+run found them.
 
-1. Pick the group nearest to the logic to be changed and clear
-   ``dont_touch`` on the cells and on the tie nets to be edited, since
-   OpenROAD refuses pin changes on them otherwise.
+1. Find the logic by query from register names and by function, not by the
+   gate names of one run, and pick the groups nearest the logic that each
+   part of the fix touches. Clear ``dont_touch`` on the cells and on the tie
+   nets that are edited, since OpenROAD refuses pin changes on them
+   otherwise.
 2. Disconnect the chosen inputs from their tie net and connect them, and the
    output, to the nets of the fix. A tie net keeps the pins that stay tied.
-3. A spare flop takes its clock from the nearest leaf buffer of its domain's
-   tree. About half the register leaf nets already carry eight loads, the
-   Liberty fanout limit, so the leaf must be one with room. Its ``RESET_B``
-   goes to the domain's synchronized reset, or stays tied high through a
-   tie cell of its own if the flop needs no reset. A new flop is not on a
-   scan chain, so the fix must keep it out of the shift checks or accept it
-   as unscanned. Check its setup and hold at both corners, since the leaf's
-   arrival differs from the flops around it by up to the tree's skew.
-4. Destroy the wires of every net whose pins changed, route them again with
-   the flow's post-route routing stage (a full global route for guides, with
-   every other wire held, and the detailed router), and write GDS and views. Only Metal1 to Metal5 and their vias change, so the
-   sign-off ``frozen`` check with ``keep = ["base_layers"]`` states it.
-
-ECO 1 would have needed one ``nor2b`` and one ``a21o`` of a group here.
+   A net that already carries eight loads takes no more: give the fix a
+   twin of its driver from the spares, fed by the same inputs.
+3. A spare flop takes its clock from a leaf of its domain's tree that has
+   room, and its ``RESET_B`` from a buffered copy of the domain's
+   synchronized reset with room. Name its output net after the RTL
+   register that it becomes, so that sign-off's equivalence check pairs
+   them. The flop lies on no scan chain, and the scan step must be told to
+   expect it. Check its setup and hold, and those of every path through a
+   rewired cell, in both modes at both corners, since the leaf's arrival
+   differs from the flops around it by up to the tree's skew.
+4. Destroy the wires of every net whose pins changed and route them with the
+   flow's post-route routing stage: a full global route for guides, every
+   other wire held, and the detailed router. The router also reroutes some
+   neighbours while it clears its violations (6 nets in ECO 2, 75 rerouted
+   nets in all after the antenna stage against the 39 that the edit
+   changed).
+5. A rerouted net can break the antenna rule (``_000503_`` in ECO 2, a net
+   that the edit never touched), and no diode may be added. Take such a
+   net's wires away and route it again with layer jumpers as the only
+   repair (``eco/antenna.tcl``); the stage fails if a violation is left.
+6. Write the DEF, netlist, GDS and views again without filler placement. In
+   sign-off's ``frozen`` check, ``keep = ["base_layers"]`` holds every cell
+   and fill in place, and ``layers`` lists the layers that must not change
+   (those above Metal5), so only Metal1 to Metal5 and their vias may differ.
+   A layer-by-layer XOR of the two GDS files gives the mask list.
 
 Release 2.1
 -----------
