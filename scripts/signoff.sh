@@ -88,7 +88,7 @@ run ties openroad -python -exit scripts/tie_report.py "$odb" --max-ties 2000 --m
   --rst "$generated/tie_table.rst" --run "$run_name"
 spare_args=()
 if [ "${SPARES_USED:-0}" = 1 ]; then
-  spare_args=(--allow-used)
+  spare_args=(--allow-used --used-rst "$generated/spares_used.rst")
 fi
 run spares openroad -python -exit scripts/spare_report.py "$odb" --max-distance 150 --min-area-pct 2.5 \
   --max-area-pct 3.5 --rst "$generated/spare_table.rst" --run "$run_name" "${spare_args[@]}"
