@@ -604,6 +604,17 @@ with no antenna repair, since a diode would be a new cell. Sign-off's
 ``frozen`` check holds the result to release 2.0 with ``base_layers`` kept,
 and ``nets_rerouted`` may reach twice the plan's 39.
 
+After ECO 2, 114 groups are untouched. Group 058 keeps 10 of its 18 cells
+(no flop, no ``nand2``, one each of ``nor2b``, ``a21o``, ``mux2`` and
+``inv_1``) and group 057 keeps 13 (both flops, no ``a21o``, ``o21ai`` or
+``a21oi``). The spare cover still reaches every standard cell within
+146.97 um when the partly used groups count, and within 249.69 um of the
+groups with no used cell, so a further fix in the register bank's area will
+take cells from groups 057 and 058 or draw from farther away. Three of the
+nets that ECO 2 tapped now carry eight loads (the ``pwdata[4]`` copy, the
+synchronized alive flag and the reset copy), as the ``IRQ_ENABLE`` write
+decode already did, so they take no more without a twin driver.
+
 Earlier releases
 ----------------
 
@@ -617,6 +628,6 @@ builds release 1.2's layout and views and ``make eco_handoff`` release
 Open items
 ----------
 
-Run ``release8`` (release 2.0) is signed off (``SIGNOFF PASS``), and the
-project's own sign-off scripts pass, utilization included (51.56%). No item is open. The
-README lists the known weaknesses.
+Run ``release9`` signs off release 2.0 and release 2.1 (``SIGNOFF PASS`` on
+both configurations, with the project's own steps passing on both). No item
+is open. The README lists the known weaknesses.
