@@ -514,9 +514,11 @@ cover.
      - The SRAM abstracts do carry antenna gate areas, against a comment in
        the global route stage.
      - low
-     - Noted. ``check_antennas`` judges the nets into the SRAMs, tie nets
-       included.
-     - sign-off ``antenna``
+     - ``check_antennas`` judges the nets into the SRAMs, tie nets
+       included. The comment is corrected (commit ``92a2645``), and run
+       ``release9`` rebuilt release 2.0 with it into databases equal to run
+       ``release8``'s byte for byte.
+     - sign-off ``antenna``, run ``release9``
    * - R2-11
      - After placement repair the worst setup slack read -0.156 ns against
        release 1.3's -0.091 ns.

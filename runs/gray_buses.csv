@@ -1,7 +1,7 @@
 # Gray pointer buses, launch register clock pin to first synchronizer stage D pin
-# run release8
+# run release9
 # database build/flow/6_final.odb
-# commit 5369ff0 with local changes
+# commit 3296bb3 with local changes
 # slow parasitics build/signoff/full/parasitics/slow_1p08V_125C.spef
 # fast parasitics build/signoff/full/parasitics/fast_1p32V_m40C.spef
 # session spef fast_1p32V_m40C.spef; clocks propagated

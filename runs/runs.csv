@@ -32,3 +32,4 @@ release5,ECO 1 patch (8b9a7d4),2286.24 x 1632.96,final (sign-off) of release 1.2
 release6,ECO 1 patch (8b9a7d4),2286.24 x 1632.96,final (sign-off) of release 1.2 and of ECO 1,71767,7521,1124249,0.5158,0.196,0.00,0.010 (func fast),0,0 DRC markers; 0 router violations; 0 antenna nets,second clean clone at 8b9a7d4 in one uninterrupted make signoff (00:19 to 04:18): SIGNOFF PASS on both configurations and all seven project steps on both; release 1.2 and ECO databases byte for byte equal to release5; figures equal but simulator wall time
 release7,release 1.3 RTL with ECO 1 (977fe26 then 5369ff0),2286.24 x 1632.96,final (sign-off) of release 2.0,69113,7521,1123598,0.5156,0.130,0.00,0.032 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone at 977fe26: spares; shared ties; NWell row cut; first post-route repair stopped with EST-0104 after an SRAM clock feed move; make resumed from that stage at 5369ff0; SIGNOFF PASS (lock not applicable in that folder) and 9 of 9 own steps
 release8,release 1.3 RTL with ECO 1 (5369ff0),2286.24 x 1632.96,final (sign-off) of release 2.0,69113,7521,1123598,0.5156,0.130,0.00,0.032 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone at 5369ff0 in one make signoff from nothing: SIGNOFF PASS (29 checks; lock passing) and 9 of 9 own steps; databases equal to run release7's; 1784 tie cells; 116 spare groups; no NWell bridge
+release9,release 2.0 RTL (92a2645) and release 2.1 by eco/eco2.patch (3296bb3),2286.24 x 1632.96,final (sign-off) of release 2.0 and of ECO 2 (release 2.1),69113,7523,1123598,0.5156,0.130,0.00,0.033 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clone laid at 92a2645 built release 2.0 from nothing (databases equal to release8 byte for byte) and was stopped before sign-off; moved to 3296bb3 where one make signoff reused those stages: SIGNOFF PASS on both configurations (lock passing; frozen: 0 cells added/removed/moved/resized and 75 nets rerouted); own steps 8 of 8 and 10 of 10; 13 spare cells rewired; only Metal1-Metal5 and Via1-Via4 differ

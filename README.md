@@ -10,13 +10,33 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![routed GDS](runs/release8.png)
+![routed GDS](runs/eco2.png)
 
-The picture is the GDS of run `release8` (2,286.24 x 1,632.96 um die, elastic
-buffers on the west edge, track memories against the east edge, keep-out at
-the northeast corner, `core_clk` on the north edge), drawn by
-`scripts/gds_picture.py`. `runs/release8.rst` also shows the spare groups and
-the SRAM pin edge where a row was removed.
+The picture is release 2.1's GDS from run `release9` (2,286.24 x 1,632.96 um
+die, elastic buffers on the west edge, track memories against the east edge,
+keep-out at the northeast corner, `core_clk` on the north edge), drawn by
+`scripts/gds_picture.py`. `runs/eco2.rst` shows the wires that ECO 2 changed,
+and `runs/release8.rst` the spare groups and the SRAM pin edge where a row
+was removed.
+
+**Release 2.1** is ECO 2, a metal-only change of release 2.0: it adds
+`IRQ_STATUS[4]` `core_reset` with `IRQ_ENABLE[4]` (reset 0) and reads `ID`
+0x4F430102 (`runs/eco2.rst`). Its RTL and bench change is `eco/eco2.patch`,
+which `make` applies to a copy of `rtl/` and `tb/`; `eco/edit.py` rewires 13
+spare cells of release 2.0's routed database, and only Metal1 to Metal5 and
+Via1 to Via4 differ from release 2.0's GDS. Run `release9` gave **SIGNOFF
+PASS** on `signoff/faenza_ocr.toml` (release 2.0) and on
+`signoff/faenza_ocr_eco2.toml` (release 2.1) at commit `3296bb3`, with the
+lock passing, `frozen` passing with no cell added, removed, moved or resized
+(75 nets rerouted, goal 78), `equiv` passing, and the project's own steps
+passing on both (eight for release 2.0 and ten for release 2.1, which adds the pin tables compared with release 2.0's and the mask XOR). Release 2.1 is **signed off**. The run was a
+clone laid at `92a2645`, whose `make signoff` built release 2.0 from nothing;
+it was stopped once the layout and views were written, moved to `3296bb3`
+(no change there reaches the release's flow) and ran `make signoff` there,
+which reused those stages and did the rest. It is therefore not one make
+from an empty folder at one commit. Release 2.0's rebuilt databases equal
+run `release8`'s byte for byte, so the corrected comment in
+`flow/global_route.tcl` changed nothing.
 
 **Release 2.0** is a new layout of release 1.3's RTL with spare cells,
 shared tie cells and the SRAM NWell spacing held by the floorplan, at the
@@ -24,11 +44,13 @@ same outline and pins (`runs/release8.rst`). Its function and `ID`
 (0x4F430101) are release 1.3's. It was built at commit `5369ff0` by run
 `release8`, a clean clone that ran `RUN=release8 RECORD=1 JOBS=8 make
 signoff` once from nothing: **SIGNOFF PASS** with 29 checks, the lock and
-its bench among them, and all nine of the project's own steps passing.
-Release 2.0 is **signed off**. The README's figures come from that run. Run `release7`, a clean clone at `977fe26`, stopped in the first
+its bench among them, and all nine steps of `scripts/signoff.sh` (the
+sign-off command and eight own steps) passing.
+Release 2.0 is **signed off**. The figures below are release 2.0's from that
+run; release 2.1's figures equal them except where `runs/eco2.rst` says. Run `release7`, a clean clone at `977fe26`, stopped in the first
 post-route repair round on an SRAM clock feed move (EST-0104), which commit
 `5369ff0` fixes; resumed from that stage at `5369ff0`, it gave SIGNOFF PASS
-and all nine own steps with the same databases as run `release8`.
+and all nine steps with the same databases as run `release8`.
 
 **Release 1.3** is commit `86f38a5`, built at commit `8b9a7d4` by runs
 `release5` and `release6` (`runs/eco1.rst`), each a clean clone that ran
@@ -94,10 +116,37 @@ them.
 | Electrical | Liberty and SDC limits | pass | sign-off `electrical` |
 | Clock slew | 150 ps typical | pass, 125 ps | sign-off `clocks` |
 
+Release 2.1's own targets, from the same run's sign-off of
+`signoff/faenza_ocr_eco2.toml` and its own steps:
+
+| Target | Specification | Result | Run |
+| --- | --- | --- | --- |
+| Metal-only change | no cell added, removed, moved or resized; base layers and the layers above Metal5 unchanged; nets rerouted at most twice the plan's 39 | 0, 0, 0, 0; unchanged; 75 nets | sign-off `frozen`, `goals` |
+| Function | `IRQ_STATUS[4]`, `IRQ_ENABLE[4]`, `ID` 0x4F430102 | `equiv` and `rtl` pass against the patched RTL; bench, gate-level runs, coverage (99.7% lines, 99.0% branches) and mutants (96.7%, 100% in control) pass on it | sign-off `equiv`, `rtl`, `bench`, `gatesim`, `coverage`, `mutants` |
+| Rewired cells' timing | post-route margins, setup 0.02 ns, hold 0.05 ns, both modes and corners | worst hold +0.150 ns (shift, fast), worst setup +3.908 ns (func, slow) | `eco/timing.tcl` |
+| Whole block timing | as release 2.0 | setup +0.130 ns slow; hold +0.133 / +0.122 / +0.052 ns func, +0.215 / +0.109 / +0.033 ns shift (slow / typ / fast); 111.34 mW; 0 DRC markers | sign-off `slack` |
+| Masks | no front-end layer changed | Metal1 to Metal5 and Via1 to Via4 differ, no other layer; 208,796 placed cells equal | `scripts/gds_xor.py` |
+| Pins, chains, spares, ties | release 2.0's pins and chains; spare and tie bounds | pin, outline and supply tables equal to release 2.0's; chain order equal, 2 clocked flops on no chain; 13 spares used, every cell within 146.97 um of a group; 1,784 ties | own steps |
+
 ## Status
 
 Closed:
 
+* Release 2.1, ECO 2 (`runs/eco2.rst`): the specification and interface
+  description state `IRQ_STATUS[4]`, `IRQ_ENABLE[4]`, `ID` 0x4F430102 and the
+  corner cases; `eco/eco2.patch` changes a copy of `rtl/` and `tb/` (the
+  registers run goes on to the new checks, since the bench may hold twelve
+  runs; no check is removed); the patched bench fails on release 2.0's RTL
+  on the ID and bit 4 alone (`eco/release20_rtl_bench.sh`); the metal-only
+  edit by query from 13 spare cells of two groups, the changed nets routed
+  again, the antenna stage with layer jumpers only, the timing of the
+  rewired cells in both modes, GDS and views (`make eco_handoff`); its
+  sign-off configuration with base layers and the layers above Metal5
+  frozen; the mask list by a layer-by-layer XOR (`scripts/gds_xor.py`);
+  review entries E2-1 to E2-10; EC-9 closed by the late-copy unit bench.
+* The shift-mode setup figure is stated against the reset ports' 5.0 ns
+  bound (`runs/release8.rst`), and the comment on SRAM antenna data in
+  `flow/global_route.tcl` is corrected (R2-10).
 * Release 2.0 (`runs/release8.rst`): ECO 1's patch in `rtl/` and `tb/`, the
   locked bench copied in and `signoff lock` passing; spare groups placed and
   fixed before global placement, tie cells shared after scan stitching, the
@@ -105,7 +154,7 @@ Closed:
   database holds it (`flow/nwell_bridge.py` is gone), the SRAM hold margin
   in the flow, the tie and spare reports in the flow check and in `make
   signoff`, and one `make signoff` from a clean checkout at one commit with
-  SIGNOFF PASS and all nine own steps (run `release8`).
+  SIGNOFF PASS and all nine steps of the sign-off script (run `release8`).
 * The release 2.0 review (design review, R2-1 to R2-11) and ECO 1's review
   items EC-8, EC-10 and EC-11, each with a test or a corrected document.
 * Specification, interface description, integration notes
@@ -142,32 +191,38 @@ Known weaknesses, not targets:
 * Run `release8` is the only build of release 2.0 from nothing at one
   commit. Run `release7` stopped at the first post-route repair and was
   resumed at the next commit; its databases from there on equal run
-  `release8`'s.
+  `release8`'s. Run `release9` built release 2.0 at `92a2645` and signed
+  off both releases at `3296bb3` in a second make in the same clone; no
+  make has built release 2.1 from an empty folder at one commit.
+* Release 2.1: sign-off's mutant draw puts no mutant on the new RTL lines;
+  13 hand mutants of them were each caught by the registers run but are not
+  part of `make check`. The bench times `irq` from `core_rst_n` at a fixed
+  `pclk` phase, and bit 4 is not checked across a scan shift. The two new
+  flops are on no scan chain. Groups 057 and 058 are partly used, and the
+  groups with no used cell reach the bank's area only within 249.69 um.
+  Three tapped nets now carry eight loads.
+* The late-copy unit bench runs `pclk` at 8.33 MHz, the bottom of the range
+  that the specification now states; the shortest core reset at that period
+  was tried by hand, not by a test. A bank reset alone counts one on every
+  RTL, so only the core-reset half of EC-9 tells release 1.2 apart.
 * The spare cover is built on points every 4 um along every row, and the
   farthest cell of the final layout is 146.97 um from a group against the
   150 um bound. Cells that a later change puts where no point stood could lie
   a little farther.
 * Tie sharing is greedy (each group is the nearest pins within 40 um of its
   first pin), so 438 of the 1,784 tie cells drive fewer than six pins.
-* The spare flops are on no scan chain, and a metal-only fix that uses one
-  leaves it unscanned. The integration notes' procedure for a metal-only fix
-  has not been run on this layout.
 * The post-route repair round of `flow/eco.tcl` crashed (segmentation fault
   in the global router's callback during a resize) on the database after the
   clock fanout stage; `flow/eco_size.tcl` stands in for that last round. It
   only sizes buffers and inverters and puts a delay cell ahead of a hold
   endpoint.
-* The comment in `flow/global_route.tcl` says that the SRAM abstracts carry
-  no antenna figures; they do (review entry R2-10). The antenna check judges
-  those nets.
 * Flow steps that take their order from OpenSTA's collections were not
   examined for dependence on the session; runs `release7` and `release8`
   wrote the same databases, as runs `base5` and `release4` did, and the
   global route database differs between rebuilds in bytes that the
   detailed route does not carry.
-* ECO 1's review item EC-9 stays: the core_reset and apb_reset runs' counter
-  checks also pass on release 1.2's RTL. The locked bench's lane_reset runs
-  accept one or two realignments a reset; the counter unit bench checks one.
+* The locked bench's lane_reset runs accept one or two realignments a
+  reset; the counter unit bench checks one.
 * The counter unit benches drive `core_regs` directly for the wrap and use
   the lanes' scheduler stand-in for the lane resets, with one seed. The scan
   return check runs zero-delay with empty SRAM models and reads before the
@@ -193,8 +248,11 @@ The test command, which CI runs on a clean checkout, is
 
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
 checks, the bench on release 1.2's RTL, which must fail on ECO 1's count and
-ID alone (`tests/release12_rtl/run.sh`), the unit benches (the counter wrap
-and the lane-reset counts among them), the bench with its internal RTL
+ID alone (`tests/release12_rtl/run.sh`), the unit benches (the counter wrap,
+the lane-reset counts and the late configuration copy among them), ECO 2's
+patched bench on the patched RTL and on release 2.0's RTL, where it must fail
+on the ID and bit 4 alone, the late-copy bench on release 2.1's RTL and on
+release 1.2's, where it must fail, the bench with its internal RTL
 checks, the four-state reset check, the flow through detailed placement with
 its constraint, floorplan, tie and spare checks, and sign-off's early run on
 the placed database. It ends with a line `N passed, N failed`.
@@ -205,10 +263,17 @@ repair, the second ending with antenna rounds, the route fix stage, the
 clock fanout stage, the last setup and hold repair and its route fix),
 `make route_timing`, `make final` (GDS), `make handoff` (GDS and views),
 `make early`, `make vectors` (regenerates `tests/cases` from the model),
-`make unit`, and `make signoff` (`scripts/signoff.sh`: the sign-off command
-on `signoff/faenza_ocr.toml`, then the project's own nine steps; `RUN` names
-the run in the generated tables and `RECORD=1` renews the configuration's
-rows of `runs/signoff.csv`). `scripts/sram_hold.tcl` reports the hold slack
+`make unit`, `make eco_src`, `make eco_synth`, `make eco` and `make
+eco_handoff` (release 2.1's patched copy, synthesis, metal-only stages, GDS
+and views under `build/eco`), and `make signoff` (`scripts/signoff_all.sh`:
+for release 2.0 and then for release 2.1, `scripts/signoff.sh` runs the
+sign-off command on its configuration and the project's own steps, nine for
+release 2.0 and eleven for release 2.1 with the sign-off command counted,
+release 2.1 adding the pin tables compared with release 2.0's and the mask
+XOR; `RUN` names the run in the generated
+tables and `RECORD=1` renews the configurations' rows of
+`runs/signoff.csv`). `make handoff` writes release 2.0's views in
+`build/flow` and release 2.1's in `build/eco/flow`. `scripts/sram_hold.tcl` reports the hold slack
 at every SRAM input pin on sign-off's parasitics.
 
 The project needs these tools, all installed on the build machine: the
@@ -228,6 +293,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | test command, sign-off steps and analysis scripts |
+| `eco/` | ECO 2 (release 2.1): RTL and bench patch, edit, antenna, timing and finish stages, the bad-input bench |
 | `signoff/` | sign-off configuration, its shared settings, locked limits, pending items |
 | `doc/` | specification, interface, design review, unit chapters, verification, integration notes |
 | `runs/` | run table, run records, layout pictures |
