@@ -35,7 +35,7 @@ corrected comment in ``flow/global_route.tcl`` thus changed nothing. At
    SIGNOFF PASS faenza_ocr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    0 of 9 steps failed (the sign-off command and 8 own steps)
 
-with the lock (three items, the locked bench among them) passing.
+with the lock passing (three of three items).
 
 The edit
 --------
@@ -251,6 +251,32 @@ release 2.1. All are drawn by ``scripts/gds_picture.py`` from run
 ``scripts/gds_xor.py --xor-gds`` wrote).
 
 .. image:: eco2_xor.png
+
+Bad inputs
+----------
+
+Each check that this release adds was seen to fail once:
+
+* ``eco/edit.py`` with the core reset event's inputs swapped: the D
+  function check stops the edit (above).
+* ``eco/release20_rtl_bench.sh``: release 2.1's bench on release 2.0's RTL
+  fails on the ID and on bit 4 alone (51 failing checks in the registers
+  run), as it must.
+* The pin table comparison with one pin row of the reference changed:
+  ``PINS FAIL: pins.rst differs``.
+* The scan step with two flops of the reference chain order swapped:
+  ``SCAN FAIL: chain order differs``; on release 2.1's database with the
+  default expectation of no clocked flop off the chains: ``SCAN FAIL: 2
+  clocked flops on no chain, expected 0``.
+* The spare report on release 2.1's database without ``--allow-used``: it
+  fails on the 13 rewired cells.
+* ``scripts/gds_xor.py`` with one Activ rectangle added, or one cell moved
+  by a site: exit 1 (a Metal3 rectangle alone is listed and passes).
+* ``eco/timing.tcl`` with the hold margin raised to 0.2 ns: ``ECO timing: 1
+  figures under their margins in mode shift`` (+0.150 ns at the fast
+  corner).
+* ``eco/antenna.tcl`` with no jumper round allowed, on the routed database:
+  ``antenna violations remain after 0 jumper rounds: _000503_``.
 
 What was not run or not met
 ---------------------------
