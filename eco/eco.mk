@@ -1,3 +1,4 @@
+# ECO 2 (release 2.1) on release 2.0: included by the Makefile and run by make at commit 7dd882b.
 # ECO 2 on release 2.0: the patched copy, its synthesis, and the metal-only stages on the routed,
 # filled database
 #

@@ -61,8 +61,9 @@ module apb_regs #(
   localparam logic [11:0] ADDR_CNT_TIMEOUT    = 12'h090;
   localparam logic [11:0] ADDR_CNT_DROP       = 12'h094;
 
-  // [31:16] 'OC', [15:8] version 1, [7:0] revision: 0x01 after ECO 1 (0x00 in release 1.2)
-  localparam logic [31:0] ID_VALUE = 32'h4F43_0101;
+  // [31:16] 'OC', [15:8] version 1, [7:0] revision: 0x03 in release 2.2, 0x02 in release 2.1,
+  // 0x01 in releases 1.3 and 2.0, 0x00 in release 1.2
+  localparam logic [31:0] ID_VALUE = 32'h4F43_0103;
 
   localparam logic [1:0] CMD_READ  = 2'd1;
   localparam logic [1:0] CMD_WRITE = 2'd2;
@@ -107,8 +108,8 @@ module apb_regs #(
   logic            run_enable;
   logic            hold;
   logic [3:0]      lane_enable;
-  logic [3:0]      irq_status;
-  logic [3:0]      irq_enable;
+  logic [4:0]      irq_status;
+  logic [4:0]      irq_enable;
   logic [15:0]     slot_enable;
   logic [15:0]     lock_threshold;
   logic [7:0]      hyst_margin;
@@ -128,18 +129,24 @@ module apb_regs #(
   logic        track_busy;
   logic        core_ready;
 
-  assign core_ready = alive_sync & status_fresh & snapshot.clear_done;
+  // status_fresh falls one cycle after alive_sync, so every snapshot field
+  // is gated with alive_sync as well: bits 1 to 3 and 8 to 15 read 0 in the
+  // read that first shows core_alive 0.
+  logic status_live;
+
+  assign status_live = alive_sync & status_fresh;
+  assign core_ready  = status_live & snapshot.clear_done;
 
   always_comb begin
     status_value        = '0;
     status_value[0]     = alive_sync;
     status_value[1]     = core_ready;
-    status_value[2]     = status_fresh & snapshot.aligned;
-    status_value[3]     = status_fresh & snapshot.drained;
+    status_value[2]     = status_live & snapshot.aligned;
+    status_value[3]     = status_live & snapshot.drained;
     status_value[4]     = config_busy;
     status_value[5]     = track_busy;
-    status_value[11:8]  = status_fresh ? snapshot.lane_locked : 4'h0;
-    status_value[15:12] = status_fresh ? snapshot.lane_timed_out : 4'h0;
+    status_value[11:8]  = status_live ? snapshot.lane_locked : 4'h0;
+    status_value[15:12] = status_live ? snapshot.lane_timed_out : 4'h0;
   end
 
   // read decode
@@ -167,11 +174,11 @@ module apb_regs #(
         config_addr = 1'b0;
       end
       ADDR_IRQ_STATUS: begin
-        read_value  = {28'h0, irq_status};
+        read_value  = {27'h0, irq_status};
         config_addr = 1'b0;
       end
       ADDR_IRQ_ENABLE: begin
-        read_value  = {28'h0, irq_enable};
+        read_value  = {27'h0, irq_enable};
         config_addr = 1'b0;
       end
       ADDR_SLOT_ENABLE: begin
@@ -333,14 +340,14 @@ module apb_regs #(
   assign track_busy = (window_state != WINDOW_IDLE) | win_req | win_ack_sync;
 
   // register writes
-  logic [3:0] irq_set;
+  logic [4:0] irq_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_enable     <= 1'b0;
       hold           <= 1'b0;
       lane_enable    <= 4'hF;
-      irq_enable     <= 4'h1;
+      irq_enable     <= 5'h01;
       slot_enable    <= 16'hFFFF;
       lock_threshold <= LOCK_THRESHOLD_RESET;
       hyst_margin    <= 8'd48;
@@ -362,7 +369,7 @@ module apb_regs #(
             hold        <= pwdata[1];
             lane_enable <= pwdata[7:4];
           end
-          ADDR_IRQ_ENABLE:     irq_enable     <= pwdata[3:0];
+          ADDR_IRQ_ENABLE:     irq_enable     <= pwdata[4:0];
           ADDR_SLOT_ENABLE:    slot_enable    <= pwdata[15:0];
           ADDR_LOCK_THRESHOLD: lock_threshold <= pwdata[15:0];
           ADDR_HYST_MARGIN:    hyst_margin    <= pwdata[7:0];
@@ -434,7 +441,12 @@ module apb_regs #(
     end
   end
 
-  assign irq_set = compare_valid ? counter_change : 4'h0;
+  // Bits 0 to 3: a counter moved between two valid snapshots. Bit 4: the core left its alive
+  // state (the synchronized alive flag fell); alive_seen holds its value of the previous cycle.
+  logic alive_seen;
+
+  assign irq_set[3:0] = compare_valid ? counter_change : 4'h0;
+  assign irq_set[4]   = alive_seen & ~alive_sync;
 
   // interrupt
   always_ff @(posedge clk or negedge rst_n) begin
@@ -443,7 +455,7 @@ module apb_regs #(
       irq        <= 1'b0;
     end else begin
       if (write_commit & (paddr == ADDR_IRQ_STATUS)) begin
-        irq_status <= (irq_status & ~pwdata[3:0]) | irq_set;
+        irq_status <= (irq_status & ~pwdata[4:0]) | irq_set;
       end else begin
         irq_status <= irq_status | irq_set;
       end
@@ -453,7 +465,6 @@ module apb_regs #(
 
   // configuration transfer
   config_t config_now;
-  logic    alive_seen;
   logic    config_pending;
   logic    config_load;
 
@@ -470,7 +481,11 @@ module apb_regs #(
     config_now.slot_freq      = slot_freq;
   end
 
-  assign config_load = config_pending & ~cfg_req & ~cfg_ack_sync;
+  // A copy is offered only while the core is seen alive. A request still
+  // waiting when the core is seen in reset is withdrawn; the rise of
+  // alive_sync sets the pending flag, so a fresh copy goes out once the core
+  // is back, and that copy is the one the core takes for its track clear.
+  assign config_load = config_pending & alive_sync & ~cfg_req & ~cfg_ack_sync;
   assign config_busy = config_pending | cfg_req | cfg_ack_sync;
 
   // A change that arrives while a transfer is in flight sets the pending flag
@@ -485,7 +500,7 @@ module apb_regs #(
 
       if (config_load) begin
         cfg_req <= 1'b1;
-      end else if (cfg_req & cfg_ack_sync) begin
+      end else if (cfg_req & (cfg_ack_sync | ~alive_sync)) begin
         cfg_req <= 1'b0;
       end
 

@@ -2,7 +2,8 @@
 // The three transfers to and from the pclk domain are four-phase handshakes. A payload register
 // is loaded only while its request and the returned acknowledge are both low, and has no reset,
 // so a reset of either domain can withdraw a request but never alter data already offered.
-// The configuration copy is replaced as a whole, and cfg_valid rises with the first copy after reset.
+// The configuration copy is replaced as a whole, and cfg_valid rises with the first copy that the
+// bank offers after it has seen the core alive.
 module core_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,10 +30,10 @@ module core_regs (
   input  logic [3:0]  lane_locked,
   input  logic [3:0]  lane_timed_out,
   input  logic        ev_set,
-  input  logic        ev_line_error,
-  input  logic        ev_overflow,
+  input  logic [2:0]  ev_line_error,
+  input  logic [2:0]  ev_overflow,
   input  logic        ev_realign,
-  input  logic        ev_timeout,
+  input  logic [2:0]  ev_timeout,
   input  logic        ev_drop
 );
 
@@ -88,12 +89,27 @@ module core_regs (
   end
 
   // configuration copy
+  // A request is taken only once it has been seen low while the core is
+  // alive. The bank withdraws a request while it sees the core not alive and
+  // offers a fresh copy once it sees it alive, so a request raised before the
+  // bank saw this reset is never the copy that sets cfg_valid and starts the
+  // track clear.
+  logic cfg_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_armed <= 1'b0;
+    end else if (core_alive & ~cfg_req_sync) begin
+      cfg_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg       <= '0;
       cfg_valid <= 1'b0;
       cfg_ack   <= 1'b0;
-    end else if (cfg_req_sync & ~cfg_ack) begin
+    end else if (cfg_armed & cfg_req_sync & ~cfg_ack) begin
       cfg       <= cfg_payload;
       cfg_valid <= 1'b1;
       cfg_ack   <= 1'b1;
@@ -103,6 +119,8 @@ module core_regs (
   end
 
   // event counters
+  // Line errors, overflows and timeouts come as the number of lanes that
+  // reported one in the cycle (0 to 4), so each lane's event counts.
   logic [15:0] cnt_sets;
   logic [15:0] cnt_line_err;
   logic [15:0] cnt_overflow;
@@ -166,11 +184,15 @@ module core_regs (
 
   // track window
   // A request still high when reset ends was given up by the pclk side, so
-  // it is served only after it has been seen low once.
+  // it is served only after it has been seen low once. It is accepted only
+  // while the track memories are cleared: the bank starts a command on its
+  // delayed view of the core, so a request can reach a core that has just
+  // left a short reset, and the bank ends that command with pslverr once it
+  // sees the reset; such a request is then never done after the clear.
   logic win_armed;
   logic win_accept;
 
-  assign win_accept = win_armed & win_req_sync & ~win_req_core & ~win_ack;
+  assign win_accept = win_armed & clear_done & win_req_sync & ~win_req_core & ~win_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

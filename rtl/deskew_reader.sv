@@ -32,10 +32,10 @@ module deskew_reader #(
   output logic            aligned,
   output logic [3:0]      lane_locked,
   output logic [3:0]      lane_timed_out,
-  output logic            ev_line_error,
-  output logic            ev_overflow,
+  output logic [2:0]      ev_line_error,
+  output logic [2:0]      ev_overflow,
   output logic            ev_realign,
-  output logic            ev_timeout
+  output logic [2:0]      ev_timeout
 );
 
   import faenza_pkg::*;
@@ -338,20 +338,27 @@ module deskew_reader #(
   end
 
   // events
-  // A realignment counts once the track clear after the core's reset is
-  // done. Before that the core has not aligned since its reset, and the
-  // first configuration copy's lane enables are no realignment.
+  // Line errors, overflows and timeouts go out as the number of lanes with
+  // an event in the cycle, so that each lane's event counts. A realignment is
+  // one event however many lanes caused it, and it counts once the track
+  // clear after the core's reset is done. Before that the core has not
+  // aligned since its reset, and the first configuration copy's lane enables
+  // are no realignment.
+  function automatic logic [2:0] lane_count(input logic [3:0] lanes);
+    return 3'(lanes[0]) + 3'(lanes[1]) + 3'(lanes[2]) + 3'(lanes[3]);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ev_line_error <= 1'b0;
-      ev_overflow <= 1'b0;
+      ev_line_error <= '0;
+      ev_overflow <= '0;
       ev_realign <= 1'b0;
-      ev_timeout <= 1'b0;
+      ev_timeout <= '0;
     end else begin
-      ev_line_error <= |(cfg_lane_enable & error_event);
-      ev_overflow <= |(cfg_lane_enable & overflow_event);
+      ev_line_error <= lane_count(cfg_lane_enable & error_event);
+      ev_overflow <= lane_count(cfg_lane_enable & overflow_event);
       ev_realign <= realign && clear_done;
-      ev_timeout <= |timeout_event;
+      ev_timeout <= lane_count(timeout_event);
     end
   end
 

@@ -330,10 +330,10 @@ module faenza_ocr #(
   logic [3:0]  lane_locked;
   logic [3:0]  lane_timed_out;
   logic        set_start;
-  logic        ev_line_error;
-  logic        ev_overflow;
+  logic [2:0]  ev_line_error;
+  logic [2:0]  ev_overflow;
   logic        ev_realign;
-  logic        ev_timeout;
+  logic [2:0]  ev_timeout;
   logic        ev_drop;
 
   core_regs u_core_regs (

@@ -154,7 +154,11 @@ module lane_rx (
   logic write_now;
   logic overflow_event;
 
-  assign start_hit = is_marker && sequence_ok && (marker_number == start_q);
+  // start_q takes the new start frame in the cycle in which run_sync rises and
+  // still holds the previous one then, so no start is taken in that cycle
+  // (run_prev low). S is most of a frame ahead of the lane when the request
+  // rises, so the marker numbered S comes later.
+  assign start_hit = is_marker && sequence_ok && run_prev && (marker_number == start_q);
   assign second_word = is_data && framed && !frame_full && word_count[0];
   assign write_now = writing && run_sync && second_word;
   assign overflow_event = write_now && buffer_full;

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The project's test command: bench and mutants by sign-off, unit benches, ECO 2's bench, the
-# bench with its internal RTL checks, the four-state reset check, the flow through placement with its constraint and floorplan checks, and the early
+# The project's test command: bench and mutants by sign-off, the benches on earlier releases' RTL,
+# unit benches, the repair bench, the bench with its internal RTL checks, the four-state reset check, the flow through placement with its constraint and floorplan checks, and the early
 # sign-off run on the placed database.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -33,17 +33,17 @@ signoff_step() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
+step bench_src make bench_src
 step bench signoff_step $config -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/check_bench
-# The bench must fail on release 1.2's RTL, on ECO 1's count and ID alone.
+# The release's bench must fail on release 2.1's RTL on the ID alone, and the locked bench on
+# release 1.2's RTL on ECO 1's count and ID alone.
+step bench_release21_rtl tests/release21_rtl/run.sh
 step bench_release12_rtl tests/release12_rtl/run.sh
 step unit make -C tests/unit
-# ECO 2 (release 2.1): the patched bench on the patched RTL, and on release 2.0's RTL, where it must
-# fail on the ID and the core reset flag alone
-step eco_bench bash -c "make eco_src && signoff run signoff/faenza_ocr_eco2.toml -j $jobs --only lock,design,bench \
-  --out build/signoff/check_eco_bench | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'"
-step eco_bench_release20_rtl eco/release20_rtl_bench.sh
-# The late configuration copy: CNT_REALIGN holds on release 2.1's RTL and moves on release 1.2's
-step unit_late_copy_eco make -C tests/unit/counters late_copy RTL=$PWD/build/eco/src/rtl BUILD=$PWD/build/counters_eco
+# The repair bench: each of its tests passes on rtl/ and fails on release 2.1's RTL.
+step repair tests/repair/run.sh rtl build/repair
+step repair_release21_rtl tests/repair/run.sh --expect-fail build/release21_rtl/rtl build/repair_release21
+# The late configuration copy: CNT_REALIGN moves on release 1.2's RTL
 step unit_late_copy_release12 bash -c "make -C tests/unit/counters late_copy RTL=$PWD/build/release12_rtl/rtl \
   BUILD=$PWD/build/counters_release12; grep -q 'CNT_REALIGN after a core reset alone in mid-traffic reads 1' \
   build/counters_release12/late_copy.log && ! grep -q '^PASS' build/counters_release12/late_copy.log"

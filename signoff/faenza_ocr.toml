@@ -1,6 +1,6 @@
-# Release 2.0: the design as built by make from rtl/ (shared settings in faenza_ocr_common.toml)
+# Release 2.2: the design as built by make from rtl/, with the release's bench (tests/bench/prepare.sh); shared settings in faenza_ocr_common.toml
 include = "signoff/faenza_ocr_common.toml"
-design = "design.json"
+design = "build/bench/design.json"
 # a flat 69,000-cell block: every tool gets twice its usual time
 patience = 2
 

@@ -2,6 +2,7 @@
 # patched copy that eco/prepare.sh makes under build/eco (rtl/ and tb/ with eco/eco2.patch),
 # synthesized with the frozen settings for the equivalence check; the layout is the ECO's
 # (eco/eco.mk): spare cells of release 2.0 rewired, no cell added, removed, moved or resized.
+# Signed off by make signoff at commit 7dd882b; since release 2.2 it is no part of the build or of make check.
 include = "signoff/faenza_ocr_common.toml"
 design = "build/eco/design.json"
 # a flat 69,000-cell block: every tool gets twice its usual time

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The top-level bench on the RTL with tb/rtl_probes.sv bound in, every run of design.json.
+# The release's top-level bench on the RTL with tb/rtl_probes.sv bound in, every run of design.json.
 #   tests/rtl_probes/run.sh                 build and run all
 #   tests/rtl_probes/run.sh +test=registers one run, with these plusargs
 # PROBE_OUT sets the build folder (default build/rtl_probes). PROBE_RTL replaces the file of the
@@ -10,9 +10,12 @@ cd "$(dirname "$0")/../.."
 out=${PROBE_OUT:-build/rtl_probes}
 mkdir -p "$out"
 
-# Sources, in sign-off's order, with the probes ahead of the bench
+# Sources, in sign-off's order, with the probes ahead of the bench (the release's bench,
+# tests/bench/prepare.sh)
+design_json=build/bench/design.json
+bash tests/bench/prepare.sh > /dev/null || { echo "PROBES FAIL: no bench copy"; exit 1; }
 read_design() {
-  python3 -c 'import json, sys; d = json.load(open("design.json")); print("\n".join(eval(sys.argv[1])))' "$1"
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[2])); print("\n".join(eval(sys.argv[1])))' "$1" "$design_json"
 }
 mapfile -t rtl < <(read_design 'd["files"]')
 mapfile -t bench < <(read_design 'd["bench"]["files"]')

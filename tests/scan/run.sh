@@ -3,7 +3,7 @@
 #   tests/scan/run.sh build/flow/6_final.odb
 #   tests/scan/run.sh NETLIST.v [CHAIN_LIST]   (a given list replaces the one traced from the netlist)
 #   SCAN_RETURN=1 tests/scan/run.sh ...        (then back to functional mode, reset, and ID and counters over APB)
-#   SCAN_ID=4F430102                            (the ID that the return expects, default the bench's)
+#   SCAN_ID=4F430103                            (the ID that the return expects, default the release's)
 #   SCAN_REFERENCE_ORDER=FILE                   (every chain's flops must be in that file's order)
 #   SCAN_UNSCANNED=N                            (flops on a clock but on no chain, default 0)
 set -uo pipefail

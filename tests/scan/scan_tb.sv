@@ -268,7 +268,7 @@ module scan_tb;
     real         released_at;
 
     return_errors = 0;
-    id_expected = 32'h4F43_0101;
+    id_expected = 32'h4F43_0103;
     void'($value$plusargs("id=%h", id_expected));
     {lane_ctrl0, lane_ctrl1, lane_ctrl2, lane_ctrl3} = 4'hF;
     {lane_data0, lane_data1, lane_data2, lane_data3} = {4{16'h1C00}};

@@ -91,10 +91,10 @@ module tb_control;
   logic        aligned = 1'b0;
   logic [3:0]  lane_locked = '0;
   logic [3:0]  lane_timed_out = '0;
-  logic        ev_line_error = 1'b0;
-  logic        ev_overflow = 1'b0;
+  logic [2:0]  ev_line_error = 3'd0;
+  logic [2:0]  ev_overflow = 3'd0;
   logic        ev_realign = 1'b0;
-  logic        ev_timeout = 1'b0;
+  logic [2:0]  ev_timeout = 3'd0;
   logic        ev_drop = 1'b0;
 
   // scheduler and track memories

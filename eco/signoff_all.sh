@@ -1,4 +1,5 @@
 #!/usr/bin/env bash
+# ECO 2 (release 2.1): run by make signoff at commit 7dd882b, where this file was scripts/signoff_all.sh.
 # make signoff: release 2.0 signed off while ECO 2 is built on its database, then release 2.1
 # signed off. Each configuration's summary goes to build/signoff/<name>.log; the exit code says
 # whether both passed every step.
