@@ -6,6 +6,7 @@ module tb_control;
 
   localparam real PCLK_HALF_PERIOD = 10.0;
   localparam real CORE_HALF_PERIOD = 3.571;
+  localparam logic [31:0] ID_VALUE = 32'h4F43_0103;
 
   localparam logic [11:0] ADDR_ID             = 12'h000;
   localparam logic [11:0] ADDR_CTRL           = 12'h004;
@@ -499,9 +500,9 @@ module tb_control;
     for (int index = 0; index < count; index++) begin
       ctick(1);
       case (which)
-        0: ev_timeout = 1'b1;
-        1: ev_line_error = 1'b1;
-        2: ev_overflow = 1'b1;
+        0: ev_timeout = 3'd1;
+        1: ev_line_error = 3'd1;
+        2: ev_overflow = 3'd1;
         3: ev_drop = 1'b1;
         default: ev_realign = 1'b1;
       endcase
@@ -530,7 +531,7 @@ module tb_control;
     fork
       begin
         apb_access(1'b0, ADDR_ID, '0, rdata, error);
-        if (!apb_rst_n || rdata != 32'h4F43_0101 || error) begin
+        if (!apb_rst_n || rdata != ID_VALUE || error) begin
           fail($sformatf("access across reset release: %h, pslverr %0d", rdata, error));
         end
       end
@@ -544,13 +545,13 @@ module tb_control;
     pulse_apb_reset(45);
     @(posedge apb_rst_n);
     apb_access(1'b0, ADDR_ID, '0, rdata, error, 1'b1);
-    if (rdata != 32'h4F43_0101 || error) begin
+    if (rdata != ID_VALUE || error) begin
       fail($sformatf("first access after reset: %h, pslverr %0d", rdata, error));
     end
 
     // reset values
     wait_core_ready();
-    expect_read(ADDR_ID, 32'h4F43_0101);
+    expect_read(ADDR_ID, ID_VALUE);
     expect_read(ADDR_CTRL, 32'h0000_00F0);
     expect_read(ADDR_IRQ_STATUS, 32'h0);
     expect_read(ADDR_IRQ_ENABLE, 32'h1);
@@ -593,7 +594,7 @@ module tb_control;
       rw_addr = '{ADDR_CTRL, ADDR_IRQ_ENABLE, ADDR_SLOT_ENABLE, ADDR_LOCK_THRESHOLD, ADDR_HYST_MARGIN,
                   ADDR_LOOP_GAIN, ADDR_SLOT_FREQ0, ADDR_SLOT_FREQ0 + 12'h4, ADDR_SLOT_FREQ0 + 12'h8,
                   ADDR_SLOT_FREQ0 + 12'hC, ADDR_TRACK_SEL, ADDR_TRACK_WORD0};
-      rw_mask = '{32'h0000_00F3, 32'h0000_000F, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_00FF,
+      rw_mask = '{32'h0000_00F3, 32'h0000_001F, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_00FF,
                   32'h000F_0F0F, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
                   32'h0000_03FF, 32'hFFFF_FFFF};
       for (int index = 0; index < 12; index++) begin
@@ -611,7 +612,7 @@ module tb_control;
 
     // read-only registers ignore writes
     apb_write(ADDR_ID, 32'hFFFF_FFFF);
-    expect_read(ADDR_ID, 32'h4F43_0101);
+    expect_read(ADDR_ID, ID_VALUE);
     apb_write(ADDR_CNT_SETS, 32'hFFFF_FFFF);
     expect_read(ADDR_CNT_SETS, 32'h0);
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -811,6 +812,10 @@ module tb_control;
     // counters and interrupts
     sets_before = set_count;
     pulse_event(0, 3);
+    // core reset flag of the earlier resets
+    apb_write(ADDR_IRQ_STATUS, 32'h10);
+    expect_read(ADDR_IRQ_STATUS, 32'h0);
+
     pulse_event(1, 5);
     pulse_event(2, 7);
     pulse_event(3, 9);
@@ -847,12 +852,12 @@ module tb_control;
     expect_read(ADDR_IRQ_STATUS, 32'h8);
     apb_write(ADDR_IRQ_STATUS, 32'hF);
 
-    // a core reset clears the counters without an interrupt
+    // a core reset clears the counters and sets only the core reset flag
     pulse_core_reset(50);
     wait_core_ready();
     ptick(40);
     expect_read(ADDR_CNT_SETS + 12'h14, 32'd0);
-    expect_read(ADDR_IRQ_STATUS, 32'h0);
+    expect_read(ADDR_IRQ_STATUS, 32'h10);
     $display("counters and interrupts: %0d errors", errors);
 
     errors += pipe_errors[0] + pipe_errors[1];
