@@ -23,7 +23,11 @@ mid-frame.
 
 The receiver writes only while it is locked and its synchronized run request
 is high. It captures ``start_frame`` once, on the rising edge of the
-synchronized request, and waits for the marker with that number. From then on
+synchronized request, and waits for the marker with that number. In the
+cycle in which the synchronized request rises, the capture register still
+holds the previous start frame, so no start is taken in that cycle. S is then
+most of a frame ahead of the lane, so the marker numbered S always comes
+later. From then on
 every second data word completes a sample. The entry ``{I, Q}`` goes to the
 SRAM straight from the input flop and the first-word register, and the write
 pointer steps at the same lane clock edge at which the SRAM takes the entry.
@@ -171,8 +175,10 @@ changes is a realignment of its own.
 
 Triggers in ``STOP`` change nothing, since the stop reports already collected
 stay valid while all run requests are low. ``ev_line_error`` and
-``ev_overflow`` count reports from enabled lanes, and reports from several
-lanes in one cycle give a single pulse.
+``ev_overflow`` count reports from enabled lanes, and ``ev_timeout`` counts
+timeouts. Each carries the number of lanes with an event in the cycle (0 to
+4), so reports from several lanes in one cycle all count. ``ev_realign`` is a
+single pulse however many lanes caused the realignment.
 
 Lane timeout
 ------------
@@ -180,7 +186,7 @@ Lane timeout
 Each monitor counts core cycles since the last report it applied. An enabled
 lane that is silent for 5,840 cycles is timed out. That is 41.7 us, just over
 four frames. The lane loses its lock status,
-``lane_timed_out`` is set, ``ev_timeout`` pulses, and the lane leaves
+``lane_timed_out`` is set, ``ev_timeout`` counts it, and the lane leaves
 ``active_lanes``, so the other lanes realign without it. A lane in reset sends
 no reports, so a lane held in reset times out in the same way.
 

@@ -56,10 +56,15 @@ has an amplitude of 32767.
      - ``y_i - amp``
    * - rebuilt carrier
      - 16
-     - ``round(amp * (cos theta, sin theta) / 2^15)``
+     - ``amp' * (cos theta, sin theta) / 2^15``, rounded half down
    * - cancelled composite
      - 18
-     - composite less the carriers of the lane's valid slots
+     - composite less the carriers of the lane's valid slots. It wraps if the
+       carriers of the lane's valid slots sum above 98,303.
+   * - pass-2 input
+     - 16
+     - the cancelled composite plus the context's own pass-1 carrier, saturated
+       to 16 bits
 
 The sine table holds a quarter wave of 256 entries sampled at the middle of
 each step, ``round(32767 * sin(pi/2 * (k + 0.5) / 256))``. Bits [15:14] of
@@ -227,8 +232,9 @@ its own copy of the gain shifts from the core's configuration copy.
 registered once more and used in stage 7, so all three gains of a context
 come from the configuration copy of the same cycle. A context in stage 6
 during cycle c uses the gains that the configuration copy held in cycle c - 1.
-The first context of a set reaches stage 6 in cycle 6, so the set uses the
-gains that the copy held in cycle 5.
+The first context of a set reaches stage 6 in cycle 6, so a set uses the
+gains that the copy held in cycle 5 when the copy does not change during the
+set. A change during the set reaches its later contexts only.
 
 .. list-table::
    :header-rows: 1

@@ -396,8 +396,9 @@ release 1.2's RTL, that is said.
        stop window.
      - low
      - Closed in release 2.1. The unit bench ``tb_late_copy_count`` runs a
-       core reset alone in mid-traffic with ``pclk`` at 8.33 MHz, so the copy
-       reaches the core at cycle 78, past its 64-cycle stop window:
+       core reset alone in mid-traffic with ``pclk`` at 8.33 MHz, below the
+       stated range of 20 to 50 MHz, because only so slow a ``pclk`` brings
+       the copy to the core at cycle 78, past its 64-cycle stop window:
        ``CNT_REALIGN`` reads 0 on release 2.0's and 2.1's RTL and 1 on release
        1.2's. A bank reset alone counts one on every RTL, because the core's
        clear is done then, so that half is a regression check and the stated
@@ -626,3 +627,90 @@ check; sign-off's other checks ran on the trial that followed.
        record.
      - run record ``eco2``
 
+
+Release 2.2 faults
+------------------
+
+Five faults of release 2.1's RTL broke rules of the interface description and
+the specification. Release 2.2 repairs each at its cause and is laid out
+again from the RTL (integration notes, Release 2.2). Each fault has a test in
+the repair bench that fails on release 2.1's RTL and passes on release 2.2's
+(verification, Release bench and repair bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - F22-1
+     - A lane could start a run two frames before the others. ``lane_rx``
+       loads ``start_q`` in the lane cycle in which the synchronized run
+       request rises and compared the decoded marker with the old value in
+       that cycle, so a request whose rise met the marker numbered with the
+       previous start frame started the lane there. Stops of every kind, and
+       a lane that rejoins after its clock stopped, could place the rise
+       there.
+     - high
+     - No start is taken in the cycle in which ``run_sync`` rises. S is then
+       most of a frame ahead of every lane (the pick adds two frames to the
+       largest reported number), so the marker numbered S comes later.
+     - ``tests/repair`` (``start_frame``), lanes unit bench
+   * - F22-2
+     - The track clear after a core reset could start from a stale copy: the
+       bank kept a request raised across the core's reset, the core took the
+       first request it saw as the copy that sets ``cfg_valid``, and the
+       fresh copy came 8 to 20 words into the clear.
+     - high
+     - The bank withdraws a request while it sees the core in reset and
+       offers a fresh copy once it sees it alive. The core takes a request
+       only after it has seen the request low while alive, so the clear
+       always starts from a copy made after the bank saw the core alive.
+     - ``tests/repair`` (``clear_config``)
+   * - F22-3
+     - A window write whose setup phase met a reset of a few nanoseconds
+       ended with ``pslverr`` and was done after the clear, because the bank
+       starts a command on its delayed view of the core and the core kept
+       the request after the bank withdrew it.
+     - medium
+     - The core accepts a window request only while ``clear_done`` is set.
+     - ``tests/repair`` (``window_reset``)
+   * - F22-4
+     - ``STATUS`` showed snapshot bits with ``core_alive`` 0 for one
+       ``pclk`` cycle, because ``status_fresh`` falls a cycle after the
+       bank's alive flag.
+     - low
+     - Every snapshot field, and ``clear_done`` through ``core_ready``, is
+       gated with the alive flag as well.
+     - ``tests/repair`` (``status_stale``)
+   * - F22-5
+     - Line errors, overflows and timeouts of several lanes in one core
+       cycle counted once, so four lanes timing out together at start-up
+       read ``CNT_TIMEOUT`` 1.
+     - medium
+     - ``deskew_reader`` sends the number of lanes with an event (0 to 4)
+       and ``core_regs`` adds it. ``CNT_REALIGN`` still counts one
+       realignment however many lanes caused it.
+     - ``tests/repair`` (``event_counts``)
+   * - F22-6
+     - The clear reads the core's configuration copy for every word, so a
+       ``SLOT_FREQn`` write whose copy arrives during the clear changes the
+       words cleared after it.
+     - low
+     - Stated in the interface description (Resets of one domain). No test
+       covers it.
+     - verification, Open points
+   * - F22-7
+     - The late-copy unit bench (EC-9) runs ``pclk`` at 8.33 MHz, below the
+       20 to 50 MHz that the specification now states.
+     - low
+     - Kept on purpose. At 20 MHz the copy reaches the core about 50 core
+       cycles after the reset's release (16 cycles to ``core_alive``, up to
+       three ``pclk`` edges to the bank's alive flag, one to the request and
+       two core cycles to its synchronizer), inside the 64-cycle stop
+       window, and the bench needs a copy past the window to tell release
+       1.2 apart. It passes on release 2.2's RTL.
+     - ``tests/unit/counters`` (``late_copy``)

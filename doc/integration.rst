@@ -9,7 +9,7 @@ a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
 Tables that come from a layout are generated from a build folder by the
-scripts named in them, and show run ``release8`` (release 2.0). Figures quoted in the text
+scripts named in them, and show run ``release10`` (release 2.2). Figures quoted in the text
 name their run.
 
 Outline
@@ -172,8 +172,9 @@ port rises. The clock must therefore run for a release to take effect.
    * - ``core_rst_n``
      - ``core_clk``
      - ``STATUS.core_alive`` rises 16 core cycles later. The core takes a
-       fresh copy of the configuration, then clears the track memories in
-       256 cycles, and only then starts sets.
+       fresh copy of the configuration, sent once the bank has seen it
+       alive, then clears the track memories in 256 cycles, and only then
+       starts sets.
    * - ``presetn``
      - ``pclk``
      - every register returns to its reset value and the configuration is
@@ -346,10 +347,7 @@ full load of the longest chain takes 942 cycles, 37.7 us.
 
 The SRAMs are disabled while ``test_mode`` is high and lie on no chain. The
 spare flops lie on no chain and no clock tree, with their clocks tied low.
-In release 2.1 two of them hold ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``. They
-sit on a ``pclk`` leaf, so they are clocked by ``scan_clk`` in test mode, but
-lie on no chain: the chains and their order are release 2.0's, and the SoC's
-test flow must take the two flops as unknown in capture. Capture has no
+Every other flop is on a chain. Capture has no
 constraints of its own yet, so the SoC's test flow must time it itself.
 
 Power
@@ -433,28 +431,20 @@ The abstract check in ``flow/views.tcl`` stops ``make views`` unless the LEF
 holds every port with its shapes, the whole die on Metal1 to TopMetal1, the
 keep-out on every layer and nothing else on TopMetal2.
 
-Release 2.0
+Release 2.2
 -----------
 
-Release 2.0 is a new layout of release 1.3's RTL, so the function, the
-register map and ``ID`` (0x4F430101) are release 1.3's. The outline, every
-pin with its shape, layer and order, the keep-out, the supply straps and the
-macros' places are unchanged, so nothing changes at the boundary and the
-SoC's floorplan, grid and pin plan stay as they were. The views are the
-flow's own (``make handoff``). Three things differ inside:
+Release 2.2 is a new layout of release 2.1's function with five faults
+repaired (specification, Alignment), and ``ID`` reads
+0x4F430103. The outline, every pin with its shape, layer and order, the
+keep-out, the supply straps and the macros' places are those of releases 2.0
+and 2.1, so nothing changes at the boundary and the SoC's floorplan, grid and
+pin plan stay as they were. The views are the flow's own (``make handoff``).
 
-* Spare cells in groups over the whole standard-cell area, for metal-only
-  fixes (below).
-* Tie cells shared by up to eight pins, where release 1.3 gave each tied pin
-  its own. The block holds 7,160 tied pins of its logic and the spares'
-  inputs on far fewer tie cells (tables below).
-* The row over ``u_track2``'s pin edge, whose NWell faced the SRAM's at
-  1.565 um, is removed from the floorplan. Release 1.3 filled that gap with
-  NWell in the GDS after streaming, so its database, DEF and GDS differed.
-  In release 2.0 the GDS is streamed from the database as it is.
-
-The tables are generated from the final database by ``scripts/spare_report.py``
-and ``scripts/tie_report.py``, steps of ``make signoff``.
+Spare cells stand in groups over the whole standard-cell area for metal-only
+fixes (below), and tie cells are shared by up to eight pins. The tables are
+generated from the final database by ``scripts/spare_report.py`` and
+``scripts/tie_report.py``, steps of ``make signoff``.
 
 .. include:: generated/spare_table.rst
 
@@ -472,8 +462,8 @@ clocks tied low. The cells and their tie nets are ``dont_touch`` and placed
 tree reaches them.
 
 A metal-only fix uses them as follows, on the routed, filled database. ECO 2
-(release 2.1, below) ran this procedure, and its steps are written as that
-run found them.
+(release 2.1, ``eco/`` at commit ``7dd882b``) ran this procedure, and its
+steps are written as that run found them.
 
 1. Find the logic by query from register names and by function, not by the
    gate names of one run, and pick the groups nearest the logic that each
@@ -508,122 +498,19 @@ run found them.
    (those above Metal5), so only Metal1 to Metal5 and their vias may differ.
    A layer-by-layer XOR of the two GDS files gives the mask list.
 
-Release 2.1
------------
-
-Release 2.1 is ECO 2, a metal-only change of release 2.0. It adds
-``IRQ_STATUS[4]`` ``core_reset`` and ``IRQ_ENABLE[4]`` (reset 0), and ``ID``
-reads 0x4F430102 (interface description, Status snapshot and interrupt).
-Every base layer is release 2.0's, so the change is made on Metal1 to Metal5
-and their vias alone. Nothing changes at the boundary: ports, pins, outline,
-straps and the timing views' arcs are release 2.0's. With ``IRQ_ENABLE[4]``
-at 0 ``irq`` behaves as in release 2.0. It is 0 after reset, but a driver that
-writes all ones to ``IRQ_ENABLE`` enables the new cause too.
-
-The RTL change is ``eco/eco2.patch``, applied by ``make`` to a copy of
-``rtl/`` and ``tb/`` under ``build/eco``. ``rtl/`` and ``tb/`` stay release
-2.0's, so ``make signoff`` builds and signs off release 2.0 first and then
-ECO 2 on its routed, filled database (``signoff/faenza_ocr_eco2.toml``).
-``make handoff`` writes release 2.0's views in ``build/flow`` and release
-2.1's in ``build/eco/flow``.
-
-ECO 2 plan
-~~~~~~~~~~
-
-``eco/edit.py`` finds the logic by query. It starts from the bank's
-registers, whose names come from the RTL, follows their D inputs to the
-gates that form the read data and the interrupt, and picks nets by their
-function on 8,192 random patterns (address decodes of ``ID``,
-``IRQ_STATUS`` and ``IRQ_ENABLE``, the write of ``IRQ_STATUS`` and of
-``IRQ_ENABLE``, the read capture and ``pwdata[4]``). It takes the two
-groups nearest the interrupt registers and the read data registers, uses
-13 of their cells and no other, and compares the new D functions of the 16
-registers involved with the patched RTL's on the same patterns before it
-writes the database. On release 2.0's database it takes these cells:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 20 52
-
-   * - Spare cell
-     - Master
-     - Function
-   * - ``spare_g058_dfrbp0``
-     - ``dfrbp_1``
-     - ``IRQ_STATUS[4]``
-   * - ``spare_g058_dfrbp1``
-     - ``dfrbp_1``
-     - ``IRQ_ENABLE[4]``, its ``Q_N`` for the read
-   * - ``spare_g058_nor2b0``
-     - ``nor2b_1``
-     - core reset event, ``alive_seen & ~alive_sync``
-   * - ``spare_g058_inv0``
-     - ``inv_1``
-     - write of ``IRQ_STATUS`` from the existing active-low decode
-   * - ``spare_g058_nand0``
-     - ``nand2_1``
-     - bit 4 kept unless written with 1
-   * - ``spare_g058_a21o0``
-     - ``a21o_1``
-     - ``IRQ_STATUS[4]`` next state
-   * - ``spare_g058_nand1``
-     - ``nand2_1``
-     - write of ``IRQ_ENABLE``, a twin of the existing decode gate, whose
-       net already has eight loads
-   * - ``spare_g058_mux0``
-     - ``mux2_1``
-     - ``IRQ_ENABLE[4]`` next state
-   * - ``spare_g057_a21o0``
-     - ``a21o_1``
-     - ``irq``'s next state with bit 4's term
-   * - ``spare_g057_o21ai0``
-     - ``o21ai_1``
-     - read of ``IRQ_ENABLE[4]``
-   * - ``spare_g057_a21oi0``
-     - ``a21oi_1``
-     - read of ``IRQ_STATUS[4]``
-   * - ``spare_g057_nor2b0``
-     - ``nor2b_1``
-     - ``ID`` bit 0 reads 0
-   * - ``spare_g057_a21o1``
-     - ``a21o_1``
-     - ``ID`` bit 1 reads 1
-
-Group 058 lies 26 um from the interrupt registers and group 057 25 um from
-the read data registers. The two flops take their clock from the bank's
-``pclk`` leaf nearest group 058 that has room for two (four loads before, six after)
-and their reset from a buffered copy of the bank's synchronized reset with
-room for two. They are on no scan chain. The existing gates keep their
-places and only change inputs: the inverter ahead of ``prdata[0]``'s D gate
-now takes bit 0's read value with the ``ID`` decode masked, and the
-``nand2`` ahead of ``prdata[1]``'s takes bit 1's with the ``ID`` read
-added. The edit changes the pins of 39 nets, 9 of them spare tie nets, each
-of which keeps its other pins tied. Their wires are destroyed and the
-flow's post-route routing stage (``flow/eco_route.tcl``) routes them again
-with no antenna repair, since a diode would be a new cell. Sign-off's
-``frozen`` check holds the result to release 2.0 with ``base_layers`` kept,
-and ``nets_rerouted`` may reach twice the plan's 39.
-
-After ECO 2, 114 groups are untouched. Group 058 keeps 10 of its 18 cells
-(no flop, no ``nand2``, one each of ``nor2b``, ``a21o``, ``mux2`` and
-``inv_1``) and group 057 keeps 13 (both flops, no ``a21o``, ``o21ai`` or
-``a21oi``). The spare cover still reaches every standard cell within
-146.97 um when the partly used groups count, and within 249.69 um of the
-groups with no used cell, so a further fix in the register bank's area will
-take cells from groups 057 and 058 or draw from farther away. Three of the
-nets that ECO 2 tapped now carry eight loads (the ``pwdata[4]`` copy, the
-synchronized alive flag and the reset copy), as the ``IRQ_ENABLE`` write
-decode already did, so they take no more without a twin driver.
-
 Earlier releases
 ----------------
 
-Release 1.3 (release 1.2 with ECO 1, an all-layer ECO on release 1.2's routed
-database) and release 1.2 are built and signed off by ``make signoff`` at
-commit ``8b9a7d4``, where ``eco/`` holds the ECO and
-``signoff/faenza_ocr_eco1.toml`` its sign-off. There ``make final views``
-builds release 1.2's layout and views and ``make eco_handoff`` release
-1.3's.
+Release 2.1 is ECO 2, a metal-only change of release 2.0 that added
+``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` from 13 spare cells (``ID``
+0x4F430102), and release 2.0 is a new layout of release 1.3's RTL with spare
+cells and shared ties (``ID`` 0x4F430101). Both are built and signed off by
+``make signoff`` at commit ``7dd882b``, where ``eco/`` holds ECO 2's patch,
+edit and stages and ``signoff/faenza_ocr_eco2.toml`` its sign-off. Those
+files stay in the tree outside the build and the test command. Release 1.3
+(release 1.2 with ECO 1, an all-layer ECO on release 1.2's routed database)
+and release 1.2 are built and signed off by ``make signoff`` at commit
+``8b9a7d4``.
 
 Open items
 ----------

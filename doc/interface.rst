@@ -160,7 +160,9 @@ the number of idles. Lanes may be skewed against each other by up to 96 words.
 A line error is any of these: a control word that is neither marker nor idle,
 a marker before the 128th data word of the frame, a data word after the 128th,
 or a marker whose number is not one more than the last. A line error drops the
-lane's lock, counts in ``CNT_LINE_ERR`` and sets ``IRQ_STATUS.line_error``. The
+lane's lock and, on an enabled lane, counts in ``CNT_LINE_ERR`` and sets
+``IRQ_STATUS.line_error``. Line errors of several lanes in the same core cycle
+each count. The
 lane locks again after two markers with consecutive numbers and a correct
 frame between them.
 
@@ -185,9 +187,12 @@ their words, and the next word after the realignment is channel 0 of the new
 start frame. Samples that were in the buffers are discarded. The track words
 are kept, except after a core reset.
 
-A lane that sends no marker for 5,840 core cycles (four frames at the slowest
-lane clock) times out. It leaves the active lanes, ``STATUS.lane_timed_out``
-shows it, ``CNT_TIMEOUT`` counts it and ``IRQ_STATUS.timeout`` is set, which
+A lane times out when it is enabled and the core has applied no report from it
+for 5,840 core cycles. A running lane reports every marker, so this is four
+frames at the slowest lane clock, and a lane that is enabled again starts a new
+count. It leaves the active lanes, ``STATUS.lane_timed_out`` shows it,
+``CNT_TIMEOUT`` counts it (four lanes that time out together count 4) and
+``IRQ_STATUS.timeout`` is set, which
 raises ``irq`` with the reset value of ``IRQ_ENABLE``. The other lanes go on
 after a realignment. When the lane's clock and markers come back, it locks
 again and rejoins through another realignment. When a lane clock stops, the
@@ -265,10 +270,9 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F430101; release 2.1: 0x4F430102
-     - [31:16] block code 0x4F43, [15:8] version 0x01, [7:0] revision: 0x02 for
-       release 2.1 (ECO 2), 0x01 for releases 1.3 (ECO 1) and 2.0, 0x00 for
-       release 1.2
+     - 0x4F430103
+     - [31:16] block code 0x4F43, [15:8] version 0x01, [7:0] RTL revision
+       (0x03 in release 2.2)
    * - 0x004
      - ``CTRL``
      - RW
@@ -283,14 +287,13 @@ Register map
      - ``IRQ_STATUS``
      - W1C
      - 0x0
-     - [0] lane timeout, [1] line error, [2] overflow, [3] audio drop;
-       release 2.1: [4] core reset (reads 0 in earlier releases)
+     - [0] lane timeout, [1] line error, [2] overflow, [3] audio drop,
+       [4] core reset
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0x1
-     - same bits as ``IRQ_STATUS``; bit 4 (release 2.1) resets to 0 and is
-       not writable in earlier releases
+     - same bits as ``IRQ_STATUS``
    * - 0x014
      - ``SLOT_ENABLE``
      - RW
@@ -345,7 +348,9 @@ Register map
      - ``TRACK_WORD1``
      - RW
      - 0x0
-     - [31:16] frequency fraction (low half of the loop integrator), [15:0] amplitude
+     - [31:16] frequency fraction (low half of the loop integrator), [15:0] amplitude:
+       a value above 32767 is stored as written, taken as unsigned, and clamped
+       to 32767 by the next update
    * - 0x04C
      - ``TRACK_CMD``
      - WO
@@ -361,12 +366,12 @@ Register map
      - ``CNT_LINE_ERR``
      - RO
      - 0
-     - [15:0] line errors
+     - [15:0] line errors of enabled lanes, one for each lane
    * - 0x088
      - ``CNT_OVERFLOW``
      - RO
      - 0
-     - [15:0] buffer overflows
+     - [15:0] buffer overflows of enabled lanes, one for each lane
    * - 0x08C
      - ``CNT_REALIGN``
      - RO
@@ -376,7 +381,7 @@ Register map
      - ``CNT_TIMEOUT``
      - RO
      - 0
-     - [15:0] lane timeouts
+     - [15:0] lane timeouts, one for each lane
    * - 0x094
      - ``CNT_DROP``
      - RO
@@ -432,7 +437,8 @@ core left reset more than about 64 core cycles ahead of the register bank.
      - per lane, the lane sent no report for four frames and was taken out of the sets
 
 Bits 1 to 3 and 8 to 15 read 0 from the moment the bank sees the core in reset until
-the first snapshot after the core comes back. With both domains running and the core
+the first snapshot after the core comes back, so they read 0 in every read in which bit 0
+reads 0. With both domains running and the core
 cleared and idle, ``STATUS`` reads 0x0000000B.
 
 Configuration
@@ -447,6 +453,11 @@ The bank sends the whole configuration
 - after every write that changes one of these registers (a write of the value already
   held sends nothing), and
 - when it sees the core come out of reset.
+
+While the bank sees the core in reset it sends nothing, and it withdraws a transfer that
+the core has not yet taken. After its reset the core takes only a transfer that begins
+once the bank has seen it alive, so its first copy holds the registers as they are then,
+including every write made during the reset.
 
 A change made while a transfer is in flight is sent by the next transfer, so several
 writes in a row may reach the core together. ``STATUS.config_busy`` is 1 from the end of
@@ -473,12 +484,12 @@ An ``IRQ_STATUS`` bit is set when the matching counter (``CNT_TIMEOUT``, ``CNT_L
 ``CNT_OVERFLOW``, ``CNT_DROP``) in a new snapshot differs from the previous snapshot. The
 first snapshot after ``presetn`` and the first one after a core reset only set the
 baseline, because the counters were cleared or are unknown, so a reset raises no
-counter interrupt of its own (release 2.1 flags a core reset in bit 4, below). An event in those first few hundred nanoseconds after a core reset
+counter interrupt of its own (bit 4 flags a core reset, below). An event in those first few hundred nanoseconds after a core reset
 is counted but raises no interrupt. ``irq`` is registered and equals the OR of
 ``IRQ_STATUS & IRQ_ENABLE``, one ``pclk`` cycle after the bits change.
 
-Release 2.1 adds ``IRQ_STATUS[4]`` (``core_reset``) so that a driver that runs
-on ``irq`` alone learns that the core was reset and that its counters restarted
+``IRQ_STATUS[4]`` (``core_reset``) lets a driver that runs
+on ``irq`` alone learn that the core was reset and that its counters restarted
 at 0:
 
 * The bit is set when the register bank sees the core leave its alive state:
@@ -488,7 +499,7 @@ at 0:
 * ``presetn`` clears it and never sets it. A core that was not alive when the
   bank left reset sets nothing until the bank has seen it alive once.
 * ``IRQ_ENABLE[4]`` resets to 0, so a driver that knows nothing of bit 4 and
-  writes only bits 3 to 0 sees release 2.0's ``irq``. With the bit enabled, ``irq`` rises two ``pclk``
+  writes only bits 3 to 0 sees no interrupt from a core reset. With the bit enabled, ``irq`` rises two ``pclk``
   edges after ``STATUS.alive`` falls, at the fourth edge after ``core_alive``
   falls (two synchronizer stages, the status bit, ``irq``).
 * ``core_alive`` stays low for 16 ``core_clk`` cycles (114 ns) after the core
@@ -498,11 +509,8 @@ at 0:
 * A core held in reset sets the bit once. Cleared while the core is still in
   reset, it stays clear until the core has been alive again and is reset
   again.
-* In shift mode the bit's flop and ``IRQ_ENABLE[4]``'s are clocked by
-  ``scan_clk`` but lie on no scan chain, so they hold what their logic makes
-  of the shifted state. Software treats ``IRQ_STATUS`` and ``IRQ_ENABLE`` as
-  unknown after a scan test until ``presetn`` has been applied, as for every
-  other register.
+* Software treats ``IRQ_STATUS`` and ``IRQ_ENABLE`` as unknown after a scan
+  test until ``presetn`` has been applied, as for every other register.
 
 Track window
 ~~~~~~~~~~~~
@@ -512,6 +520,7 @@ and then 2 to ``TRACK_CMD``. To read one, it writes ``TRACK_SEL`` and then 1 to
 ``TRACK_CMD``, and reads the result from ``TRACK_WORD0/1``. The command transfer
 completes once the access is done. It gets ``pslverr``, and nothing is accessed, when
 ``STATUS`` does not show the core alive and cleared at the time of the command.
+Such a command completes after one wait state.
 
 Each track memory port belongs to one user in each cycle of the 18-cycle scheduler frame,
 and the window uses only the free cycles.
@@ -567,14 +576,17 @@ Where requests meet
    * - Configuration change and a set in progress
      - The scheduler takes the lane and slot enables at the frame start, so a set uses one
        configuration for both passes. ``hold`` takes effect at the next frame start.
+       Each context pass takes ``LOOP_GAIN`` at its loop update, so a change can reach
+       part of a set. The contexts switch once, in issue order: pass 1 of lanes 0 and 2,
+       then of lanes 1 and 3, then pass 2 in the same order, slots in order.
    * - ``IRQ_STATUS`` write of 1 and a new event on the same bit in one cycle
-     - The bit stays set. For ``IRQ_STATUS[4]`` (release 2.1) the event is
+     - The bit stays set. For ``IRQ_STATUS[4]`` the event is
        ``STATUS.alive`` falling.
-   * - Core reset while ``presetn`` is low (release 2.1)
+   * - Core reset while ``presetn`` is low
      - ``IRQ_STATUS[4]`` stays 0: the bank in reset holds its alive flags at 0,
        and after ``presetn`` is released the bit is set only by a core reset
        that begins once the bank has seen the core alive.
-   * - Core reset that begins and ends within one ``pclk`` cycle (release 2.1)
+   * - Core reset that begins and ends within one ``pclk`` cycle
      - ``core_alive`` stays low 16 core cycles after the release, so the bank
        sees it and sets ``IRQ_STATUS[4]``.
    * - APB access during a core reset
@@ -586,7 +598,8 @@ Where requests meet
    * - Core reset while a ``TRACK_CMD`` waits
      - The transfer ends with ``pslverr`` once the bank sees the reset. The access may
        have been done before the reset (the clear then overwrites it) but is never done
-       after it.
+       after it. The core accepts a window request only while its track memories are
+       cleared, so a request that reaches it just after a short reset is never served.
    * - ``presetn`` while a ``TRACK_CMD`` waits
      - The response is lost with the APB reset. The access may or may not be done.
    * - Access during ``presetn``
@@ -605,10 +618,12 @@ or is dropped, and the counters show the core's values again from the next snaps
 A reset of the core alone (``core_rst_n``) clears the core's configuration copy, its
 counters and the scheduler. ``core_alive`` stays low for 16 core cycles after the reset
 is released, so the bank sees even the shortest core reset. The bank then sends the
-configuration again, and once the core holds it the scheduler clears all 256 words of
+configuration again once it sees the core alive, and once the core holds that copy the
+scheduler clears all 256 words of
 each track memory in 256 cycles. Every slot restarts at its own ``SLOT_FREQn`` (phase 0,
 frequency at that value, frequency fraction 0, amplitude 0), so the four slots of a channel
-never start on the same carrier. ``STATUS.clear_done`` rises after the clear and the
+never start on the same carrier. A ``SLOT_FREQn`` change whose copy arrives during the
+clear reaches only the words cleared after it. ``STATUS.clear_done`` rises after the clear and the
 first set can start at the next frame start. The bank's registers keep their values.
 
 Lane resets

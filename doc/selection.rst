@@ -35,10 +35,13 @@ apply to part of it.
 Choice and hysteresis
 ---------------------
 
+A result's amplitude is amp' of its pass-2 update. The lock test, the choice
+and the detector below all use it.
+
 A result counts as locked when it is valid, its lane is active, its slot is
 enabled (``cfg_slot_enable`` bit 4 x lane + slot) and its amplitude is above
-``LOCK_THRESHOLD``. The reset value of ``LOCK_THRESHOLD`` is 256, about 42 dB
-under a full-scale carrier (32767). In the carrier model with the reset loop
+``LOCK_THRESHOLD``. The reset value of ``LOCK_THRESHOLD`` is 1024 (0x0400),
+about 30 dB under a full-scale carrier (32767). In the carrier model with the reset loop
 gains and noise of 200 rms on each of I and Q, empty slots stay under 31.
 
 For every channel we keep the carrier chosen last time (valid, lane, slot).

@@ -171,7 +171,7 @@ From each realignment or core reset the core stays stopped for at least 64
 cycles and until every active lane has reported that it stopped, up to one
 frame with running lanes. A cause that arrives in that time joins the
 realignment in progress and is not counted again, so four lanes that time out
-together count once, and so do two ``CTRL.lane_enable`` writes whose copies
+together count once in ``CNT_REALIGN`` (and four times in ``CNT_TIMEOUT``), and so do two ``CTRL.lane_enable`` writes whose copies
 arrive within the stop. ``STATUS`` is a snapshot that lags the core by a few
 hundred nanoseconds, so software sees ``clear_done`` set slightly late.
 
@@ -198,29 +198,29 @@ The outcome for each reset order, with no sets run since, is:
      - one more (a lane reset is a listed cause)
 
 The count is gated by one AND of the realignment trigger with ``clear_done``
-ahead of the event flop. Release 1.3 (ECO 1) differs from release 1.2 only in
-these counts and in the revision field of ``ID``. Release 2.0 is a new layout
-of release 1.3's RTL. Its function is release 1.3's exactly, and ``ID`` still
-reads 0x4F430101, because the revision field names the RTL revision and not
-the layout.
+ahead of the event flop. ``CNT_LINE_ERR``, ``CNT_OVERFLOW`` and
+``CNT_TIMEOUT`` count every lane's event, so two lanes that report a line error
+in the same core cycle add 2 and four lanes that time out together add 4.
 
-Release 2.1 (ECO 2) is a metal-only change of release 2.0: every base layer
-is release 2.0's, and only Metal1 to Metal5 and their vias differ. It adds
-one interrupt cause, ``IRQ_STATUS[4]`` ``core_reset``, with its enable
-``IRQ_ENABLE[4]`` (reset value 0), and ``ID`` reads 0x4F430102. The bit is
-set when the register bank's synchronized copy of ``core_alive`` falls (its
-previous value is the bank's existing ``alive_seen`` flop), cleared by a write
-of 1, and a write of 1 in the cycle of a new set leaves it set. ``presetn``
-clears it and never sets it, and a core that was not alive when the bank left
-reset sets nothing until it has been seen alive once. ``irq`` is the
-registered OR of ``IRQ_STATUS & IRQ_ENABLE`` over the five bits. The
-interface description (Status snapshot and interrupt, and the table of where
-requests meet) gives the corner cases: a core reset during ``presetn``, one
-shorter than the synchronizer, one held long, and scan shift with the return
-to functional mode. Ports, every other register and field, the data path and
-the schedule are release 2.0's. The two new flops are the two
-``sg13g2_dfrbp_1`` of one spare group, clocked from a ``pclk`` leaf and reset
-by the bank's synchronized reset; they are on no scan chain.
+A core reset sets ``IRQ_STATUS[4]`` ``core_reset``, whose enable is
+``IRQ_ENABLE[4]`` (reset value 0). The bit is set when the register bank's
+synchronized copy of ``core_alive`` falls, cleared by a write of 1, and a
+write of 1 in the cycle of a new set leaves it set. ``presetn`` clears it and
+never sets it, and a core that was not alive when the bank left reset sets
+nothing until it has been seen alive once. ``irq`` is the registered OR of
+``IRQ_STATUS & IRQ_ENABLE`` over the five bits. The interface description
+(Status snapshot and interrupt, and the table of where requests meet) gives
+the corner cases: a core reset during ``presetn``, one shorter than the
+synchronizer, one held long, and scan shift with the return to functional
+mode.
+
+The revision field of ``ID`` names the RTL revision, not the layout. Release
+2.2 reads 0x4F430103. It is a new layout of release 2.1's function with five
+faults repaired: a lane's start at the previous start frame, the track clear
+from a stale configuration copy, a window write after a short core reset,
+stale ``STATUS`` bits in the cycle in which ``core_alive`` falls, and lane
+events of one cycle counted once. Each rule is stated where its function is
+described.
 
 Carrier schedule
 ----------------
@@ -372,19 +372,21 @@ Clocks, resets and modes
      - 40 ns
      - shift
 
-Timing is closed with ``pclk`` at 50 MHz. An SoC may run it slower, down to
-8.33 MHz (120 ns), because every crossing between the bank and the core is a
-handshake. The limit comes from ``core_alive``: after a core reset it stays
-low for 16 core cycles plus the reset itself, about 130 ns for the shortest
-reset, and the bank's synchronizer must sample it low at least once.
+Timing is closed with ``pclk`` at 50 MHz, and ``pclk`` may run from 20 MHz to
+50 MHz. Every crossing between the bank and the core is a handshake, but a slow
+``pclk`` lets a short core reset raise counter interrupts. A snapshot request
+that the core withdraws at its reset can still be in the bank's two-stage
+synchronizer, and the bank takes that snapshot two ``pclk`` edges later while
+it still shows the core alive and its snapshot fresh. If that comes after the
+core has reloaded the payload with its cleared counters, about 136 ns after
+the release, every counter that was not zero sets its ``IRQ_STATUS`` bit.
+That can happen below about 14 MHz, and 20 MHz leaves a margin.
 
 The modes are ``func`` and ``shift``. Each domain's clock passes a
 ``clock_mux`` that selects ``scan_clk`` while ``test_mode`` is high, so in
 ``shift`` every functional flop is on ``scan_clk``. The spare flops are on no
 clock and no chain. Their clocks, data and resets are tied low, so they stay
-in reset. In release 2.1 the two that hold ``IRQ_STATUS[4]`` and
-``IRQ_ENABLE[4]`` are on a ``pclk`` leaf, and so on ``scan_clk`` in
-``shift``, but on no chain. Each carrier pipeline's clock passes
+in reset. Each carrier pipeline's clock passes
 a ``clock_gate`` that the scheduler opens while the pipeline has a context in
 flight, a window access or the track clear. The gate's test enable is
 ``test_mode``. Setup uncertainty is 3% of each period and hold uncertainty

@@ -893,6 +893,74 @@ and the nine other runs passed. On the patched copy all twelve runs pass.
 The script itself was seen to fail when pointed at the patched RTL, where it
 reported each expected failure as missing.
 
+Release bench and repair bench
+------------------------------
+
+The locked bench expects release 1.3's ``ID``. ``tests/bench/prepare.sh``
+copies ``tb/`` under ``build/bench`` and applies ``tests/bench/bench.patch``,
+which sets ``ID`` to 0x4F430103 and sends the registers run on to the checks
+of ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` (full-word masks, the set with and
+without its enable, the clear, a write of 1 across the set, ``presetn``, core
+resets in and across ``presetn``, a reset shorter than one ``pclk`` cycle and
+a long one). Sign-off runs that copy. ``tests/release21_rtl/run.sh`` runs it
+on release 2.1's RTL (``tests/release21_rtl/release21.patch`` applied to a
+copy of ``rtl/``), where it must fail on the ``ID`` alone, as it does::
+
+  BENCH FAIL: ID of release 2.2: 000 reads 4f430102 (pslverr 0), expected 4f430103 under mask ffffffff at 323940000
+
+The twelve runs cannot place events on the exact cycles that the faults
+repaired in release 2.2 need, so those have a bench of their own,
+``tests/repair/repair_tb.sv``, which drives the block through its ports with
+the lane driver of ``tb/`` and a small APB master that times each access to a
+given ``pclk`` edge. ``tests/repair/run.sh`` builds it once and runs five
+tests. Each passes on ``rtl/``, and ``run.sh --expect-fail`` requires each to
+fail on release 2.1's RTL with its own first failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Test
+     - Input and check
+     - First failure on release 2.1's RTL
+   * - ``start_frame``
+     - Lanes 0 to 3 skewed by 0, 5, 9 and 15 words. Runs stopped 0.7 to
+       0.3 us before a lagging lane's marker S - 1 by ``CTRL`` = 0xF0, by
+       disabling one lane and by a ``presetn`` pulse, in 10 and 20 ns steps,
+       249 realignments. When a receiver starts writing, its frame number
+       must equal ``start_frame`` (read inside the RTL).
+     - ``lane 1 began writing at marker cf, start frame d1``
+   * - ``clear_config``
+     - ``SLOT_FREQn`` written, a core reset 20 ns, 0.3 us or 3 us later, held
+       0.2 to 1.2 us, other values written during it; and a core held in
+       reset across ``presetn`` with values written before its release. All
+       1,024 track words are read through the window after ``clear_done``.
+     - ``track word lane 0 channel 0 slot 0 reads 0000111100000000, expected 0000800500000000``
+   * - ``window_reset``
+     - 120 core resets of 2.5, 8 and 17 ns placed in 1 ns steps around the
+       setup phase of a ``TRACK_CMD`` write. The command must end with
+       ``pslverr`` and the word must read as cleared 3 us after
+       ``clear_done``.
+     - ``trial 10: 2.5 ns core reset 0 ns after psel rose, TRACK_CMD write done after the clear``
+   * - ``status_stale``
+     - Lanes running and aligned, core resets at six ``pclk`` phases, and
+       ``STATUS`` read back to back so that reads end at every edge from the
+       second to the seventh after the assertion. A read with bit 0 at 0 must
+       show bits 1 to 3 and 8 to 15 at 0.
+     - ``STATUS reads 00000f0c in the read ending at edge 4``
+   * - ``event_counts``
+     - Four lanes enabled with no lane clock for 5,840 + 900 core cycles:
+       ``lane_timed_out`` 0xF, ``CNT_TIMEOUT`` 4, ``CNT_REALIGN`` 1. Then bad
+       control words on two and on four lanes at the same lane edge:
+       ``CNT_LINE_ERR`` +2 and +4, ``CNT_REALIGN`` +1 each.
+     - ``no lane clock: CNT_TIMEOUT 1 after four lane timeouts, expected 4``
+
+The ``pslverr`` check of ``window_reset`` never fires on either RTL. It was
+seen to fail once on a throwaway copy of the RTL that drops ``pslverr`` on an
+aborted command, and ``CNT_REALIGN``, the start of every lane at S in the
+last alignment and the run's continuation after each stop have likewise
+passed on both RTLs. Each test takes under three seconds.
+
 Open points
 -----------
 
@@ -922,10 +990,9 @@ Open points
   still settling when lane 3 drops out. The planned-lane check assumes
   settled loops, so the case is not in the bench, and the bench does not
   check selection in the frames after a rejoin.
-* Core resets whose configuration writes continue after the reset are not
-  checked against the clear, because the clear may then take a copy sent
-  before the bank saw the reset. In a trial with writes spanning the reset,
-  the clear used the register state after the first write.
+* A ``SLOT_FREQn`` write whose copy reaches the core during the track clear
+  changes the words cleared after it, since the clear reads the core's copy
+  for every word. No test covers such a write.
 * Only the registers run raises ``test_mode``, for the reset at its start,
   and only with ``scan_en`` low. Scan shift is covered by the project's own
   scan simulation. With ``SCAN_RETURN=1`` that simulation then drops
