@@ -196,7 +196,7 @@ pattern never comes out (a cut chain or a stuck bit).
 With ``SCAN_RETURN=1`` the bench then drops ``scan_en`` and ``test_mode``,
 releases the resets in the order of the integration notes and reads
 ``STATUS``, ``ID``, ``CTRL``, ``IRQ_STATUS`` and the six counters over APB.
-``ID`` must read 0x4F430101 and every counter 0, so the shift leaves nothing
+``ID`` must read 0x4F430103 and every counter 0, so the shift leaves nothing
 behind that breaks functional mode. ``make signoff`` runs it so.
 
 The cell models are written at run time by Yosys from the slow Liberty.
