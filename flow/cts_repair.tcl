@@ -1,6 +1,7 @@
 # Timing repair on the built trees, setup and hold at both corners
 
 source flow/setup.tcl
+source flow/rebuffer_chains.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts.odb
 set_routing_layers -signal Metal2-Metal5
@@ -13,6 +14,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup, then hold
 # flow.sdc times both modes in one session, so the shift paths get their hold buffers here too.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+break_rebuffer_chains {estimate_parasitics -placement} -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.04
 
 detailed_placement

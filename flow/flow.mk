@@ -94,7 +94,7 @@ CLOCK_PROCS = $(FAENZA_ROOT)/flow/clock_procs.tcl $(FAENZA_ROOT)/flow/clock_repo
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_3_detail_place.odb $(FAENZA_ROOT)/flow/cts.tcl $(CLOCK_PROCS)
 	$(call stage,cts)
 
-$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(FAENZA_ROOT)/flow/cts_repair.tcl
+$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(FAENZA_ROOT)/flow/cts_repair.tcl $(FAENZA_ROOT)/flow/rebuffer_chains.tcl
 	$(call stage,cts_repair)
 
 # The same repair in each sign-off mode alone
@@ -104,14 +104,14 @@ define mode_stage
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(@:.odb=.log) flow/mode_repair.tcl > /dev/null
 endef
 
-$(FLOW_BUILD)/4_3_func_repair.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(FAENZA_ROOT)/flow/mode_repair.tcl $(FAENZA_ROOT)/constraints/func.sdc
+$(FLOW_BUILD)/4_3_func_repair.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(FAENZA_ROOT)/flow/mode_repair.tcl $(FAENZA_ROOT)/flow/rebuffer_chains.tcl $(FAENZA_ROOT)/constraints/func.sdc
 	$(call mode_stage,func)
 
-$(FLOW_BUILD)/4_4_shift_repair.odb: $(FLOW_BUILD)/4_3_func_repair.odb $(FAENZA_ROOT)/flow/mode_repair.tcl $(FAENZA_ROOT)/constraints/shift.sdc
+$(FLOW_BUILD)/4_4_shift_repair.odb: $(FLOW_BUILD)/4_3_func_repair.odb $(FAENZA_ROOT)/flow/mode_repair.tcl $(FAENZA_ROOT)/flow/rebuffer_chains.tcl $(FAENZA_ROOT)/constraints/shift.sdc
 	$(call mode_stage,shift)
 
 $(FLOW_BUILD)/5_1_global_route.odb: private override NUM_CORES = 4
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_4_shift_repair.odb $(FAENZA_ROOT)/flow/global_route.tcl
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_4_shift_repair.odb $(FAENZA_ROOT)/flow/global_route.tcl $(FAENZA_ROOT)/flow/rebuffer_chains.tcl
 	$(call stage,global_route)
 
 ROUTED = $(FAENZA_ROOT)/flow/routed.tcl

@@ -1,6 +1,7 @@
 # SRAM antenna diodes, global route, repair on routed parasitics and antenna repair
 
 source flow/setup.tcl
+source flow/rebuffer_chains.tcl
 set ::clock_tree_built 1
 load_stage 4_4_shift_repair.odb
 set block [ord::get_db_block]
@@ -98,6 +99,7 @@ global_route -end_incremental -congestion_report_file $flow_build/5_1_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
+break_rebuffer_chains {estimate_parasitics -global_routing} -setup_margin 0.03 -repair_tns 100
 repair_timing -hold -hold_margin 0.04
 global_route -start_incremental
 detailed_placement

@@ -1,6 +1,7 @@
 # Repair in one sign-off mode alone, for the port budgets that flow.sdc sets otherwise
 
 source flow/setup.tcl
+source flow/rebuffer_chains.tcl
 set ::clock_tree_built 1
 set mode $::env(REPAIR_MODE)
 read_db $flow_build/$::env(REPAIR_FROM).odb
@@ -13,6 +14,7 @@ estimate_parasitics -placement
 # flow.sdc keeps func.sdc's bounds on the scan ports out and times the other ports on their own
 # clocks, where shift.sdc times every port on scan_clk. Those paths are repaired here.
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
+break_rebuffer_chains {estimate_parasitics -placement} -setup_margin 0.03 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.04
 
 detailed_placement
