@@ -714,3 +714,12 @@ the repair bench that fails on release 2.1's RTL and passes on release 2.2's
        window, and the bench needs a copy past the window to tell release
        1.2 apart. It passes on release 2.2's RTL.
      - ``tests/unit/counters`` (``late_copy``)
+   * - F22-8
+     - Sign-off mutant 15 (the second flop of the core's synchronizer of the
+       configuration request without its reset) was caught by the test-mode
+       reset and now survives.
+     - low
+     - Listed. The core looks at the request only once ``core_alive`` is
+       high, 16 cycles after the release, when the flop holds the request's
+       true value in every mode, so no test at the ports can catch it.
+     - verification, Mutation check

@@ -9,7 +9,7 @@ a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
 Tables that come from a layout are generated from a build folder by the
-scripts named in them, and show run ``release10`` (release 2.2). Figures quoted in the text
+scripts named in them, and show run ``release11`` (release 2.2). Figures quoted in the text
 name their run.
 
 Outline

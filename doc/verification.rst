@@ -728,7 +728,15 @@ The test-mode reset catches the first of the two:
   ``presetn`` was released, and ``CNT_REALIGN`` read 0 because the all-ones
   copy had enabled every lane long before.
 
-One survives, and no test at the ports can catch it.
+Release 2.2's configuration rule takes this catch away. The core now takes
+a request only after it has seen it low while ``core_alive`` is high, 16
+cycles after the release, and by then the second flop has loaded the
+request's true value in every mode. The flop's reset no longer changes
+anything that the core does, so mutant 15 survives the bench on release
+2.2's RTL (``make check``: 28 of 30, 93.3%, and 20 of 20 in control) and no
+test at the ports can catch it.
+
+The other survivor is older, and no test at the ports can catch it either.
 
 * The pipeline 1 clock-gate enable stuck at 1 only clocks pipeline 1 while it
   has no work. Its contexts and results carry valid bits, which are clear
