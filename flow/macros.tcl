@@ -132,21 +132,6 @@ lassign [box_um [find_macro u_buffer1.u_macro]] - - eb_east eb1_top
 mouth_blockage $eb_east [expr {$eb1_top - 20.0}] [expr {$eb_east + $buffer_mouth}] [expr {$eb1_top - 20.0 + $mouth_depth}]
 lassign [box_um [find_macro u_buffer2.u_macro]] - eb2_bottom - -
 mouth_blockage $eb_east [expr {$eb2_bottom + 20.0 - $mouth_depth}] [expr {$eb_east + $buffer_mouth}] [expr {$eb2_bottom + 20.0}]
-
-# Channel exits
-# Every wire between a buffer pair's channel and the core leaves by the channel's east end. On
-# runs release10 and release11 (one placement) the north exit held 677 cells (density 0.52, the
-# south one 0.18), the global router needed 17 extra passes, and nets of lane 2's read pointer
-# and of core reset copies in the channel came out at six times their half-perimeter (0.4 pF),
-# with lane_clk2's tree at 2.56 ns against 1.05 ns at placement. The exits are kept free of
-# cells like the corners.
-lassign [box_um [find_macro u_buffer0.u_macro]] - - - eb0_top
-lassign [box_um [find_macro u_buffer1.u_macro]] - eb1_bottom - -
-mouth_blockage $eb_east $eb0_top [expr {$eb_east + $buffer_mouth}] $eb1_bottom
-lassign [box_um [find_macro u_buffer2.u_macro]] - - - eb2_top
-lassign [box_um [find_macro u_buffer3.u_macro]] - eb3_bottom - -
-mouth_blockage $eb_east $eb2_top [expr {$eb_east + $buffer_mouth}] $eb3_bottom
-
 lassign [box_um [find_macro u_track1.u_macro]] tr_west tr1_bottom - -
 mouth_blockage [expr {$tr_west - $track_mouth}] [expr {$tr1_bottom - 40.0}] $tr_west [expr {$tr1_bottom - 40.0 + $mouth_depth}]
 lassign [box_um [find_macro u_track2.u_macro]] - - - tr2_top
