@@ -15,80 +15,86 @@ two-port elastic buffers and four single-port track memories).
 The picture is release 2.1's GDS from run `release9` (2,286.24 x 1,632.96 um
 die, elastic buffers on the west edge, track memories against the east edge,
 keep-out at the northeast corner, `core_clk` on the north edge), drawn by
-`scripts/gds_picture.py`. `runs/eco2.rst` shows the wires that ECO 2 changed,
-and `runs/release8.rst` the spare groups and the SRAM pin edge where a row
-was removed.
+`scripts/gds_picture.py`. It is the last signed-off layout. Release 2.2's
+runs are in `runs/release11.rst`, with a picture of the north buffer channel
+where its global route detoured (`runs/release11_channel.png`).
 
-**Release 2.1** is ECO 2, a metal-only change of release 2.0: it adds
-`IRQ_STATUS[4]` `core_reset` with `IRQ_ENABLE[4]` (reset 0) and reads `ID`
-0x4F430102 (`runs/eco2.rst`). Its RTL and bench change is `eco/eco2.patch`,
-which `make` applies to a copy of `rtl/` and `tb/`; `eco/edit.py` rewires 13
-spare cells of release 2.0's routed database, and only Metal1 to Metal5 and
-Via1 to Via4 differ from release 2.0's GDS. Run `release9` gave **SIGNOFF
-PASS** on `signoff/faenza_ocr.toml` (release 2.0) and on
-`signoff/faenza_ocr_eco2.toml` (release 2.1) at commit `3296bb3`, with the
-lock passing, `frozen` passing with no cell added, removed, moved or resized
-(75 nets rerouted, goal 78), `equiv` passing, and the project's own steps
-passing on both (eight for release 2.0 and ten for release 2.1, which adds the pin tables compared with release 2.0's and the mask XOR). Release 2.1 is **signed off**. The run was a
-clone laid at `92a2645`, whose `make signoff` built release 2.0 from nothing;
-it was stopped once the layout and views were written, moved to `3296bb3`
-(no change there reaches the release's flow) and ran `make signoff` there,
-which reused those stages and did the rest. It is therefore not one make
-from an empty folder at one commit. Release 2.0's rebuilt databases equal
-run `release8`'s byte for byte, so the corrected comment in
-`flow/global_route.tcl` changed nothing.
+**Release 2.2** is a new layout of release 2.1's function with five faults
+of release 2.1's RTL repaired (design review, Release 2.2 faults, F22-1 to
+F22-5): a lane could start a run two frames off the others, the track clear
+after a core reset could start from a stale configuration copy, a window
+write could be done after the clear of a short core reset, `STATUS` showed
+snapshot bits for one `pclk` cycle after the core was seen in reset, and
+events of several lanes in one core cycle counted once. `ID` reads
+0x4F430103. The outline, pins, macros and grid are release 2.0's and 2.1's.
 
+**Release 2.2 is not signed off.** Its RTL, benches and documents are
+complete and `make check` passes on them, but no layout of it has passed
+sign-off. Three clean clones ran `make signoff` (run record
+`runs/release11.rst`):
+
+* Run `release10` (commit `f096015`) met a chain of 46 rebuffer cells that
+  setup repair had strung on one path at the tree's repair (-1.87 ns). Commit
+  `4fb48e1` takes such chains out (`flow/rebuffer_chains.tcl`), and the run
+  was stopped in global routing.
+* Run `release11` (commit `4fb48e1`, the flow of the current commit) reached
+  +0.03 ns after the functional repair, but at global route the north
+  buffer channel crowded: `lane_clk2`'s tree rose from 1.05 to 2.56 ns at the
+  slow corner, 113 hold buffers followed on lane 2's inputs, and setup ended
+  at -1.97 ns (core reset recovery and lane 2's read-pointer Gray logic in
+  the channel). Its detailed route left 4,944 violations after its fourth
+  pass, 4,125 after its fifth, and its first post-route repair round brought setup on
+  extracted parasitics from -2.80 ns to +0.11 ns (estimate) before routing again;
+  the run had not reached sign-off when this commit was made.
+* Run `release12` (commit `e3e2815`) kept both channel exits free of cells;
+  global route still ended at -3.19 ns with `lane_clk3`'s tree at 2.57 ns,
+  so commit `943f377` reverted it and the run was stopped.
+
+The open item is therefore the layout of release 2.2: the buffer channels
+must route without the detours that the hold repair then feeds. Releases
+2.0 and 2.1 stay signed off and are built at commit `7dd882b`, where `make
+signoff` builds release 2.0 from `rtl/` and applies ECO 2 (`eco/`) on its
+routed database; those files stay in the tree outside the build and the
+test command.
+
+**Release 2.1** is ECO 2, a metal-only change of release 2.0 that added
+`IRQ_STATUS[4]` `core_reset` and `IRQ_ENABLE[4]` from 13 spare cells and
+reads `ID` 0x4F430102 (`runs/eco2.rst`). Run `release9` gave **SIGNOFF
+PASS** on release 2.0 and on release 2.1 at commit `3296bb3`.
 **Release 2.0** is a new layout of release 1.3's RTL with spare cells,
-shared tie cells and the SRAM NWell spacing held by the floorplan, at the
-same outline and pins (`runs/release8.rst`). Its function and `ID`
-(0x4F430101) are release 1.3's. It was built at commit `5369ff0` by run
-`release8`, a clean clone that ran `RUN=release8 RECORD=1 JOBS=8 make
-signoff` once from nothing: **SIGNOFF PASS** with 29 checks, the lock and
-its bench among them, and all nine steps of `scripts/signoff.sh` (the
-sign-off command and eight own steps) passing.
-Release 2.0 is **signed off**. The figures below are release 2.0's from that
-run; release 2.1's figures equal them except where `runs/eco2.rst` says. Run `release7`, a clean clone at `977fe26`, stopped in the first
-post-route repair round on an SRAM clock feed move (EST-0104), which commit
-`5369ff0` fixes; resumed from that stage at `5369ff0`, it gave SIGNOFF PASS
-and all nine steps with the same databases as run `release8`.
-
-**Release 1.3** is commit `86f38a5`, built at commit `8b9a7d4` by runs
-`release5` and `release6` (`runs/eco1.rst`), each a clean clone that ran
-`make signoff` and gave **SIGNOFF PASS** on release 1.2 and on release 1.3.
-It is release 1.2 with ECO 1: `CNT_REALIGN` reads 0 after any order of the
-resets, and `ID` reads 0x4F430101. ECO 1 was an all-layer ECO on release
-1.2's routed database, two gates added into free sites. **Release 1.2** is
-commit `a55cbd6` (run `release4`, built at `8567f5c`). Both stay buildable at
-commit `8b9a7d4`: there `make signoff` builds release 1.2 from nothing, signs
-it off, applies ECO 1 by `eco/` and signs release 1.3 off
-(`signoff/faenza_ocr_eco1.toml`); `make final views` builds release 1.2's
-layout and views, and `make eco_handoff` release 1.3's.
-
-Earlier releases: release 1.1 (commit `16faca0`, run `release2`,
-`runs/release2.rst`) was built in two parts, its stages to `5_6` at
-`3b93bb8` and the rest at `0d700ef`. Run `release3` (`runs/release3.rst`)
-built those inputs from nothing at `b42f13c` and also passed sign-off, but
-did not repeat run `release2`'s layout: the clock tree stage had named two
-of its buffers in the order of their database handles, which change between
-sessions, and the detailed route then took another course. Commit `8567f5c`
-orders such lists by name in every stage. Release 1.0 (commit `9f63aa0`,
-run `release`, `runs/release.rst`) missed the project's utilization bound
-at 50.56%.
+shared tie cells and the SRAM NWell spacing held by the floorplan, built at
+commit `5369ff0` by run `release8` in one `make signoff` from nothing with
+**SIGNOFF PASS** (`runs/release8.rst`). **Release 1.3** (ECO 1, `ID`
+0x4F430101) and **release 1.2** are built and signed off at commit
+`8b9a7d4` (runs `release4` to `release6`, `runs/eco1.rst`). Earlier:
+release 1.1 (commit `16faca0`, run `release2`), release 1.0 (commit
+`9f63aa0`, run `release`, which missed the utilization bound).
 
 **RTL freeze.** The RTL is frozen at commit `a385076` (the pipelines register
 their own loop gains). Later RTL changes need a reason from a report, a review
-finding or a failing test. Commit `1424772` changed the carrier pipeline after
-the freeze (the ka shift moved into stage 6, kp and ki registered once more).
-Its reason is the sign-off report of run `wire_model`, where the amplitude
-update missed setup at the slow corner by 0.342 ns in pipeline 1, and the
-change was accepted as review entry IF-3 before it was written. ECO 1's RTL
-change (review entries EC-1 to EC-11) is in `rtl/` since release 2.0.
+finding or a failing test: commit `1424772` (review entry IF-3, from run
+`wire_model`), ECO 1 (EC-1 to EC-11), ECO 2 (E2-1 to E2-10) and the release
+2.2 repairs (F22-1 to F22-5, each with a failing test of the repair bench).
 
 ## Targets and results
 
-Figures are release 2.0's, from the sign-off of run `release8` at commit
-`5369ff0`; release 1.3's (run `release5`) stand in `runs/release8.rst` beside
-them.
+Release 2.2's figures, from `make check` at commit `943f377` (a clean clone
+with an empty `HOME`, 14 passed, 0 failed):
+
+| Target | Specification | Result | Run |
+| --- | --- | --- | --- |
+| Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
+| Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all twelve runs pass, 48,065 cycles | sign-off `bench` |
+| Repairs | each fault of release 2.1 caught | 5 of 5 repair tests pass, and each fails on release 2.1's RTL on its own check | `tests/repair/run.sh` |
+| Earlier RTL | the bench tells releases apart | the release's bench fails on release 2.1's RTL on the `ID` alone; the locked bench fails on release 1.2's on ECO 1's count and `ID` alone | `tests/release21_rtl`, `tests/release12_rtl` |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (two survivors; Faenza-OCR verification, Mutation check) | sign-off `mutants` |
+| Constraints at placement | port budgets, exceptions, taps | pass | sign-off `--early` on the placed database |
+| Layout | sign-off of the routed design | **open**: no run has reached sign-off (see above) | runs `release10` to `release12` |
+
+The layout figures of the last signed-off layout, release 2.0 from the
+sign-off of run `release8` at commit `5369ff0` (release 2.1's equal them
+except where `runs/eco2.rst` says):
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -116,95 +122,55 @@ them.
 | Electrical | Liberty and SDC limits | pass | sign-off `electrical` |
 | Clock slew | 150 ps typical | pass, 125 ps | sign-off `clocks` |
 
-Release 2.1's own targets, from the same run's sign-off of
-`signoff/faenza_ocr_eco2.toml` and its own steps:
-
-| Target | Specification | Result | Run |
-| --- | --- | --- | --- |
-| Metal-only change | no cell added, removed, moved or resized; base layers and the layers above Metal5 unchanged; nets rerouted at most twice the plan's 39 | 0, 0, 0, 0; unchanged; 75 nets | sign-off `frozen`, `goals` |
-| Function | `IRQ_STATUS[4]`, `IRQ_ENABLE[4]`, `ID` 0x4F430102 | `equiv` and `rtl` pass against the patched RTL; bench, gate-level runs, coverage (99.7% lines, 99.0% branches) and mutants (96.7%, 100% in control) pass on it | sign-off `equiv`, `rtl`, `bench`, `gatesim`, `coverage`, `mutants` |
-| Rewired cells' timing | post-route margins, setup 0.02 ns, hold 0.05 ns, both modes and corners | worst hold +0.150 ns (shift, fast), worst setup +3.908 ns (func, slow) | `eco/timing.tcl` |
-| Whole block timing | as release 2.0 | setup +0.130 ns slow; hold +0.133 / +0.122 / +0.052 ns func, +0.215 / +0.109 / +0.033 ns shift (slow / typ / fast); 111.34 mW; 0 DRC markers | sign-off `slack` |
-| Masks | no front-end layer changed | Metal1 to Metal5 and Via1 to Via4 differ, no other layer; 208,796 placed cells equal | `scripts/gds_xor.py` |
-| Pins, chains, spares, ties | release 2.0's pins and chains; spare and tie bounds | pin, outline and supply tables equal to release 2.0's; chain order equal, 2 clocked flops on no chain; 13 spares used, every cell within 146.97 um of a group; 1,784 ties | own steps |
-
 ## Status
 
 Closed:
 
-* Release 2.1, ECO 2 (`runs/eco2.rst`): the specification and interface
-  description state `IRQ_STATUS[4]`, `IRQ_ENABLE[4]`, `ID` 0x4F430102 and the
-  corner cases; `eco/eco2.patch` changes a copy of `rtl/` and `tb/` (the
-  registers run goes on to the new checks, since the bench may hold twelve
-  runs; no check is removed); the patched bench fails on release 2.0's RTL
-  on the ID and bit 4 alone (`eco/release20_rtl_bench.sh`); the metal-only
-  edit by query from 13 spare cells of two groups, the changed nets routed
-  again, the antenna stage with layer jumpers only, the timing of the
-  rewired cells in both modes, GDS and views (`make eco_handoff`); its
-  sign-off configuration with base layers and the layers above Metal5
-  frozen; the mask list by a layer-by-layer XOR (`scripts/gds_xor.py`);
-  review entries E2-1 to E2-10; EC-9 closed by the late-copy unit bench.
-* The shift-mode setup figure is stated against the reset ports' 5.0 ns
-  bound (`runs/release8.rst`), and the comment on SRAM antenna data in
-  `flow/global_route.tcl` is corrected (R2-10).
-* Release 2.0 (`runs/release8.rst`): ECO 1's patch in `rtl/` and `tb/`, the
-  locked bench copied in and `signoff lock` passing; spare groups placed and
-  fixed before global placement, tie cells shared after scan stitching, the
-  row over `u_track2`'s pin edge removed so that the GDS is streamed as the
-  database holds it (`flow/nwell_bridge.py` is gone), the SRAM hold margin
-  in the flow, the tie and spare reports in the flow check and in `make
-  signoff`, and one `make signoff` from a clean checkout at one commit with
-  SIGNOFF PASS and all nine steps of the sign-off script (run `release8`).
-* The release 2.0 review (design review, R2-1 to R2-11) and ECO 1's review
-  items EC-8, EC-10 and EC-11, each with a test or a corrected document.
-* Specification, interface description, integration notes
-  (`doc/integration.rst`, with the spare table and the metal-only ECO
-  procedure), Gray-bus report (`doc/gray_buses.rst`, tables generated by
-  `scripts/gray_report.py`), design review table, reference model, full RTL,
-  self-checking testbench, the bench's internal RTL checks
-  (`tests/rtl_probes`), unit benches, the four-state reset check, coverage
-  and mutants in CI.
-* Constraints for the functional and scan-shift modes, with every exception
-  explained.
-* The outline, `core_clk` on the north edge, macros, pins, grid and keep-out
-  following the edges by query; the floorplan check passes.
-* Synthesis, floorplan, scan insertion and stitching by placement, clock
-  trees with the flow's own top level for `core_clk` and the fanout split
-  ahead of hold repair, scan legs of the clock muxes delayed to the core
-  tree, timing repair in both modes, global routing with no overflow,
-  detailed routing, two rounds of post-route repair, route fix, a last
-  setup and hold repair on the routed database (`flow/eco_size.tcl`), fill,
-  GDS, and the hand-off views (`make handoff`: GDS, LEF abstract with the
-  keep-out on every layer, Liberty and SPEF for the slow and fast corners,
-  netlist, SDC for both modes, each corner in a session of its own).
-* Setup, functional hold and shift-mode hold at every corner; DRC,
-  electrical rules and clock slew.
-* The project's own scripts for clock trees, Gray buses, region density,
-  scan flush and return, ties, spares, the pin and outline tables and the GDS
-  picture; all but the picture seen to fail on a bad input.
-* Releases 1.2 and 1.3 stay buildable and signed off at commit `8b9a7d4`.
+* Release 2.2's RTL: the five faults of release 2.1 repaired at their cause
+  (F22-1 to F22-5), ECO 2's function folded into `rtl/`, `ID` 0x4F430103.
+* The repair bench (`tests/repair`): one top-level test per fault, passing
+  on `rtl/` and each failing on release 2.1's RTL on its own check; the
+  release's bench (`tests/bench/bench.patch` on a copy of the locked bench)
+  failing on release 2.1's RTL on the `ID` alone; unit benches updated.
+* Documents: the five repaired rules stated where their function is
+  described; the `pclk` range (20 to 50 MHz, with its reason), the reset
+  value of `LOCK_THRESHOLD`, the rebuilt carrier, the pass-2 input and the
+  cancelled composite's wrap, the amplitude that selection uses, line errors
+  of disabled lanes, the lane timeout, the refused `TRACK_CMD`, window
+  amplitudes above 32767 and loop gains in mid-set.
+* The flow takes out rebuffer chains after each setup repair before routing
+  (`flow/rebuffer_chains.tcl`).
+* Release 2.1 and release 2.0, signed off at commit `3296bb3` and buildable
+  at commit `7dd882b`; releases 1.3 and 1.2 at commit `8b9a7d4`.
 
-Open: nothing; `signoff/pending` is empty.
+Open:
+
+* The layout and sign-off of release 2.2 (above). `signoff/pending` is
+  empty because no check of the sign-off command is waived; the release has
+  simply not been signed off.
+* The rows of `signoff/faenza_ocr.toml` in `runs/signoff.csv` are still
+  release 2.0's (run `release8`), since no run of release 2.2 has recorded
+  its own.
 
 Known weaknesses, not targets:
 
-* Run `release8` is the only build of release 2.0 from nothing at one
-  commit. Run `release7` stopped at the first post-route repair and was
-  resumed at the next commit; its databases from there on equal run
-  `release8`'s. Run `release9` built release 2.0 at `92a2645` and signed
-  off both releases at `3296bb3` in a second make in the same clone; no
-  make has built release 2.1 from an empty folder at one commit.
-* Release 2.1: sign-off's mutant draw puts no mutant on the new RTL lines;
-  13 hand mutants of them were each caught by the registers run but are not
-  part of `make check`. The bench times `irq` from `core_rst_n` at a fixed
-  `pclk` phase, and bit 4 is not checked across a scan shift. The two new
-  flops are on no scan chain. Groups 057 and 058 are partly used, and the
-  groups with no used cell reach the bank's area only within 249.69 um.
-  Three tapped nets now carry eight loads.
-* The late-copy unit bench runs `pclk` at 8.33 MHz, the bottom of the range
-  that the specification now states; the shortest core reset at that period
-  was tried by hand, not by a test. A bank reset alone counts one on every
-  RTL, so only the core-reset half of EC-9 tells release 1.2 apart.
+* The buffer channels on the west edge are at the limit of routability.
+  Release 2.0 routed them (setup -0.07 ns at global route), but the
+  placements of release 2.2's runs made the global router detour the lane
+  clock trees there, and the hold repair then filled the channel.
+* Sign-off's mutant draw puts no mutant on the repaired lines. Mutant 15 (a
+  synchronizer flop of the configuration request without its reset) now
+  survives, because the core takes a request only once alive (F22-8).
+* A `SLOT_FREQn` write whose copy reaches the core during the track clear
+  changes only the words cleared after it (F22-6), and no test covers it.
+* The late-copy unit bench runs `pclk` at 8.33 MHz, below the stated range
+  of 20 to 50 MHz, because no `pclk` in the range brings the copy past the
+  core's stop window, which is the case that tells release 1.2 apart (F22-7).
+  The shortest core reset at that period was tried by hand, not by a test. A
+  bank reset alone counts one on every RTL, so only the core-reset half of
+  EC-9 tells release 1.2 apart.
+* The start-frame repair relies on S being most of a frame ahead of every
+  lane when the run request rises, which the pick rule gives (F22-1).
 * The spare cover is built on points every 4 um along every row, and the
   farthest cell of the final layout is 146.97 um from a group against the
   150 um bound. Cells that a later change puts where no point stood could lie
@@ -247,15 +213,19 @@ The test command, which CI runs on a clean checkout, is
     make check
 
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
-checks, the bench on release 1.2's RTL, which must fail on ECO 1's count and
-ID alone (`tests/release12_rtl/run.sh`), the unit benches (the counter wrap,
-the lane-reset counts and the late configuration copy among them), ECO 2's
-patched bench on the patched RTL and on release 2.0's RTL, where it must fail
-on the ID and bit 4 alone, the late-copy bench on release 2.1's RTL and on
-release 1.2's, where it must fail, the bench with its internal RTL
-checks, the four-state reset check, the flow through detailed placement with
-its constraint, floorplan, tie and spare checks, and sign-off's early run on
-the placed database. It ends with a line `N passed, N failed`.
+checks on the release's bench (`make bench_src` writes it under
+`build/bench`), the release's bench on release 2.1's RTL, which must fail on
+the `ID` alone (`tests/release21_rtl/run.sh`), the locked bench on release
+1.2's RTL, which must fail on ECO 1's count and `ID` alone
+(`tests/release12_rtl/run.sh`), the unit benches (the counter wrap, the
+lane-reset counts and the late configuration copy among them), the repair
+bench on `rtl/` and on release 2.1's RTL, where each test must fail on its
+own check, the late-copy bench on release 1.2's RTL, where it must fail, the
+bench with its internal RTL checks, the four-state reset check, the flow
+through detailed placement with its constraint, floorplan, tie and spare
+checks, and sign-off's early run on the placed database. It ends with a line
+`N passed, N failed`. The patches to earlier releases' RTL are written by
+`scripts/old_rtl_patches.sh` from the repository's history.
 
 Other targets: `make bench`, `make place`, `make cts`,
 `make route` (detailed route, extraction, two rounds of post-route
@@ -263,18 +233,13 @@ repair, the second ending with antenna rounds, the route fix stage, the
 clock fanout stage, the last setup and hold repair and its route fix),
 `make route_timing`, `make final` (GDS), `make handoff` (GDS and views),
 `make early`, `make vectors` (regenerates `tests/cases` from the model),
-`make unit`, `make eco_src`, `make eco_synth`, `make eco` and `make
-eco_handoff` (release 2.1's patched copy, synthesis, metal-only stages, GDS
-and views under `build/eco`), and `make signoff` (`scripts/signoff_all.sh`:
-for release 2.0 and then for release 2.1, `scripts/signoff.sh` runs the
-sign-off command on its configuration and the project's own steps, nine for
-release 2.0 and eleven for release 2.1 with the sign-off command counted,
-release 2.1 adding the pin tables compared with release 2.0's and the mask
-XOR; `RUN` names the run in the generated
-tables and `RECORD=1` renews the configurations' rows of
-`runs/signoff.csv`). `make handoff` writes release 2.0's views in
-`build/flow` and release 2.1's in `build/eco/flow`. `scripts/sram_hold.tcl` reports the hold slack
-at every SRAM input pin on sign-off's parasitics.
+`make unit`, and `make signoff` (`scripts/signoff.sh`: the sign-off command
+on `signoff/faenza_ocr.toml` and the project's own steps; `RUN` names the
+run in the generated tables and `RECORD=1` renews the configuration's rows
+of `runs/signoff.csv`). `scripts/sram_hold.tcl` reports the hold slack at
+every SRAM input pin on sign-off's parasitics. ECO 2's targets (`eco/eco.mk`,
+`eco/signoff_all.sh`, `signoff/faenza_ocr_eco2.toml`) run at commit
+`7dd882b`.
 
 The project needs these tools, all installed on the build machine: the
 `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed
@@ -289,11 +254,11 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in
 | `rtl/` | SystemVerilog, one module per file; `faenza_ocr.sv` is the top |
 | `tb/` | top-level testbench (locked) |
 | `model/` | Python reference model and the vector generator |
-| `tests/` | generated bench inputs (`cases/`, locked), unit benches, four-state check, scan flush and return, release 1.2's RTL check |
+| `tests/` | generated bench inputs (`cases/`, locked), the release's bench patch, the repair bench, unit benches, four-state check, scan flush and return, the benches on release 1.2's and 2.1's RTL |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | test command, sign-off steps and analysis scripts |
-| `eco/` | ECO 2 (release 2.1): RTL and bench patch, edit, antenna, timing and finish stages, the bad-input bench |
-| `signoff/` | sign-off configuration, its shared settings, locked limits, pending items |
+| `eco/` | ECO 2 (release 2.1), run at commit `7dd882b`: RTL and bench patch, edit, antenna, timing and finish stages |
+| `signoff/` | sign-off configurations (release 2.2, and ECO 2's at `7dd882b`), shared settings, locked limits, pending items |
 | `doc/` | specification, interface, design review, unit chapters, verification, integration notes |
 | `runs/` | run table, run records, layout pictures |
