@@ -9,7 +9,7 @@ a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
 Tables that come from a layout are generated from a build folder by the
-scripts named in them, and show run ``release11`` (release 2.2). Figures quoted in the text
+scripts named in them, and show run ``release8`` (release 2.0), the last layout signed off. Figures quoted in the text
 name their run.
 
 Outline
@@ -440,6 +440,8 @@ repaired (specification, Alignment), and ``ID`` reads
 keep-out, the supply straps and the macros' places are those of releases 2.0
 and 2.1, so nothing changes at the boundary and the SoC's floorplan, grid and
 pin plan stay as they were. The views are the flow's own (``make handoff``).
+No layout of release 2.2 has passed sign-off yet (README, Status), so the
+tables below and the scan figures are release 2.0's.
 
 Spare cells stand in groups over the whole standard-cell area for metal-only
 fixes (below), and tie cells are shared by up to eight pins. The tables are
@@ -515,6 +517,6 @@ and release 1.2 are built and signed off by ``make signoff`` at commit
 Open items
 ----------
 
-Run ``release9`` signs off release 2.0 and release 2.1 (``SIGNOFF PASS`` on
-both configurations, with the project's own steps passing on both). No item
-is open. The README lists the known weaknesses.
+Release 2.2's layout and sign-off are open (``runs/release11.rst``). Releases
+2.0 and 2.1 are signed off by run ``release9``. The README lists the known
+weaknesses.
