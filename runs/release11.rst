@@ -117,5 +117,16 @@ after its five passes (release 2.0: 0 after five). On the extracted parasitics s
 -2.80 ns, and the first post-route repair round sized and buffered it to +0.11 ns (estimate),
 with hold at -0.40 ns into ``u_lane_rx2.u_rd_ptr_sync``. That is a crossing, which
 ``func.sdc`` leaves without a hold check and ``shift.sdc`` blocks through ``scan_en``, so only
-the flow's own constraints time it. The round's detailed router began again
-at 11,068 violations.
+the flow's own constraints time it. The round's detailed router then left 11,068, 5,087 and
+4,985 violations after its first three passes, at 10 to 25 minutes a pass, and the run was
+stopped there. It never reached the second repair round, the GDS or sign-off.
+
+What was not checked
+--------------------
+
+No layout of release 2.2 reached sign-off, so none of its layout figures (timing at sign-off,
+clock trees, Gray buses, DRC, LVS, power, IR drop, ties, spares, scan flush and return) exists.
+Release 2.0's placement was not kept, so the two channels were compared with release 2.0 only
+through its run record's figures. Whether the detours come from the channel's own load, from
+the lane data inputs' hold buffers or from the order in which the global router takes the
+clock nets was not taken apart.

@@ -34,5 +34,5 @@ release7,release 1.3 RTL with ECO 1 (977fe26 then 5369ff0),2286.24 x 1632.96,fin
 release8,release 1.3 RTL with ECO 1 (5369ff0),2286.24 x 1632.96,final (sign-off) of release 2.0,69113,7521,1123598,0.5156,0.130,0.00,0.032 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone at 5369ff0 in one make signoff from nothing: SIGNOFF PASS (29 checks; lock passing) and 9 of 9 own steps; databases equal to run release7's; 1784 tie cells; 116 spare groups; no NWell bridge
 release9,release 2.0 RTL (92a2645) and release 2.1 by eco/eco2.patch (3296bb3),2286.24 x 1632.96,final (sign-off) of release 2.0 and of ECO 2 (release 2.1),69113,7523,1123598,0.5156,0.130,0.00,0.033 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clone laid at 92a2645 built release 2.0 from nothing (databases equal to release8 byte for byte) and was stopped before sign-off; moved to 3296bb3 where one make signoff reused those stages: SIGNOFF PASS on both configurations (lock passing; frozen: 0 cells added/removed/moved/resized and 75 nets rerouted); own steps 8 of 8 and 10 of 10; 13 spare cells rewired; only Metal1-Metal5 and Via1-Via4 differ
 release10,release 2.2 RTL (f096015),2286.24 x 1632.96,stopped in global route,,,,,-1.87 (tree's repair),,,,not routed,clean clone: setup repair strung rebuffer chains of 46 and 39 cells on u_carrier_pipe1 theta_2 paths; 4fb48e1 takes such chains out; stopped
-release11,release 2.2 RTL (4fb48e1),2286.24 x 1632.96,first post-route repair round (not signed off),,,,,-1.97 (global route); +0.11 (first post-route repair estimate),,-0.40 (flow constraints),0,4125 router violations after detailed route,clean clone: rebuffer chains taken out; north buffer channel detours at global route (lane_clk2 tree 2.56 ns; 113 hold buffers); not at sign-off when recorded
+release11,release 2.2 RTL (4fb48e1),2286.24 x 1632.96,stopped in the first post-route repair round,,,,,-1.97 (global route); +0.11 (first post-route repair estimate),,-0.40 (flow constraints),0,4125 router violations after detailed route,clean clone: rebuffer chains taken out; north buffer channel detours at global route (lane_clk2 tree 2.56 ns; 113 hold buffers); first repair round left 4985 router violations after three passes; stopped
 release12,release 2.2 RTL (e3e2815),2286.24 x 1632.96,stopped in detailed route,,,,,-3.19 (global route),,-0.39,0,not routed,clean clone: channel exits blocked; lane_clk3 tree 2.57 ns at global route; blockages reverted by 943f377

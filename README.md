@@ -43,9 +43,10 @@ sign-off. Three clean clones ran `make signoff` (run record
   slow corner, 113 hold buffers followed on lane 2's inputs, and setup ended
   at -1.97 ns (core reset recovery and lane 2's read-pointer Gray logic in
   the channel). Its detailed route left 4,944 violations after its fourth
-  pass, 4,125 after its fifth, and its first post-route repair round brought setup on
-  extracted parasitics from -2.80 ns to +0.11 ns (estimate) before routing again;
-  the run had not reached sign-off when this commit was made.
+  pass, 4,125 after its fifth. Its first post-route repair round brought setup on
+  extracted parasitics from -2.80 ns to +0.11 ns (estimate), but its router
+  still left 4,985 violations after three more passes, and the run was
+  stopped there.
 * Run `release12` (commit `e3e2815`) kept both channel exits free of cells;
   global route still ended at -3.19 ns with `lane_clk3`'s tree at 2.57 ns,
   so commit `943f377` reverted it and the run was stopped.
