@@ -121,12 +121,55 @@ the flow's own constraints time it. The round's detailed router then left 11,068
 4,985 violations after its first three passes, at 10 to 25 minutes a pass, and the run was
 stopped there. It never reached the second repair round, the GDS or sign-off.
 
+Where the north channel crowds
+------------------------------
+
+Three more trials on ``release11``'s placement (``4_4_shift_repair``), global route alone at
+four threads, took the question apart a little. ``lane_clk2``'s tree is already at 2.124 to
+2.512 ns after the first global route, before any repair of that stage, so the hold buffers
+feed the detour but do not start it. Its port net, 268 um from the pin on the west edge to the
+clock mux (which the tree stage had moved from 51 um to 268 um), came out at 0.326 pF and the
+mux's output at 0.438 pF (1.255 ns through the ``mux2_2``). With clock nets allowed on every
+signal layer the tree was the same (2.182 to 2.560 ns), so the clock layers are not the cause.
+
+Counting the nets whose pins lie on both sides of a vertical cut through a channel, with at
+least one pin inside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut at x
+     - 50 um
+     - 134 um
+     - 300 um
+     - 500 um
+     - 700 um
+   * - south channel (lanes 0 and 1)
+     - 47
+     - 97
+     - 192
+     - 100
+     - 58
+   * - north channel (lanes 2 and 3)
+     - 46
+     - 83
+     - 373
+     - 95
+     - 59
+
+At 300 um the north channel carries twice the south's nets: 118 from synthesized gates against
+42, 50 placement buffers against 25, 28 from lane 3's receiver against 13 from lane 0's, 19
+from the deskew reader against 5, and about 30 from each macro in both. The lane registers are
+moved into the channel at the x where global placement left them, so a lane whose logic the
+placer spread along the channel brings its nets with it. That is the likely cause, and the
+next layout should place each lane's logic in the channel by its own rule rather than keep the
+placer's x.
+
 What was not checked
 --------------------
 
 No layout of release 2.2 reached sign-off, so none of its layout figures (timing at sign-off,
 clock trees, Gray buses, DRC, LVS, power, IR drop, ties, spares, scan flush and return) exists.
 Release 2.0's placement was not kept, so the two channels were compared with release 2.0 only
-through its run record's figures. Whether the detours come from the channel's own load, from
-the lane data inputs' hold buffers or from the order in which the global router takes the
-clock nets was not taken apart.
+through its run record's figures, and the cut counts were not made for release 2.0. No
+placement with the lanes' logic gathered in the channel was tried.

@@ -156,9 +156,12 @@ Open:
 Known weaknesses, not targets:
 
 * The buffer channels on the west edge are at the limit of routability.
-  Release 2.0 routed them (setup -0.07 ns at global route), but the
-  placements of release 2.2's runs made the global router detour the lane
-  clock trees there, and the hold repair then filled the channel.
+  Release 2.0 routed them (setup -0.07 ns at global route), but on release
+  2.2's placement twice as many nets cross the north channel at 300 um as
+  the south one (373 against 192), because the lane registers are moved into
+  the channel at the x where global placement spread them. The global
+  router then detours lane 2's clock (its 268 um port net at 0.326 pF), and
+  the hold repair fills the channel further (`runs/release11.rst`).
 * Sign-off's mutant draw puts no mutant on the repaired lines. Mutant 15 (a
   synchronizer flop of the configuration request without its reset) now
   survives, because the core takes a request only once alive (F22-8).
