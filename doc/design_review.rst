@@ -632,8 +632,8 @@ Release 2.2 faults
 ------------------
 
 Five faults of release 2.1's RTL broke rules of the interface description and
-the specification. Release 2.2 repairs each at its cause and is laid out
-again from the RTL (integration notes, Release 2.2). Each fault has a test in
+the specification. Release 2.2 repairs each at its cause, and its layout is
+made again from the RTL (integration notes, Release 2.2). Each fault has a test in
 the repair bench that fails on release 2.1's RTL and passes on release 2.2's
 (verification, Release bench and repair bench).
 

@@ -215,8 +215,8 @@ synchronizer, one held long, and scan shift with the return to functional
 mode.
 
 The revision field of ``ID`` names the RTL revision, not the layout. Release
-2.2 reads 0x4F430103. It is a new layout of release 2.1's function with five
-faults repaired: a lane's start at the previous start frame, the track clear
+2.2 reads 0x4F430103. It keeps release 2.1's function and repairs five
+faults: a lane's start at the previous start frame, the track clear
 from a stale configuration copy, a window write after a short core reset,
 stale ``STATUS`` bits in the cycle in which ``core_alive`` falls, and lane
 events of one cycle counted once. Each rule is stated where its function is
