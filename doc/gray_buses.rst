@@ -30,9 +30,9 @@ this report is the check of both limits.
 Results
 -------
 
-On run ``release8`` (release 2.0) every bus passes at both corners. The
-widest spread is 0.651 ns (write pointer of lane 0, slow corner), and the
-longest bit takes 1.017 ns (write pointer of lane 0, slow corner). The tables below are
+On run ``release13`` (release 2.2) every bus passes at both corners. The
+widest spread is 0.156 ns (write pointer of lane 2, slow corner), and the
+longest bit takes 0.557 ns (read pointer of lane 2, slow corner). The tables below are
 generated from that run's sign-off parasitics. The analysis of what sets the
 spread, further down, was made on run ``wire_model`` (widest spread
 0.646 ns) and names it.
@@ -42,8 +42,8 @@ spread, further down, was made on run ``wire_model`` (widest spread
 Where the figures come from
 ---------------------------
 
-Run ``release8`` is a clean clone built from nothing with ``make signoff``
-at commit ``5369ff0`` (``runs/release8.rst``). Its sign-off
+Run ``release13`` is a clean clone at commit ``e390027`` that ran ``make signoff``
+on stages taken from a trial of the same files (``runs/release13.rst``). Its sign-off
 extracted the parasitics that these tables read (``build/signoff/full/parasitics``, 1.12 times the kit's nominal
 capacitance at the slow corner and 0.88 times at the fast one). The include
 names the commit of the scripts that wrote it. To regenerate it from a build

@@ -9,7 +9,7 @@ a keep-out in its northeast corner. The ports and registers are in the
 interface description.
 
 Tables that come from a layout are generated from a build folder by the
-scripts named in them, and show run ``release8`` (release 2.0), the last layout signed off. Figures quoted in the text
+scripts named in them, and show run ``release13`` (release 2.2). Figures quoted in the text
 name their run.
 
 Outline
@@ -18,8 +18,8 @@ Outline
 The die is 2,286.24 x 1,632.96 um (1.4 to 1). The core sits 10.08 um inside
 the west and east edges and 11.34 um inside the south and north edges, so it
 is 2,266.08 x 1,610.28 um, exactly 4,721 sites of 0.48 um by 426 rows of
-3.78 um. The routed cells and macros of run ``release8`` (1,881,387 um2)
-fill 51.56% of it by the utilization script's count, inside the project's
+3.78 um. The routed cells and macros of run ``release13`` (1,882,064 um2)
+fill 51.58% of it by the utilization script's count, inside the project's
 bound of 51% to 53%.
 
 .. include:: generated/outline.rst
@@ -86,11 +86,11 @@ of the keep-out. That crossing pitch is what the specification assumes for
 IR drop.
 
 The IR-drop limit is 3% a rail, 36 mV at 1.2 V. Sign-off's static analysis
-of run ``release8`` found 0.195% (2.34 mV), so the block takes about 7% of the
+of run ``release13`` found 0.133% (1.60 mV), so the block takes about 4% of the
 budget and leaves 34 mV to the SoC's grid and package. Note that sign-off holds every TopMetal1 pin shape at
 the ideal supply over its whole length, so the drop along our straps between
 two TopMetal2 crossings is on the SoC's side of the budget. It is small. The
-block draws about 93 mA (111.3 mW at 1.2 V, below), about 3.3 mA a strap or
+block draws about 93 mA (111.2 mW at 1.2 V, below), about 3.3 mA a strap or
 2.1 uA per um of strap. With crossings 100 um apart the strap itself drops
 2.2 uA/um x 0.0095 ohm/um x (100 um)^2 / 8 = 0.03 mV at most, and each
 crossing carries about 0.22 mA, 0.48 mV through a single ``TopVia2`` cut of
@@ -143,12 +143,12 @@ glitch-free ones, so ``test_mode`` must change only while the clocks are
 stopped or every domain is held in reset.
 
 The block's trees reach its registers well after the port. Run
-``release8`` measured, at the slow corner, an insertion delay of up to
-2.433 ns on ``core_clk`` and at most 1.014 ns on the lane clocks
-(``scripts/clock_report.py``). The mean arrival at the registers, which the
-port budgets below are counted from, was 2.160 ns on ``core_clk``, 1.116 ns
-on ``pclk`` and 0.833 to 0.952 ns on the lane clocks at the slow corner, and
-0.928, 0.471 and 0.358 to 0.397 ns at the fast corner (sign-off's clock
+``release13`` measured, at the slow corner, an insertion delay of up to
+2.503 ns on ``core_clk`` and at most 1.145 ns on the lane clocks
+(``scripts/clock_report.py``). The mean arrival at the port registers, which the
+port budgets below are counted from, was 2.245 ns on ``core_clk``, 1.042 ns
+on ``pclk`` and 0.817 to 1.077 ns on the lane clocks at the slow corner, and
+0.981, 0.443 and 0.344 to 0.429 ns at the fast corner (sign-off's clock
 arrival figures).
 
 Resets
@@ -255,11 +255,11 @@ clock at our pin, so the SoC must bring each lane's clock and data to the
 block with the relation they had at the front end. The other budgets count
 from the clock as it reaches our registers, because the SDC names a register
 clock pin near the domain's mean arrival as the reference. For example,
-``core_clk`` reaches our registers about 2.16 ns after our pin at the slow corner
-(run ``release8``).
+``core_clk`` reaches our registers about 2.25 ns after our pin at the slow corner
+(run ``release13``).
 ``aud_data`` is valid by 7.142 - 3.2 - 0.214 = 3.728 ns after that arrival,
 and the SoC has 3.2 ns to its own register, provided the SoC clocks that
-register about 2.16 ns later than our ``core_clk`` pin. The hand-off Liberty
+register about 2.25 ns later than our ``core_clk`` pin. The hand-off Liberty
 models carry our clock latency in their arcs, so an SoC timing run with them
 needs no extra figure.
 
@@ -284,7 +284,7 @@ nearest unit's, with a buffer every 300 um on a hop that stays long, and
 where a chain passes from one domain's tree to another a lockup latch
 (``sg13g2_dllrq_1``, named ``scan_lockup_*``) opens on the low phase of the
 launching clock and hands the bit on in the same cycle. The shift latency of
-a chain is therefore its flop count. On run ``release8``
+a chain is therefore its flop count. On run ``release13``
 (``tests/scan/run.sh`` on the final database):
 
 .. list-table::
@@ -300,14 +300,14 @@ a chain is therefore its flop count. On run ``release8``
      - 6
      - 7
    * - Flops
-     - 940
-     - 940
-     - 940
      - 941
+     - 943
+     - 940
      - 942
-     - 938
+     - 940
+     - 943
+     - 940
      - 941
-     - 939
    * - Lockup latches
      - 1
      - 2
@@ -318,8 +318,8 @@ a chain is therefore its flop count. On run ``release8``
      - 0
      - 1
 
-That is 7,521 scan flops and 8 lockup latches. No chain inverts. At 25 MHz a
-full load of the longest chain takes 942 cycles, 37.7 us.
+That is 7,530 scan flops and 8 lockup latches. No chain inverts. At 25 MHz a
+full load of the longest chain takes 943 cycles, 37.7 us.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ constraints of its own yet, so the SoC's test flow must time it itself.
 Power
 -----
 
-Sign-off of run ``release8`` put the block at 111.3 mW at the typical corner
+Sign-off of run ``release13`` put the block at 111.2 mW at the typical corner
 (``typ_1p20V_25C``), in functional mode. The switching activity comes from a
 simulation of the final netlist without cell delays, running the testbench's
 ``+test=workload`` for 343.28 us (48,065 core cycles). In that run all four
@@ -376,8 +376,8 @@ bring-up included.
      - 16.6
    * - SRAMs
      - 13.4
-   * - Total (internal 85.7, switching 25.7, leakage 0.02)
-     - 111.3
+   * - Total (internal 85.7, switching 25.4, leakage 0.02)
+     - 111.2
 
 Glitch power is not in the figure, since the simulation has no delays.
 
@@ -440,8 +440,8 @@ repaired (specification, Alignment), and ``ID`` reads
 keep-out, the supply straps and the macros' places are those of releases 2.0
 and 2.1, so nothing changes at the boundary and the SoC's floorplan, grid and
 pin plan stay as they were. The views are the flow's own (``make handoff``).
-No layout of release 2.2 has passed sign-off yet (README, Status), so the
-tables below and the scan figures are release 2.0's.
+Run ``release13`` laid release 2.2 out and signed it off
+(``runs/release13.rst``); the tables below and the scan figures are its.
 
 Spare cells stand in groups over the whole standard-cell area for metal-only
 fixes (below), and tie cells are shared by up to eight pins. The tables are
@@ -517,6 +517,6 @@ and release 1.2 are built and signed off by ``make signoff`` at commit
 Open items
 ----------
 
-Release 2.2's layout and sign-off are open (``runs/release11.rst``). Releases
-2.0 and 2.1 are signed off by run ``release9``. The README lists the known
+Release 2.2 is signed off by run ``release13`` (``runs/release13.rst``), and
+releases 2.0 and 2.1 by run ``release9``. The README lists the known
 weaknesses.

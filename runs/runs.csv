@@ -36,3 +36,6 @@ release9,release 2.0 RTL (92a2645) and release 2.1 by eco/eco2.patch (3296bb3),2
 release10,release 2.2 RTL (f096015),2286.24 x 1632.96,stopped in global route,,,,,-1.87 (tree's repair),,,,not routed,clean clone: setup repair strung rebuffer chains of 46 and 39 cells on u_carrier_pipe1 theta_2 paths; 4fb48e1 takes such chains out; stopped
 release11,release 2.2 RTL (4fb48e1),2286.24 x 1632.96,stopped in the first post-route repair round,,,,,-1.97 (global route); +0.11 (first post-route repair estimate),,-0.40 (flow constraints),0,4125 router violations after detailed route,clean clone: rebuffer chains taken out; north buffer channel detours at global route (lane_clk2 tree 2.56 ns; 113 hold buffers); first repair round left 4985 router violations after three passes; stopped
 release12,release 2.2 RTL (e3e2815),2286.24 x 1632.96,stopped in detailed route,,,,,-3.19 (global route),,-0.39,0,not routed,clean clone: channel exits blocked; lane_clk3 tree 2.57 ns at global route; blockages reverted by 943f377
+spread,release 2.2 RTL (e390027 scripts on release11's floorplan),2286.24 x 1632.96,global route (trial),,,,,-0.17 (global route after repair),-1.42,0.03,0,not routed,scratch folder from release11's 2_5_pdn: moved lane cells spread along the channel in 25 um columns at density 0.60; north channel at most 0.68 at placement (release11: 0.97); lane trees 0.96 to 1.08 ns; 6 extra router passes; its stages became run release13's
+channel130,release 2.2 RTL (e390027 scripts with 130 um buffer channels),2286.24 x 1632.96,global route (trial),,,,,-0.16 (global route after repair),,0.03,0,not routed,scratch folder from release11's 2_1_floorplan: buffer channels widened from 100 to 130 um as well as spread; no better than spread at global route; floorplan kept
+release13,release 2.2 RTL (e390027),2286.24 x 1632.96,final (sign-off) of release 2.2,69297,7530,1124275,0.5158,0.361 (func slow; shift recovery 0.272),0.00,0.034 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone at e390027 given trial spread's stages through global route (same files and thread counts); detailed route 0 violations in 17 minutes; SIGNOFF PASS (29 checks; lock passing) and 9 of 9 own steps; ID 4f430103 on scan return; pin outline and strap tables equal to release 2.0's

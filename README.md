@@ -10,14 +10,12 @@ sends its synchronously demodulated audio on a 32-bit valid/ready stream. An
 APB3 port holds configuration and status. There are eight SRAM macros (four
 two-port elastic buffers and four single-port track memories).
 
-![routed GDS](runs/eco2.png)
+![routed GDS](runs/release13.png)
 
-The picture is release 2.1's GDS from run `release9` (2,286.24 x 1,632.96 um
+The picture is release 2.2's GDS from run `release13` (2,286.24 x 1,632.96 um
 die, elastic buffers on the west edge, track memories against the east edge,
 keep-out at the northeast corner, `core_clk` on the north edge), drawn by
-`scripts/gds_picture.py`. It is the last signed-off layout. Release 2.2's
-runs are in `runs/release11.rst`, with a picture of the north buffer channel
-where its global route detoured (`runs/release11_channel.png`).
+`scripts/gds_picture.py`.
 
 **Release 2.2** is a new layout of release 2.1's function with five faults
 of release 2.1's RTL repaired (design review, Release 2.2 faults, F22-1 to
@@ -26,42 +24,31 @@ after a core reset could start from a stale configuration copy, a window
 write could be done after the clear of a short core reset, `STATUS` showed
 snapshot bits for one `pclk` cycle after the core was seen in reset, and
 events of several lanes in one core cycle counted once. `ID` reads
-0x4F430103. The outline, pins, macros and grid are release 2.0's and 2.1's.
+0x4F430103. The outline, pins, macros and grid are release 2.0's and 2.1's,
+and the pin, outline and strap tables are equal to theirs.
 
-**Release 2.2 is not signed off.** Its RTL, benches and documents are
-complete and `make check` passes on them, but no layout of it has passed
-sign-off. Three clean clones ran `make signoff` (run record
-`runs/release11.rst`):
-
-* Run `release10` (commit `f096015`) met a chain of 46 rebuffer cells that
-  setup repair had strung on one path at the tree's repair (-1.87 ns). Commit
-  `4fb48e1` takes such chains out (`flow/rebuffer_chains.tcl`), and the run
-  was stopped in global routing.
-* Run `release11` (commit `4fb48e1`, the flow of the current commit) reached
-  +0.03 ns after the functional repair, but at global route the north
-  buffer channel crowded: `lane_clk2`'s tree rose from 1.05 to 2.56 ns at the
-  slow corner, 113 hold buffers followed on lane 2's inputs, and setup ended
-  at -1.97 ns (core reset recovery and lane 2's read-pointer Gray logic in
-  the channel). Its detailed route left 4,944 violations after its fourth
-  pass, 4,125 after its fifth. Its first post-route repair round brought setup on
-  extracted parasitics from -2.80 ns to +0.11 ns (estimate), but its router
-  still left 4,985 violations after three more passes, and the run was
-  stopped there.
-* Run `release12` (commit `e3e2815`) kept both channel exits free of cells;
-  global route still ended at -3.19 ns with `lane_clk3`'s tree at 2.57 ns,
-  so commit `943f377` reverted it and the run was stopped.
-
-The open item is therefore the layout of release 2.2: the buffer channels
-must route without the detours that the hold repair then feeds. Releases
-2.0 and 2.1 stay signed off and are built at commit `7dd882b`, where `make
-signoff` builds release 2.0 from `rtl/` and applies ECO 2 (`eco/`) on its
-routed database; those files stay in the tree outside the build and the
-test command.
+**Release 2.2 is signed off**: run `release13`, a clean clone at commit
+`e390027` with `make signoff`, gave **SIGNOFF PASS** (29 checks, the lock
+passing) and 9 of 9 steps (`runs/release13.rst`). Its build folder was given
+the stages through global route of a trial built from the same files at the
+same thread counts; detailed routing, the repair rounds, the GDS, the views
+and sign-off ran in the clone. Three earlier clean clones of release 2.2
+were stopped (`runs/release11.rst`): run `release10` on rebuffer chains
+(taken out since commit `4fb48e1`), run `release11` because global route
+detoured `lane_clk2`'s tree (2.56 ns) round the north buffer channel and
+detailed route left 4,125 violations, and run `release12`, whose channel-exit
+blockages did not help. The cause was the placement: lane cells moved into
+the channel at the x where global placement had left them piled up to a
+density of 0.97. Since commit `e390027` they are spread along the channel
+(`flow/global_place.tcl`), and detailed route ended with 0 violations.
 
 **Release 2.1** is ECO 2, a metal-only change of release 2.0 that added
 `IRQ_STATUS[4]` `core_reset` and `IRQ_ENABLE[4]` from 13 spare cells and
 reads `ID` 0x4F430102 (`runs/eco2.rst`). Run `release9` gave **SIGNOFF
-PASS** on release 2.0 and on release 2.1 at commit `3296bb3`.
+PASS** on release 2.0 and on release 2.1 at commit `3296bb3`; both are
+built at commit `7dd882b`, where `make signoff` builds release 2.0 from
+`rtl/` and applies ECO 2 (`eco/`) on its routed database, files that stay in
+the tree outside the build and the test command.
 **Release 2.0** is a new layout of release 1.3's RTL with spare cells,
 shared tie cells and the SRAM NWell spacing held by the floorplan, built at
 commit `5369ff0` by run `release8` in one `make signoff` from nothing with
@@ -79,49 +66,38 @@ finding or a failing test: commit `1424772` (review entry IF-3, from run
 
 ## Targets and results
 
-Release 2.2's figures, from `make check` at commit `943f377` (a clean clone
-with an empty `HOME`, 14 passed, 0 failed):
+Release 2.2's figures. The layout rows come from the sign-off of run
+`release13` at commit `e390027`; the RTL and bench rows equal that run's and
+those of `make check` at commit `943f377` (a clean clone with an empty
+`HOME`, 14 passed, 0 failed).
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
+| core_clk setup, functional mode | 7.142 ns, 5% OCV | +0.361 ns at the slow corner (release 2.0: +0.130 ns) | sign-off `slack` |
+| Hold, functional mode | no negative slack | +0.163 ns slow, +0.103 ns typical, +0.044 ns fast | sign-off `slack` |
+| Hold at the SRAM inputs | no negative slack, with a margin | +0.050 ns fast (`u_track3.u_macro/A_ADDR[0]`) | `scripts/sram_hold.tcl` on sign-off's parasitics |
+| Scan shift | 25 MHz, both corners | setup +0.272 ns slow against the reset ports' 5.0 ns `set_max_delay` (recovery of a `u_lane_rx3` flop from `lane_rst_n3`; release 2.0: +0.752 ns); hold +0.218 ns slow, +0.103 ns typical, +0.034 ns fast | sign-off `slack` |
 | Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
-| Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all twelve runs pass, 48,065 cycles | sign-off `bench` |
+| Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass on the synthesis and final netlists | sign-off `bench`, `gatesim` |
 | Repairs | each fault of release 2.1 caught | 5 of 5 repair tests pass, and each fails on release 2.1's RTL on its own check | `tests/repair/run.sh` |
 | Earlier RTL | the bench tells releases apart | the release's bench fails on release 2.1's RTL on the `ID` alone; the locked bench fails on release 1.2's on ECO 1's count and `ID` alone | `tests/release21_rtl`, `tests/release12_rtl` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (two survivors; Faenza-OCR verification, Mutation check) | sign-off `mutants` |
-| Constraints at placement | port budgets, exceptions, taps | pass | sign-off `--early` on the placed database |
-| Layout | sign-off of the routed design | **open**: no run has reached sign-off (see above) | runs `release10` to `release12` |
-
-The layout figures of the last signed-off layout, release 2.0 from the
-sign-off of run `release8` at commit `5369ff0` (release 2.1's equal them
-except where `runs/eco2.rst` says):
-
-| Target | Specification | Result | Run |
-| --- | --- | --- | --- |
-| core_clk setup, functional mode | 7.142 ns, 5% OCV | +0.130 ns at the slow corner (release 1.3: +0.196 ns) | sign-off `slack` |
-| Hold, functional mode | no negative slack | +0.133 ns slow, +0.121 ns typical, +0.051 ns fast | sign-off `slack` |
-| Hold at the SRAM inputs | no negative slack, with a margin | +0.056 ns fast (release 1.3: +0.010 ns) | `scripts/sram_hold.tcl` on sign-off's parasitics |
-| Scan shift | 25 MHz, both corners | setup +0.752 ns slow against the reset ports' 5.0 ns `set_max_delay` (recovery of a `u_deskew_reader` flop from `core_rst_n`; release 1.3: +1.528 ns), +15.198 ns on paths timed against the 40 ns period; hold +0.214 ns slow, +0.109 ns typical, +0.032 ns fast | sign-off `slack` |
-| Throughput | at most 18 core cycles per set | 18.00 | sign-off `bench` |
-| Testbench | aligned sets at full load, skew to 96 words, +/-100 ppm, at most 50,000 cycles | all runs pass, 48,065 cycles; gate-level runs pass on the synthesis and final netlists | sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% (one survivor; Faenza-OCR verification, Mutation check) | sign-off `mutants` |
 | Equivalence, crossings, structure | final netlist | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
-| Constraints | every port budget and exception per the limits | pass | sign-off `sdc`, `constrained`, `exceptions` |
-| core_clk tree | skew 0.6 ns, insertion 2.7 ns | pass: insertion 2.433 ns, skew 0.349 ns at the slow corner | `scripts/clock_report.py` on sign-off's parasitics |
-| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | pass: skews 0.042 to 0.098 ns, insertion at most 1.014 ns at the slow corner | same |
-| Gray buses | spread 1.5 ns, delay 5 ns, both corners | pass: worst spread 0.651 ns (lane 0 write pointer, slow), longest bit 1.017 ns | `scripts/gray_report.py`, `doc/gray_buses.rst` |
-| Outline and pins | landscape 1.4:1, 52% utilization; die area 3,730,000 to 3,877,000 um2; release 1.3's pins | 2,286.24 x 1,632.96 um, 3,733,338 um2 (the die-area goal passes); 51.56% routed, inside the project's bound of 51% to 53%; pin, outline and strap tables equal to release 1.3's | `scripts/utilization.py`, `scripts/pin_table.py`, sign-off `goals` |
-| Tie cells | at most 2,000, eight loads a tie | 1,784 (7,160 in release 1.3), largest fanout 8, farthest load 57.81 um from its tie (bound 70 um) | `scripts/tie_report.py` |
-| Spare cells | groups within 150 um of every standard cell, about 3% of the standard-cell area | 116 groups of 18 cells, 32,202 um2 (2.87%), farthest cell 146.97 um | `scripts/spare_report.py` |
-| Scan chains | eight chains, every bit shifts, functional mode after a shift | flush passes on the final netlist (938 to 942 flops a chain); the return reads `ID` 0x4F430101 and every counter 0 | `tests/scan/run.sh` with `SCAN_RETURN=1` |
+| Constraints | every port budget and exception per the limits | pass | sign-off `sdc`, `constrained`, `exceptions`; `--early` on the placed database in `make check` |
+| core_clk tree | skew 0.6 ns, insertion 2.7 ns | pass: insertion 2.503 ns, skew 0.409 ns at the slow corner | `scripts/clock_report.py` on sign-off's parasitics |
+| Lane clock trees | skew 0.5 ns, insertion 2.7 ns | pass: skews 0.031 to 0.085 ns, insertion at most 1.145 ns at the slow corner | same |
+| Gray buses | spread 1.5 ns, delay 5 ns, both corners | pass: worst spread 0.156 ns (lane 2 write pointer, slow), longest bit 0.557 ns (lane 2 read pointer) | `scripts/gray_report.py`, `doc/gray_buses.rst` |
+| Outline and pins | landscape 1.4:1, 52% utilization; die area 3,730,000 to 3,877,000 um2; release 1.3's pins | 2,286.24 x 1,632.96 um, 3,733,338 um2 (the die-area goal passes); 51.58% routed, inside the project's bound of 51% to 53%; pin, outline and strap tables equal to release 2.0's | `scripts/utilization.py`, `scripts/pin_table.py`, sign-off `goals` |
+| Tie cells | at most 2,000, eight loads a tie | 1,784, largest fanout 8, farthest load 55.68 um from its tie (bound 70 um) | `scripts/tie_report.py` |
+| Spare cells | groups within 150 um of every standard cell, about 3% of the standard-cell area | 116 groups of 18 cells, 32,202 um2 (2.86%), farthest cell 147.51 um | `scripts/spare_report.py` |
+| Scan chains | eight chains, every bit shifts, functional mode after a shift | flush passes on the final netlist (940 to 943 flops a chain); the return reads `ID` 0x4F430103 and every counter 0 | `tests/scan/run.sh` with `SCAN_RETURN=1` |
 | Keep-out | 150 x 150 um northeast, all layers | placement and routing blockage on every layer | floorplan check |
-| Power and static IR drop | 3% per rail | 111.3 mW; static IR drop 0.195% (2.34 mV) | sign-off `power`, `ir` |
+| Power and static IR drop | 3% per rail | 111.2 mW; static IR drop 0.133% (1.60 mV) | sign-off `power`, `ir` |
 | Routing, LVS, antennas | clean | pass: 0 router violations, LVS clean, antenna check passes, grid connected | sign-off `routing`, `lvs`, `antenna`, `parasitics`, `grid` |
-| DRC | no marker | pass, 0 markers, with no NWell bridge drawn after streaming | sign-off `drc` |
+| DRC | no marker | pass, 0 markers | sign-off `drc` |
 | Electrical | Liberty and SDC limits | pass | sign-off `electrical` |
-| Clock slew | 150 ps typical | pass, 125 ps | sign-off `clocks` |
+| Clock slew | 150 ps typical | pass, 95 ps | sign-off `clocks` |
 
 ## Status
 
@@ -139,29 +115,36 @@ Closed:
   cancelled composite's wrap, the amplitude that selection uses, line errors
   of disabled lanes, the lane timeout, the refused `TRACK_CMD`, window
   amplitudes above 32767 and loop gains in mid-set.
+* Release 2.2's layout and sign-off: run `release13` at commit `e390027`,
+  **SIGNOFF PASS** and 9 of 9 steps; `runs/signoff.csv`, the generated
+  tables in `doc/generated` and the Gray-bus CSVs in `runs/` are its.
 * The flow takes out rebuffer chains after each setup repair before routing
-  (`flow/rebuffer_chains.tcl`).
+  (`flow/rebuffer_chains.tcl`), and spreads the lane cells that it moves
+  into a buffer channel along the channel (`flow/global_place.tcl`).
 * Release 2.1 and release 2.0, signed off at commit `3296bb3` and buildable
   at commit `7dd882b`; releases 1.3 and 1.2 at commit `8b9a7d4`.
 
 Open:
 
-* The layout and sign-off of release 2.2 (above). `signoff/pending` is
-  empty because no check of the sign-off command is waived; the release has
-  simply not been signed off.
-* The rows of `signoff/faenza_ocr.toml` in `runs/signoff.csv` are still
-  release 2.0's (run `release8`), since no run of release 2.2 has recorded
-  its own.
+* Nothing of release 2.2. `signoff/pending` is empty because no check of
+  the sign-off command is waived.
 
 Known weaknesses, not targets:
 
-* The buffer channels on the west edge are at the limit of routability.
-  Release 2.0 routed them (setup -0.07 ns at global route), but on release
-  2.2's placement twice as many nets cross the north channel at 300 um as
-  the south one (373 against 192), because the lane registers are moved into
-  the channel at the x where global placement spread them. The global
-  router then detours lane 2's clock (its 268 um port net at 0.326 pF), and
-  the hold repair fills the channel further (`runs/release11.rst`).
+* The buffer channels on the west edge stay crowded. After the spreading,
+  the north channel's cells stand at densities of up to 0.79 in 50 um bins
+  at global route (run `release11`: 0.97), the global router still needed
+  six extra passes, and the first detailed-route pass left 24,655
+  violations that later passes cleared (`runs/release13.rst`). The spreading fills each 25 um column to
+  the placement density of 0.60 in order of x, without regard to
+  connectivity. A channel widened from 100 to 130 um gave the same global
+  route (trial `channel130`) and was not routed in detail.
+* Run `release13` took its stages through global route from a trial built
+  from the same files at the same thread counts; they were not built a
+  second time in the clone.
+* The shift-mode recovery of `lane_rst_n3` passes by 0.272 ns of its 5.0 ns
+  bound, through a reset branch that placement built with `buf_1` drivers;
+  release 2.0 had 0.752 ns on `core_rst_n`.
 * Sign-off's mutant draw puts no mutant on the repaired lines. Mutant 15 (a
   synchronizer flop of the configuration request without its reset) now
   survives, because the core takes a request only once alive (F22-8).
@@ -176,11 +159,11 @@ Known weaknesses, not targets:
 * The start-frame repair relies on S being most of a frame ahead of every
   lane when the run request rises, which the pick rule gives (F22-1).
 * The spare cover is built on points every 4 um along every row, and the
-  farthest cell of the final layout is 146.97 um from a group against the
+  farthest cell of run `release13`'s layout is 147.51 um from a group against the
   150 um bound. Cells that a later change puts where no point stood could lie
   a little farther.
 * Tie sharing is greedy (each group is the nearest pins within 40 um of its
-  first pin), so 438 of the 1,784 tie cells drive fewer than six pins.
+  first pin), so 441 of the 1,784 tie cells of run `release13` drive fewer than six pins.
 * The post-route repair round of `flow/eco.tcl` crashed (segmentation fault
   in the global router's callback during a resize) on the database after the
   clock fanout stage; `flow/eco_size.tcl` stands in for that last round. It
@@ -197,15 +180,15 @@ Known weaknesses, not targets:
   the lanes' scheduler stand-in for the lane resets, with one seed. The scan
   return check runs zero-delay with empty SRAM models and reads before the
   idle lanes would time out.
-* The core_clk tree passes with 0.267 ns of insertion and 0.251 ns of skew to
-  spare at the slow corner; run `closure`'s tree of the same design missed,
+* The core_clk tree of run `release13` passes with 0.197 ns of insertion and
+  0.191 ns of skew to spare at the slow corner; run `closure`'s tree of the same design missed,
   and the difference between the runs (the scan stitch, the fanout split
   ahead of hold repair, a different placement) was not taken apart.
 * The post-route repair with held wires and a guard (commit `5d5e451`) stays
   held back (commit `9eae336`).
 * One mutant survives that no test at the ports can catch, the pipeline 1
   clock-gate enable stuck at 1 (Faenza-OCR verification, Mutation check).
-* The cell count is 52,813 logic cells against the plan's 31,000, so the
+* The cell count is 52,843 logic cells (run `release13`) against the plan's 31,000, so the
   die grew from the plan's 2,010 x 1,435 um (`runs/first_placement.rst`).
 * The M2.b marker of run `closure` was not traced; its layout is gone and
   runs since have not shown it.
