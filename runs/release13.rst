@@ -213,10 +213,23 @@ Whether the flow's own repair stages see this bound as sign-off does was not exa
 Pictures: ``release13.png`` (the whole GDS, drawn by ``scripts/gds_picture.py``) and
 ``release13_channel.png`` (trial ``spread``'s north channel at global route).
 
+Run release13b: the reused stages built again
+---------------------------------------------
+
+Run ``release13b`` is a second clean clone, at commit ``a0995e3`` (whose flow, RTL and
+constraints equal ``e390027``'s), that built ``5_1_global_route`` from nothing with the flow's
+make file (``make -f flow/flow.mk``). Its databases from ``1_synth`` to ``4_4_shift_repair``
+are equal byte for byte to trial ``spread``'s, and its synthesized netlist differs only in the
+clone's path in the source attributes. Its ``5_1_global_route.odb`` differs in bytes, as
+earlier rebuilds' did, but every cell's master, place and orientation, every net's pins and
+every net's global-route guides are equal (compared by an odb script), and its log gives the
+same -1.34 / -0.17 ns and -0.05 / +0.03 ns. So the stages that run ``release13`` took from the
+trial are what its own commit builds.
+
 What was not checked
 --------------------
 
 Trial ``channel130`` stopped at global route; its wider channels were not routed in detail.
-The stages that run ``release13`` took from trial ``spread`` were not built a second time in
-the clone, so this run does not show again that they repeat. The metal-only ECO procedure of
-the integration notes was not exercised on this layout.
+Run ``release13b`` stopped at global route, so the detailed route and later stages were built
+once, in run ``release13``. The metal-only ECO procedure of the integration notes was not
+exercised on this layout.

@@ -39,3 +39,4 @@ release12,release 2.2 RTL (e3e2815),2286.24 x 1632.96,stopped in detailed route,
 spread,release 2.2 RTL (e390027 scripts on release11's floorplan),2286.24 x 1632.96,global route (trial),,,,,-0.17 (global route after repair),-1.42,0.03,0,not routed,scratch folder from release11's 2_5_pdn: moved lane cells spread along the channel in 25 um columns at density 0.60; north channel at most 0.68 at placement (release11: 0.97); lane trees 0.96 to 1.08 ns; 6 extra router passes; its stages became run release13's
 channel130,release 2.2 RTL (e390027 scripts with 130 um buffer channels),2286.24 x 1632.96,global route (trial),,,,,-0.16 (global route after repair),,0.03,0,not routed,scratch folder from release11's 2_1_floorplan: buffer channels widened from 100 to 130 um as well as spread; no better than spread at global route; floorplan kept
 release13,release 2.2 RTL (e390027),2286.24 x 1632.96,final (sign-off) of release 2.2,69297,7530,1124275,0.5158,0.361 (func slow; shift recovery 0.272),0.00,0.034 (shift fast),0,0 DRC markers; 0 router violations; 0 antenna nets,clean clone at e390027 given trial spread's stages through global route (same files and thread counts); detailed route 0 violations in 17 minutes; SIGNOFF PASS (29 checks; lock passing) and 9 of 9 own steps; ID 4f430103 on scan return; pin outline and strap tables equal to release 2.0's
+release13b,release 2.2 RTL (a0995e3),2286.24 x 1632.96,global route (rebuild check),,,,,-0.17 (global route after repair),-1.42,0.03,0,not routed,clean clone at a0995e3 built through global route from nothing: databases through 4_4_shift_repair equal to trial spread's byte for byte; global route equal in cells; places; nets and guides (bytes differ); netlist equal but for the clone path

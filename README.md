@@ -68,7 +68,7 @@ finding or a failing test: commit `1424772` (review entry IF-3, from run
 
 Release 2.2's figures. The layout rows come from the sign-off of run
 `release13` at commit `e390027`; the RTL and bench rows equal that run's and
-those of `make check` at commit `943f377` (a clean clone with an empty
+those of `make check` at commit `a0995e3` (a clean clone with an empty
 `HOME`, 14 passed, 0 failed).
 
 | Target | Specification | Result | Run |
@@ -140,8 +140,11 @@ Known weaknesses, not targets:
   connectivity. A channel widened from 100 to 130 um gave the same global
   route (trial `channel130`) and was not routed in detail.
 * Run `release13` took its stages through global route from a trial built
-  from the same files at the same thread counts; they were not built a
-  second time in the clone.
+  from the same files at the same thread counts. Run `release13b` built
+  them again from nothing at commit `a0995e3`: equal byte for byte up to
+  the tree's repairs, and at global route equal in cells, places, nets and
+  guides though not in bytes (`runs/release13.rst`). The detailed route and
+  later stages were built once.
 * The shift-mode recovery of `lane_rst_n3` passes by 0.272 ns of its 5.0 ns
   bound, through a reset branch that placement built with `buf_1` drivers;
   release 2.0 had 0.752 ns on `core_rst_n`.
